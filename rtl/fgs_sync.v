@@ -1,0 +1,21 @@
+// ===========================================================================
+// fgs_sync.v - two-stage level synchronizer
+// ===========================================================================
+
+module fgs_sync (
+    input  wire clk,
+    input  wire d,
+    output wire q
+);
+
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk) begin
+        stage1 <= d;
+        stage2 <= stage1;
+    end
+
+    assign q = stage2;
+
+endmodule

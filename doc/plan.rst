@@ -429,3 +429,64 @@ Both assert asynchronously and release through synchronizers. The logic below
 the synchronizers uses synchronous reset. The test clock divider is cleared
 while ``test_mode`` is low. Reset lengths and the effect of each reset are
 given in doc/interface.rst, section 6.
+
+5 Floorplan
+===========
+
+The die is a 2:1 rectangle with its long side on the pixel edge. The four
+partitions stand in one row in pipe order with channels of at most 12 um,
+the Gaussian and parameter tables stand in a column at the west end, a south
+strip holds the pin slices and repeaters and a north strip the table buses.
+Partitions start at 63% utilization, counted as standard cells, taps and
+macros over the core. Partitions route on M1 to M6 and the top's signals on
+M7, and M8 and M9 carry power only. SLVT cells are at most 25% of the cells
+of each level. The sizes, macro places, pin order and grid are derived in
+the floorplan description (doc/floorplan.rst).
+
+6 Power grid and IR drop
+========================
+
+VDD and VSS bumps alternate in a 50 um checkerboard over the die. The top's
+grid uses M7 to M9 and joins the partitions' M6 straps, which are the
+partitions' power pins. The limit is a static drop of 3% per rail at 1.25
+times the heavier of two loads: full-load functional (all pipes blending
+while all generators build) and shift at 50% flop toggle. Drop is linear in
+current, so the limit equals 2.4% at the heavier load itself. The levels'
+drops add, and the budget is shared as listed below.
+
+============  ========  =========================================
+Level         Budget    Path
+============  ========  =========================================
+fgs_top       1.8%      bumps to the partitions' M6 straps
+fgs_grain     0.6%      M6 straps to the cells
+total         2.4%      at the heavier load (3.0% at 1.25 times)
+============  ========  =========================================
+
+SRAMs are counted at 4 mW (256x128) and 2.5 mW (256x64) when accessed every
+cycle and 0.4 mW when idle. Sign-off counts every SRAM at its accessed
+figure, which bounds the functional load from above. The project's own
+script computes both load cases from each instance's access rate in the
+workload run, applies the factor of 1.25 and adds the drops of both levels.
+
+7 Sizing
+========
+
+The requirement's sizes are placed cells (67,000 per partition and 25,000
+for the top). SRAM hold buffers, the clock tree and repair add about 20%
+after synthesis, so a partition should synthesize near 55,000 cells.
+``LANES`` is set from the first synthesis and corrected at the first
+placement; both counts are kept in the run records (runs/).
+
+8 Verification
+==============
+
+The reference model (model/) implements section 2 and writes the stimulus
+and expected output of every testbench case into tests/cases/. The
+top-level testbench (tb/fgs_top_tb.sv) and the partition's testbench
+(tb/fgs_grain_tb.sv) check every output row against those files. The cases
+and what each covers are listed in the verification description
+(doc/verification.rst). The workload run is the full-load case and prints
+``FIGURE pipe_msps``, the lowest sustained output rate of the four pipes in
+Msamples/s over its steady window, and ``FIGURE block_latency_cycles``, the
+largest latency of the run from a block's first accepted row to its first
+output row.

@@ -1,0 +1,159 @@
+.. ==========================================================================
+.. design_review.rst - findings against the plan and their cover
+.. ==========================================================================
+
+===========================
+Midzor-FGS design review
+===========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by working concrete cases through
+it. Each finding below gives the failing case, its severity, the fix taken
+into the specification or the reason for none, and the test or run that
+covers it. Test names are runs of the top-level testbench (``+test=NAME``)
+unless another bench is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - The output stalls in the cycle after all eight banks were read for a
+       row. No read is issued in the stall, the bank output turns undefined
+       and the row's grain is lost. A generator paused behind a transpose
+       read fails the same way.
+     - serious
+     - Each stage behind an SRAM keeps a second entry that takes the output
+       in the first stall cycle (specification, section 3.3).
+     - ``stalls``: stalls of 1 to 30 cycles starting in each row cycle of a
+       block; partition bench run with random back-pressure.
+   * - R2
+     - A picture start in the middle of a 32-word commit copy takes half of
+       the new set. A start between the copy's end and the acknowledge, or
+       a plain exchange at each start, breaks the stated rule.
+     - serious
+     - A valid flag on the next set, cleared by the copy's first word and
+       set by its last; a picture takes the set only while the flag is set.
+       Writes to a committed set not yet taken are refused with a sticky bit.
+     - ``commit_race``: commits acknowledged from 40 cycles before to 40
+       after a picture start, each picture checked against both sets.
+   * - R3
+     - The last block of a picture has its compare after the next picture's
+       first row has entered, so a swap at the picture start gives it the new
+       bounds and seed.
+     - serious
+     - The set changes when the picture's first block reaches the lookup;
+       scale, bank, shift and limits travel with each block.
+     - ``pictures``: back-to-back pictures with different sets.
+   * - R4
+     - A rebuild of a bank in use starts at a cycle set by a clock crossing,
+       so the output cannot be predicted; a Gaussian table write during a
+       build mixes coefficients; the blender and the generator meet on one
+       bank port.
+     - serious
+     - The rebuild mask travels in the committed set. A bank that the
+       current set uses is rebuilt only after the set is released at the end
+       of its picture, and the next picture is held at the pin until its
+       banks are built. A bank being built belongs to the generator alone.
+       Gaussian writes during a build are refused with a sticky bit.
+     - ``rebuild``, ``admission``; assertion in the blender that no bank
+       sees a read and a write in one cycle; formal proof of the rebuild
+       control.
+   * - R5
+     - Changing between shift and capture gives a 2.5 ns runt phase and lets
+       staggered edges reach partitions 1 to 3 after ``scan_en`` fell.
+     - serious
+     - ``scan_en`` changes only while ``test_clk`` is stopped, and the
+       divider holds all phases low for 4 cycles before the new pattern
+       starts with a full low phase.
+     - Formal proof of the divider over every counter state at each change;
+       assertions in the divider; ``testclk`` run.
+   * - R6
+     - ``rst_n`` falls just after an edge while ``valid`` and a registered
+       ``ready`` are high, so a row is accepted in reset; ``reg_ack`` can
+       stay high for up to 5 ns after ``reg_rst_n`` falls; the synchronizers
+       were not on a chain.
+     - serious
+     - Each port's ready or acknowledge is gated by its domain's
+       asynchronously cleared reset; the synchronizers shift through a scan
+       multiplexer with the clear held off in test mode.
+     - ``resets``: each reset alone and together, within a cycle, at its
+       minimum length and in each phase of a register handshake.
+   * - R7
+     - At the slow corner an 8x9 multiply takes about 600 ps and the 3-tap
+       filter about 200 ps more, against about 560 ps of logic per cycle.
+     - serious
+     - The filter gets one cycle and the multiply two. The budget is 27
+       cycles with one spare.
+     - Placed timing at the slow corner of each level; the latency goal
+       (``workload``).
+   * - R8
+     - A partition synthesized at 67,000 cells places at about 80,600 once
+       SRAM hold buffers, the tree and repair are added.
+     - serious
+     - ``LANES`` is set so that the placed partition comes nearest 67,000.
+     - Synthesized and placed counts of each level in the run records.
+   * - R9
+     - The locked cell ceiling of 134,000 allows 201,000 synthesized cells,
+       beyond what sign-off fits.
+     - not changed
+     - The figure is a ceiling at twice the estimate; the design is held to
+       its estimate by ``LANES``.
+     - Counts in the run records against 110,000 synthesized cells a level.
+   * - R10
+     - Rounds of 24 lanes leave 8 lanes idle at each line end, so eight
+       worst-case patterns take 196,608 cycles.
+     - minor
+     - Rounds run across line boundaries; the build time is stated as a
+       formula.
+     - ``build_time``.
+   * - R11
+     - Four stacked banks do not fit the partition height, and in 2x2 groups
+       the outer banks face the partition edge.
+     - minor
+     - 2x2 groups with the outer column mirrored toward a 5 um channel.
+     - The first floorplan, its congestion map and layout picture.
+   * - R12
+     - Reading all eight banks every cycle inflates the IR load.
+     - minor
+     - All eight banks are read only in a lookup cycle. Sign-off counts each
+       SRAM at its accessed figure as an upper bound.
+     - The workload's power report and the project's IR script.
+   * - C1
+     - Software commits a set and then writes a rebuild command; a picture
+       start in between pairs the new set with old patterns, and after a
+       core reset the held first row and the waiting rebuild deadlock.
+     - serious
+     - No separate rebuild command: the mask is part of the committed set,
+       and banks that the current set does not use build at once.
+     - ``pictures``, ``rebuild``, ``resets`` (setup after a core reset).
+   * - C2
+     - A rebuild takes a bank at the next picture start while the previous
+       picture's last block still has to read it, worse under a stall.
+     - serious
+     - The bank goes to the generator only after the block carrying eop has
+       read its last grain row, stalls included.
+     - ``admission``, ``rebuild``; formal proof of the rebuild control.
+   * - C3
+     - A held picture's first rows enter the pin slice, which has free
+       entries, and then wait up to 175,000 cycles against the 28-cycle
+       limit.
+     - serious
+     - An ``eop`` sideband marks the picture's last row. After it, the input
+       slice keeps ``ready`` low until the pipe reports that the next
+       picture's banks are built.
+     - ``admission``.
+   * - C4
+     - The component order on the link is not stated, and one saved offset
+       state fails when component stripes interleave (4:2:0 write-back).
+     - serious
+     - Stripes of different components may interleave; each component keeps
+       its own offset state, band state and stripe count.
+     - ``stripes`` (4:2:0 interleaved and whole planes).

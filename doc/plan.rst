@@ -181,7 +181,8 @@ cycles, where D is at most 64. At 24 lanes the worst case (H = V = 64) is
 The mean of a block is the sum of its 64 samples shifted right by 6. For a
 block of component c, interval i matches when i < count(c) and
 lower(i) <= mean <= upper(i). The lowest matching interval gives the block's
-scale and bank. With no match the scale is 0.
+scale and bank. A block with no match has zero grain and scale 0, and its
+neighbours' deblocking (section 2.8) filters against that zero grain.
 
 2.7 Offsets
 -----------
@@ -202,7 +203,7 @@ The offset is ox = 8 r[2:0] horizontally and oy = r[8:3] vertically. Row i
 (0 to 7) of block k takes its grain from pattern row (oy + 8 n(c) + i) mod 64,
 columns starting at (ox + 8 (k mod 4)) mod 64. This is one aligned half of a
 bank word: word ((oy + 8 n(c) + i) mod 64) * 4 + g/2, lower half (bits 63:0)
-when g = (ox/8 + k) mod 8 is even.
+when g = (ox/8 + (k mod 4)) mod 8 is even.
 
 2.8 Deblocking
 --------------

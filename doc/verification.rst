@@ -1,0 +1,301 @@
+.. ==========================================================================
+.. verification.rst - reference model and testbench cases
+.. ==========================================================================
+
+======================================
+Midzor-FGS verification cases
+======================================
+
+1 Reference model
+=================
+
+The reference model (``model/fgs_model.py``) is written in Python 3 with the
+standard library only. It implements the function of the block bit-exactly as
+the specification (doc/plan.rst, section 2) gives it, together with the rules
+of section 2.10 and of the interface specification that decide which set and
+which patterns a picture uses. Every expected output row of the cases comes
+from it. Its parts are listed below.
+
+==================  ==========================================================
+Part                Content
+==================  ==========================================================
+``step``            16-bit generator, with ``load_seed`` loading 0 as 1
+``TRANSFORM``       64x64 matrix from the cosine table K
+``build_pattern``   coefficient fetch, vertical and horizontal pass, clip
+``ParamSet``        decode of the 32 set words, used banks, interval lookup
+``Pipe``            current and next set, flag, build queue, release, picture
+                    start, offsets with band save and restore, deblock, blend
+``Top``             register map, Gaussian and parameter tables, staging
+                    registers, refusals, four pipes
+==================  ==========================================================
+
+The model works on pictures and commits, not on cycles. A commit that is
+acknowledged during picture j acts between pictures j and j+1, and a build
+is finished by the time the model needs its pattern. This is exact for every
+stream whose pictures end with ``eop``, because admission then holds a
+picture until the banks of the set that it takes are built. Where a stimulus
+leaves the outcome open, the model raises ``ModelError`` instead of guessing.
+It does so for a read of a Gaussian word that was never written, a read of a
+bank that may be under construction, a commit that names a bank while it may
+be building, a picture start inside an open stripe, and a register read of a
+NEXT or CURRENT half that was never written.
+
+The largest vertical-pass value is 14,828 in magnitude (a column of -2048 and
+2047 entries matched to the signs of the transform), well inside the 23,296
+bound of the specification.
+
+1.1 Unit tests
+--------------
+
+``model/test_model.py`` (unittest, under one second) checks the model against
+values computed by hand from the specification and against its own
+invariants. The groups are listed below.
+
+=============  ================================================================
+Group          Checks
+=============  ================================================================
+Tables         K[1], K[7], K[32], K[50] and K[63]; K against its formula; T
+               against 64 sqrt(2) cos(pi (2n+1) k / 128); generator sequence
+               from seed 1 (0x0002 to 0x111A) and period 65,535; zero seeds;
+               sign and unused bits of Gaussian entries
+Pattern        one coefficient (P[0][x] = 11, P[63][x] = -11); C[0][0] dropped;
+               cutoffs; worst-case vertical pass against 23,296; range of
+               random patterns; bank word and half-word layout
+Block          deblock example; no filter across stripes; blend examples with
+               and without shift; lookup order, count above 16, inverted
+               interval; sideband pass-through
+Offsets        band save and restore over six stripes; components with seed
+               0x4000 and comp 3; pattern row and column of areas 0 and 1
+Sets           reset state; take, release and rebuild of used and unused banks;
+               no take without release; pattern of the requesting set; grain
+               of an unmatched block
+Registers      ID and unmapped addresses; GAUSS_DATA staging and wrap; shared
+               NEXT staging and refusal; table write refused while building
+=============  ================================================================
+
+2 Case files
+============
+
+Each case is a folder ``tests/cases/<case>/`` of ``$readmemh`` files. Every
+file starts with a comment line saying that it is generated, and a line holds
+only hex digits unless it is a comment line starting with ``//``. The files
+are listed below.
+
+================  ==========  ==================================================
+File              Digits      Content
+================  ==========  ==================================================
+``regs.hex``      20          register script, section 2.1
+``in<p>.hex``     22          input rows of pipe p (0 to 3), section 2.2
+``out<p>.hex``    22          expected output rows of pipe p, section 2.2
+``outB0.hex``     22          commit_race only: every picture blended with set B
+``setA.hex``      8           commit_race only: the 64 NEXT halves of set A
+``setB.hex``      8           commit_race only: the 64 NEXT halves of set B
+``build.hex``     3           build_time only: one build per pipe, section 2.3
+``param.hex``     16          grain only: the 32 set words, word 0 first
+``gauss.hex``     32          grain only: the 256 Gaussian table words
+================  ==========  ==================================================
+
+Every top-level case has all eight row files. A pipe without traffic has only
+the end line.
+
+2.1 Register script
+-------------------
+
+A script line is an 80-bit word: bits 79:76 hold the operation, 75:64 the
+address, 63:32 a mask and 31:0 the data. The operations are listed below.
+
+==  ==============================================================================
+Op  Action
+==  ==============================================================================
+1   write data to the address
+2   read the address and require (value & mask) == (data & mask)
+3   read the address until (value & mask) == (data & mask), at most 200,000 core
+    cycles
+4   wait data ``reg_clk`` cycles
+5   start all pixel streams; the script runs on concurrently
+6   wait until pipe <address> has moved <data> input rows
+7   wait until every expected output row has been received
+15  end of script
+==  ==============================================================================
+
+Comment lines between operations name the step that follows. Reads compare
+only the defined fields of a register, because the interface specification
+does not say what its other bits read.
+
+2.2 Pixel rows
+--------------
+
+An input or output row is an 88-bit word, laid out as below. The last line of
+the file has bit 87 set and every other bit clear.
+
+======  ======================================
+Bits    Field
+======  ======================================
+79:0    eight samples, sample s in 10s+9:10s
+81:80   comp
+82      eop
+83      eos
+84      sop
+86:85   zero
+87      end marker
+======  ======================================
+
+Output rows carry the sideband of their input rows, so the two files of a
+pipe have the same length and the same bits 87:80.
+
+2.3 Other files
+---------------
+
+``setA.hex`` and ``setB.hex`` hold the NEXT window in address order. Data
+line i (from 0, after the comment line) is the value for B+i, so line 2w
+holds bits 31:0 and line 2w+1 bits 63:32 of set word w. ``param.hex`` holds one 64-bit set word a line and ``gauss.hex`` one
+128-bit table word a line, address 0 first.
+
+A ``build.hex`` data line is a 12-bit word with the bank in bits 11:8, vcode
+in bits 7:4 and hcode in bits 3:0, one line per pipe in pipe order. The comment line above each word gives H, V and the cycle
+count ceil(64H/24) V + ceil(4096/24) H, to which the build's D (at most 64)
+adds.
+
+2.4 Timing assumptions
+----------------------
+
+The cases are sized for sources that are always valid and sinks that are
+always ready. Source gaps and back-pressure only make pictures longer, so
+every expected row stays valid under them. A commit that a case places inside
+a picture must be acknowledged
+before the next picture's first row moves, so the script waits for the first
+32 rows of the picture (op 6), checks that the flag is clear, writes only the
+NEXT words that change and commits. The generator checks that each such
+sequence ends within the picture when one register access takes at most 100
+core cycles (15 ``reg_clk`` cycles), with 200 cycles to spare. A testbench
+whose register accesses are slower must either be made faster or add source
+gaps in those cases. After each commit the script requires the flag set and
+SETS_TAKEN unchanged.
+
+3 Cases
+=======
+
+The cases are listed below, with the review item that each one answers.
+
+===========  ======  ===================================================================
+Case         Review  Coverage
+===========  ======  ===================================================================
+workload     R3      All four pipes at full rate, three back-to-back pictures each of
+                     4:2:0 stripes of 8 to 32 blocks, full Gaussian table, 16 and more
+                     intervals. A second set per pipe, equal to the first but rebuilding
+                     banks 4 to 7, is committed during the first picture, so the
+                     generators build while every pipe blends.
+stalls       R1      Pipes 1 and 2, four short pictures each with one set. The output
+                     does not depend on timing, so the testbench adds back-pressure and
+                     source gaps.
+pictures     R3      Pipe 1, sets A, B and A' that differ in bounds, scales, seeds,
+                     shift and limits, each committed during the picture before. B
+                     rebuilds bank 5, which A does not use, so its first picture waits
+                     at the pin. A' uses banks built for A and B.
+rebuild      R4      Pipe 2, five pictures and four commits whose masks name banks that
+                     the current set uses, banks that only the new set uses and banks
+                     that neither uses. A Gaussian write during a build is refused
+                     (STATUS[0] set, cleared by writing 1, GAUSS_ADDR unchanged) and
+                     later patterns read the unchanged word. Sets use banks whose
+                     descriptor they do not hold.
+commit_race  R2      Pipe 0, 20 pictures of one stripe of 2 to 4 blocks. The testbench
+                     issues the commits (section 3.1).
+stripes              Pipe 0, stripes of 1, 2, 4, 5, 9 and 10 blocks in 4:2:0 and planar
+                     order, up to ten stripes of a component (three bands), comp 3, a
+                     one-block picture, a picture that starts with chroma, and comp
+                     values on rows 1 to 7 that differ from row 0.
+admission    R3      Pipe 3. The set committed during each picture rebuilds banks that
+                     the picture uses, so the next picture waits at the pin until the
+                     builds end. PIPE_STATUS shows those banks unbuilt and pic_ready low
+                     during the picture.
+regs         R6      Register map without pixel traffic: reset values (ID, GAUSS_ADDR,
+                     STATUS, PIPE_STATUS, SETS_TAKEN), unmapped addresses, GAUSS_ADDR
+                     staging and wrap, NEXT and CURRENT read back, shared NEXT staging,
+                     COMMIT with bit 0 clear, refused NEXT write and COMMIT, sticky bits
+                     and their clear, Gaussian write refused during a build.
+build_time   R10     One build per pipe, (H, V) = (64, 64), (32, 8), (8, 32) and (4, 4),
+                     one after the other. The testbench measures each from the commit
+                     acknowledge to the built flag.
+grain                The partition alone: one copy of ``param.hex``, builds of banks 1
+                     and 6 from ``gauss.hex``, then two pictures (section 3.2).
+===========  ======  ===================================================================
+
+The sizes are listed below. Build cycles are the formula's, summed over the
+pipes, without D, and accesses count the script's register operations.
+
+=============  ========================  ========  ======  ============  ========
+Case           Rows (pipe 0 to 3)        Pictures  Builds  Build cycles  Accesses
+=============  ========================  ========  ======  ============  ========
+workload       3072, 2880, 3072, 2880    12        32      78,012        1,325
+stalls         0, 592, 680, 0            8         5       9,116         392
+pictures       0, 5328, 0, 0             4         3       7,364         351
+rebuild        0, 0, 12672, 0            5         14      26,844        812
+commit_race    488, 0, 0, 0              20        3       3,772         165
+stripes        2424, 0, 0, 0             6         4       7,072         243
+admission      0, 0, 0, 4896             3         6       8,616         358
+regs           none                      0         3       9,032         558
+build_time     none                      0         4       30,848        265
+grain          488 (partition)           2         2       2,228         none
+=============  ========================  ========  ======  ============  ========
+
+The workload case writes the whole Gaussian table. The other cases write only
+the words that their builds read, except regs and build_time, whose patterns
+are never read, so their builds may read words that were never written.
+
+3.1 Commit race
+---------------
+
+``regs.hex`` writes the table, commits set A with the rebuild mask of its
+banks 0 to 2, waits until they are built and ends, with the flag still set.
+The first picture takes A. ``setA.hex`` holds the same set with an empty
+rebuild mask, and ``setB.hex`` a set with the same banks, no rebuild and
+other bounds, scales, seed, shift and limits. The two differ only in set
+words 0, 8, 16, 28 and 29. NEXT writes are refused while the flag is set, so
+the testbench must see PIPE_STATUS[0] clear before it writes a set. Picture i
+must equal the rows of picture i in ``out0.hex`` if it used A and in
+``outB0.hex`` if it used B, which SETS_TAKEN tells.
+
+3.2 Partition case
+------------------
+
+The grain case drives ``fgs_grain`` alone. The testbench copies the 32 words
+of ``param.hex`` on ``param_*``, answers each ``gauss_req`` from
+``gauss.hex``, waits for ``stat_pic_ready`` and then sends ``in0.hex``. The
+rebuild mask names banks 1 and 6, and ``stat_sets_taken`` ends at 1.
+
+4 Regeneration
+==============
+
+The command ``python3 model/gen_cases.py`` rewrites every case folder and
+removes files that no case produces. It takes about two seconds and prints
+the sizes above. The random values come from a fixed-seed generator of the
+script's own, so two runs give identical files with any Python 3 version.
+``python3 model/gen_cases.py --check`` writes nothing and exits 1 when a
+case file on disk differs from what the model gives. The unit tests run with
+``python3 -m unittest model/test_model.py``.
+
+5 Points settled by the model
+=============================
+
+The specification leaves the points below open or states them twice in
+different ways. The model settles each one as given.
+
+#. Block k takes pattern columns from (ox + 8 (k mod 4)) mod 64, and the word
+   half is chosen with g = (ox/8 + (k mod 4)) mod 8, because the two
+   formulas of section 2.7 differ by 32 columns for k mod 8 >= 4 and only
+   the first keeps each area on one 32-column window.
+#. A block with no matching interval has grain 0, and its neighbours' deblock
+   filters against that 0, because no bank is named and the default bank
+   may be unbuilt.
+#. A picture start also starts a stripe (k restarts at 0), and the model
+   rejects a ``sop`` block while a stripe is still open.
+#. Before the first commit the current set is all zero, so its limits clip
+   every sample to 0. No case sends pixels before a commit.
+#. A refused NEXT write leaves the shared staging register unchanged, as the
+   interface specification's "without effect" is read to include it.
+#. A COMMIT write with bit 0 clear does nothing.
+#. NEXT and CURRENT live in the parameter table, whose contents survive
+   ``rst_n`` and are unknown after power-up, so no case reads a half before
+   writing it.
+#. PIPE_STATUS[1] (building) is set while a queued bank may be built, that is
+   unless it waits for the release of the current set.

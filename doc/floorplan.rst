@@ -1,0 +1,429 @@
+.. ==========================================================================
+.. floorplan.rst - floorplan, power grid and scan chains of both levels
+.. ==========================================================================
+
+==========================
+Midzor-FGS floorplan
+==========================
+
+1 Design
+========
+
+Midzor-FGS is laid out in two levels. The partition ``fgs_grain`` is placed
+and routed once, and its abstract and timing views are placed four times in
+the top ``fgs_top``, which also holds the shared tables, the pin slices and
+the test logic. The requirements on the outline, the strips, the layers and
+the grid are those of the specification (sections 5 and 6). This document
+derives the sizes, places and grids that meet them.
+
+All figures are in micrometres. Two grids recur. Heights and SRAM places
+are multiples of 2.16 um, the least common multiple of the 0.27 um row and
+the 0.048 um M4 pitch, so that rows and SRAM pins both stay on their grids.
+Widths and partition places are multiples of 0.432 um, the least common
+multiple of the 0.054 um site and the 0.048 um M5 pitch, so that every pin
+of a partition lands on a track of the top.
+
+The figures of this document come from the placement of the first
+synthesized netlists (43,926 cells in the partition, 6,987 in the top). The
+scripts derive every size from the netlist that they read, so the outline
+follows a new synthesis without edits.
+
+2 Partition fgs_grain
+=====================
+
+2.1 Size
+--------
+
+The core is sized for 63% utilization, counted as standard cells, taps and
+SRAMs over the core. The derivation is listed below.
+
+==============================  ===============  ======================================
+Item                            Value            Source
+==============================  ===============  ======================================
+standard cells after synthesis  6,727.8 um2      cell outlines of the netlist
+SRAMs                           14,044.8 um2     10 x 16.72 x 84.0
+taps and end caps               0.26% of core    2,836 cells of 0.029 um2
+core area needed                33,109 um2       (6,727.8 + 14,044.8) / (0.63 - 0.0026)
+core height for a 2:1 top       244.08 um        section 3.1, rounded up to 2.16
+core height for the SRAM stack  265.68 um        3 x 84.0 + 2 x 2.16 + 8.64, rounded up
+core height                     265.68 um        the larger of the two
+core width                      124.848 um       33,109 / 265.68, rounded up to 0.432
+core margin                     2.16 um          each side
+die                             129.168 x 270.0  core and margins
+utilization at floorplan        62.9%            taps included
+==============================  ===============  ======================================
+
+The stack of two bank rows and a transpose buffer sets the height. The
+8.64 um term keeps 32 rows of logic between the bank groups and the
+transpose buffers, beside the halos. A partition whose logic outgrows the
+SRAMs takes its height from section 3.1 instead, and the top then needs no
+more west column than planned.
+
+2.2 SRAM placement
+------------------
+
+The ten SRAMs are fakeram_256x128 (16.72 x 84.0 um), with all pins on M4
+along the left edge and obstructions on M1 to M4. They are found by master
+and by instance name (``*bank*`` and ``*tbuf*``, ordered by the index in
+the name). Their places are listed below, as the lower left corner of the
+placed outline.
+
+===============  ========  ==========  ======  ==========================================
+Instance         x         y           Orient  Place
+===============  ========  ==========  ======  ==========================================
+u_bank0          23.868    2.16        MY      west group, inner column, south
+u_bank1          23.868    86.16       MY      west group, inner column, north
+u_bank2          2.16      2.16        MY      west group, outer column, south
+u_bank3          2.16      86.16       MY      west group, outer column, north
+u_bank4          88.560    2.16        R0      east group, inner column, south
+u_bank5          88.560    86.16       R0      east group, inner column, north
+u_bank6          110.268   2.16        R0      east group, outer column, south
+u_bank7          110.268   86.16       R0      east group, outer column, north
+u_tbuf0          2.16      183.60      MY      north-west, outer column
+u_tbuf1          23.868    183.60      MY      north-west, inner column
+===============  ========  ==========  ======  ==========================================
+
+Every SRAM has its pins toward the blend datapath, which fills the 48.0 um
+between the inner columns. The outer columns face a 4.968 um channel
+between the columns of their group. Their pins rise to M5 in the channel
+and cross the inner SRAM on M6, over its M4 obstruction. The transpose
+buffers form a third pair in the north-west, beside the coefficient pins.
+The groups stand flush with the core's edges, since rows under 14 um beside
+a macro get no tap.
+
+2.3 Keep-outs and taps
+----------------------
+
+The keep-outs are listed below.
+
+========================================  ==========  ============================================
+Keep-out                                  Kind        Reason
+========================================  ==========  ============================================
+2.16 um halo round each SRAM              no rows     pin access, and the grid's M4 to M5 vias
+channel between the columns of a pair     hard        wires of the outer column's 267 pins only
+6.48 um band in front of each pin edge    soft        room for the pins' wires and the hold
+                                                      buffers of about 50 ps on each input
+========================================  ==========  ============================================
+
+The bands are soft because taps and end caps stand in them. Taps are
+placed at a distance of 25 um with end caps at every row end, and row
+pieces narrower than 14 um are removed.
+
+2.4 Pins
+--------
+
+All pins are on M5, 0.024 x 0.3 um, on M5 tracks. The pixel links,
+``stat_pic_ready`` and ``rst_n`` are on the south edge, all other pins on
+the north edge. Their order from west to east is listed below.
+
+======  ==================================================  ==================
+Edge    Pins in order                                       Span (x)
+======  ==================================================  ==================
+south   pix_in valid, ready, sop, eos, eop, comp[0],        47.1 to 62.4
+        comp[1], stat_pic_ready, data[0] to data[79]
+south   rst_n                                               64.5
+south   pix_out data[0] to data[79], valid, ready, sop,     66.7 to 82.1
+        eos, eop, comp[0], comp[1]
+north   gauss_req, gauss_addr, gauss_rvalid, gauss_rdata,   4.3 to 60.3
+        param_valid, param_addr, param_data
+north   clk                                                 64.4
+north   scan_en, scan_in, scan_out, the other stat pins     68.9 to 124.9
+======  ==================================================  ==================
+
+The input link lies west of the output link, as the top's input half lies
+west of its output half, and the bits of each link run least significant
+first, as at the top's pins. Two pins leave the north edge for timing.
+``stat_pic_ready`` gates the top's input slice, and the top's reset copy
+for a pipe resets that pipe's edge slices as well as the partition. Both
+slices stand in the south strip. On the north edge each path would run up
+past the partition and back, about 600 um, and the first placement of the
+top missed setup by 76 ps and 45 ps on them. So ``stat_pic_ready`` stands
+beside ``pix_in_ready``, and ``rst_n`` between the two links at the centre
+of the south edge. ``clk`` stands at the centre of the north edge. The
+table pins reach over the transpose buffers, whose obstructions end at M4,
+so that all 208 of them fit west of the clock pin.
+
+3 Top fgs_top
+=============
+
+3.1 Outline
+-----------
+
+The die is a 2:1 rectangle. Its height is set by the partitions and the
+two strips, and its width is twice the height. The derivation is listed
+below.
+
+===========================  ==============  ===========================================
+Item                         Value           Derivation
+===========================  ==============  ===========================================
+core margin                  2.16 um         each side
+south strip                  41.04 um        pin slices and repeaters, 19 x 2.16
+partition height             270.0 um        section 2.1
+north strip                  25.92 um        table buses and test logic, 12 x 2.16
+die height                   341.28 um       2 x 2.16 + 41.04 + 270.0 + 25.92
+die width                    682.56 um       2 x 341.28
+partition row                546.480 um      4 x 129.168 + 3 x 9.936
+west column                  131.760 um      682.56 - 2 x 2.16 - 546.480
+===========================  ==============  ===========================================
+
+The plan gives the west column 40 um. A partition of width w and height h
+meets that exactly when w = h / 2 + 17.108, the constant being
+(2 x 2.16 + 2 x 41.04 + 2 x 25.92 - 40 - 3 x 9.936) / 4. The partition's
+outline solves this for its core area first (section 2.1), and only the
+SRAM stack makes it taller. The west column takes up the difference, and
+it holds the register logic, the tables and the test clock divider.
+
+3.2 Partitions and tables
+-------------------------
+
+The places of the macros are listed below.
+
+==================  =========  ========  ======  ===================================
+Instance            x          y         Orient  Place
+==================  =========  ========  ======  ===================================
+u_grain0            133.920    43.20     R0      pipe 0, west end of the row
+u_grain1            273.024    43.20     R0      pipe 1
+u_grain2            412.128    43.20     R0      pipe 2
+u_grain3            551.232    43.20     R0      pipe 3, flush with the east core edge
+u_gauss_ram         2.16       254.88    MY      west column, flush with the north
+                                                 edge of the core
+u_bounds_ram        2.16       211.68    MY      west column, below the Gaussian table
+==================  =========  ========  ======  ===================================
+
+The channels between partitions are 9.936 um (23 x 0.432), with a hard
+placement blockage over each, so they carry wires only. The tables face
+east, toward the register logic, and stand below the register port's pins.
+The partitions are found by master (``fgs_grain``) and ordered by the index
+in their names, the tables by their masters.
+
+3.3 Pins
+--------
+
+All pins are on M5 at the die's edge. The pixel pins fill the south edge in
+the decoder fabric's order, listed below from west to east.
+
+=============  ==============================================================  ================
+Half           Order                                                           Span (x)
+=============  ==============================================================  ================
+input          control of pipes 0 to 3 (valid, ready, sop, eos, eop,           12.1 to 336.3
+               comp[0], comp[1]), then samples 0 to 7, each as pipes 0 to 3
+               in turn with bits least significant first
+output         samples 0 to 7, each as pipes 0 to 3 with bits least            346.2 to 670.5
+               significant first, then the control of pipes 0 to 3
+=============  ==============================================================  ================
+
+The 348 pins of each half stand about 0.93 um apart. The north edge holds,
+from west to east, the register port (``reg_*``), ``test_clk``,
+``test_mode``, ``scan_en`` and the top's own chains (``scan_in[64]`` to
+``scan_in[67]``, then ``scan_out[64]`` to ``scan_out[67]``), all over the
+west column. ``clk`` and ``rst_n`` stand at the centre of the north edge.
+Each partition's ``scan_in[16k]`` to ``scan_out[16k+15]`` stand straight
+above that partition's own scan pins.
+
+The floorplan writes the order of each level as ``pin_order.txt`` in the
+level's build folder, one line per pin with edge, layer, x, y and port, and
+places the pins from that file.
+
+4 Power grid
+============
+
+4.1 Partition
+-------------
+
+The partition's grid runs from the rails to M6, whose straps are the
+partition's supply pins. Its layers are listed below.
+
+=====  ==========  ========  ========  =======  ==========================================
+Layer  Direction   Width     Spacing   Pitch    Use
+=====  ==========  ========  ========  =======  ==========================================
+M1     horizontal  0.018     rows      0.54     rails on the rows
+M2     horizontal  0.018     rows      0.54     rails on the rows, joined to M1
+M5     vertical    0.120     0.072     5.4      straps over cells and SRAMs, vias to the
+                                                rails and to the SRAMs' M4 supply bars
+M6     horizontal  0.288     0.096     5.4      straps over the whole core, supply pins
+=====  ==========  ========  ========  =======  ==========================================
+
+Each SRAM's M4 supply bars meet every M5 strap that crosses it. M5 and M6
+straps take 4.4% and 10.7% of their layers, and the rest of M5 and M6
+carries signals, among them the outer SRAM columns' wires.
+
+4.2 Top
+-------
+
+The top's grid repeats the partition's layers over the strips and the west
+column, and adds a mesh on M7 to M9 over the whole die. M7 crosses every
+partition's M6 pins and joins them with V6 arrays. Its layers are listed
+below.
+
+=====  ==========  ========  ========  =======  ==============  ======================
+Layer  Direction   Width     Spacing   Pitch    Cut pitch       Use
+=====  ==========  ========  ========  =======  ==============  ======================
+M5     vertical    0.120     0.072     5.4                      top's own cells
+M6     horizontal  0.288     0.096     5.4      0.078 to M7     top's own cells
+M7     vertical    0.544     0.448     5.376    0.078 to M6     mesh, partition feeds
+M8     horizontal  1.600     1.100     5.4                      mesh
+M9     vertical    1.600     1.100     5.4      0.114 to M8     mesh, bumps
+=====  ==========  ========  ========  =======  ==============  ======================
+
+The grid tool's default V6 and V8 arrays break the kit's cut spacing, so
+the cut pitches are given. M8 and M9 straps of this length need 1.0 um of
+spacing, and 1.1 um is used. M8 and M9 carry no signal. M7 straps take 20%
+of M7, which the top also routes on. The platform gives M8 and M9 no
+resistance, so a drop analysis inside the flow needs ``set_layer_rc`` on
+both first, with the extraction rules' values (8.4e-3 and 8.9e-3). Sign-off
+uses the kit's own values.
+
+4.3 Bumps
+---------
+
+VDD and VSS bumps alternate on a 50 um checkerboard centred on the die,
+14 columns by 7 rows (49 of each net), with 16 um pads. A bump in column i
+and row j is VDD where i + j is even. Each bump feeds its net at the centre
+of every M9 strap of that net under its pad, two or three points a bump.
+The power stage writes the bumps as ``bumps.txt`` and the feed points as a
+``[power]`` table for sign-off (``power_sources.toml``) in the top's build
+folder.
+
+4.4 IR drop budget
+------------------
+
+The budget of the specification (section 6) is 1.8% of the supply for the
+top, from the bumps to the partitions' M6 straps, and 0.6% inside a
+partition, from its M6 straps to the cells. In the partition no cell is
+more than 2.7 um from an M6 strap, and each M6 strap is fed from M7 every
+5.376 um along its length, so the partition's share is spent almost
+wholly in the vias down to the rails. At the top, no point is more than 50 um
+from a bump of either net, and the M8 and M9 straps that carry the current
+there cover 59% of those layers. The drop itself is judged at sign-off from the workload's
+power, and this grid has not yet been through that check.
+
+5 Scan chains
+=============
+
+Every positive-edge flop without asynchronous set or reset (``DFFHQNx1``
+to ``x3``) becomes the scan flop of the same size and threshold (``SDFHx1``
+to ``x3``) after the power grid. Both have QN alone, so the function is
+kept and the chains invert at every stage. Flops whose clock comes from
+``test_clk`` alone (the test clock divider) stay off the chains.
+
+The chains are stitched after global placement. The flops are cut into
+equal strips from west to east, one chain each, and each chain runs south
+on the west half of its strip and back north on the east half, since the
+scan ports lie on the north edge. A two-stage synchronizer shifts as one
+element, first stage then second, so that no chain ends on a first stage.
+A reset synchronizer's first stage has no scan input of its own. Its scan
+mux input, tied low in the RTL, takes the chain. Where synthesis has folded
+that mux into an inverter of ``scan_en``, the stitch puts it back as an OR
+of the inverter and the chain. Every chain leaves through a buffer to its
+``scan_out`` port, and every scan enable hangs on ``scan_en``, which the
+placement's repair buffers.
+
+The chains are listed below.
+
+=========  =====================  ======  ========  ============  ============
+Level      Ports                  Chains  Flops     Per chain     Limit
+=========  =====================  ======  ========  ============  ============
+fgs_grain  scan_in/out[15:0]      16      11,588    724 or 725    1,200
+fgs_top    scan_in/out[67:64]     4       2,848     712           1,200
+=========  =====================  ======  ========  ============  ============
+
+The top's count holds 2,842 scan flops and the six flops of three reset
+synchronizers. The test clock divider's own reset synchronizer runs on
+``test_clk`` and stays off the chains. The stitch writes each level's
+chains as ``scan_chains.txt`` in its build folder.
+
+6 Placement
+===========
+
+6.1 Stages
+----------
+
+Each stage reads the last one's database and writes its own database and
+DEF in the level's build folder. The stages are listed below.
+
+=====================  ============================================================
+Stage                  Work
+=====================  ============================================================
+1_floorplan            outline, SRAMs or partitions, blockages, taps, pin order
+2_pdn                  power grid, and at the top the bumps and feed points
+3_scan_swap            plain flops to scan flops
+4_global_place         timing-driven global placement at the level's density
+5_scan_stitch          chains by location, ports and enables
+6_place                design repair, legalization, setup repair, report
+=====================  ============================================================
+
+Setup repair runs at the slow corner with the SDC's uncertainty, derates of
+5% early and late on cells and nets, 10% on the SRAMs' cell delays, and
+ideal clocks. New cells come from RVT and LVT only, since synthesis uses
+most of the SLVT allowance (25% of the cells) and repair may not add to
+it. The target density is 0.70 in the partition and 0.60 in the top.
+
+For the partition, the abstract LEF (``fgs_grain.lef``) closes every layer
+up to M6 over the die, and the Liberty views (``fgs_grain_slow.lib``,
+``_typical`` and ``_fast``) are written from the placed design, one corner
+a session, from the SDC without its ``set_driving_cell`` lines. With
+several corners loaded every view would take the slow clock-to-output, and
+the port driver's delay would be counted into every arc.
+
+6.2 Results
+-----------
+
+The results of the first placement are listed below. Placed cells leave
+out taps and end caps. Congestion is that of a trial global route on the
+placed design.
+
+===============================  ==============  ==============
+Figure                           fgs_grain       fgs_top
+===============================  ==============  ==============
+worst setup slack (ps)           0.9             13.2
+setup TNS (ps)                   0.0             0.0
+placed cells                     48,225          10,731
+cell area (um2)                  7,991.8         1,661.3
+registers                        11,588          2,860
+buffers                          1,928           3,747
+SLVT share                       0.5%            0.0%
+taps and end caps                2,836           7,984
+utilization                      66.7%           62.8%
+global route demand              14.3%           3.6%
+global route overflow            0               0
+===============================  ==============  ==============
+
+Both levels meet setup with ideal clocks and route globally without
+overflow. The partition's tightest paths run through the generator's
+lanes, and the top's through the input slices' ``ready`` and the output
+pins' ``valid``, where the interleaved pin order puts a pipe's pins up to
+300 um from its partition. Hold is left to the clock tree stage. The
+partition gains 4.2 points of utilization from scan (0.073 um2 a flop) and
+from repair buffers. On four threads the partition's six stages take
+about 30 s and its three timing views about 20 s, and the top's stages
+about 15 s.
+
+7 Checks
+========
+
+``flow/scripts/check_floorplan.tcl`` reads a stage's DEF and holds it and
+the flow's settings to this document. It runs on the floorplan and on the
+placed design, and fails on any of the items listed below.
+
+================================  =============================================================
+Item                              Rule
+================================  =============================================================
+settings                          top routing layer as in the level's limits, pin layer on or
+                                  under it, channel at most 12 um, 16 or 4 chains from
+                                  ``scan_in[0]`` or ``scan_in[64]``, at most 1,200 flops each
+start utilization                 63% +- 1 in the partition at the floorplan
+SLVT share                        at most 25% of the placed cells
+macros                            R0 or MY, SRAM pins off the core's edges, no cell in a halo
+partition SRAMs                   8 banks in the south, 2 buffers in the north, 4 columns
+                                  with 4 to 6 um channels, each bank facing the datapath
+top outline                       2:1, partitions in pipe order in one row, channels at most
+                                  12 um, strips of 38 to 42 and 23 to 27 um, tables west
+pins                              on M5, pixel pins south, others north but for the
+                                  partition's two south pins, ``clk`` and ``rst_n`` within 2 um
+                                  of their edge's centre, fabric order at the top
+power                             partition supply pins on M6 only, top grid up to M9, no
+                                  signal shape on M8 or M9
+chains                            each traced from ``scan_out`` to ``scan_in``, within the
+                                  limit, all scan flops on chains, no chain ending on a
+                                  first stage, every scan enable from ``scan_en``
+================================  =============================================================

@@ -1,0 +1,93 @@
+# ===========================================================================
+# flow.mk - floorplan to placement stages of both levels
+# ===========================================================================
+
+# The tools include gives pnr_run (SCRIPT, LOG), which runs an OpenROAD Tcl
+# script in batch with PNR_THREADS threads.
+
+FLOW_BUILD         ?= build
+FLOW_SDC_DIR       ?= constraints
+FLOW_PLACE_THREADS := $(or $(FLOW_PLACE_THREADS),$(PNR_THREADS),4)
+FLOW_LEVELS        := fgs_grain fgs_top
+FLOW_CORNERS       := slow typical fast
+OPENROAD           ?= openroad
+
+export FLOW_HOME
+
+FLOW_COMMON := flow/scripts/load.tcl flow/settings/common.tcl
+
+# level, script, log name
+flow_run = LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC_DIR)/$(1)_func.sdc \
+	FLOW_THREADS=$(PNR_THREADS) $(call pnr_run,flow/scripts/$(2).tcl,$(FLOW_BUILD)/$(1)/$(3).log) \
+	|| { tail -n 40 $(FLOW_BUILD)/$(1)/$(3).log; exit 1; }
+
+# Placement runs may take more threads (FLOW_PLACE_THREADS=8) on a quiet machine.
+$(FLOW_BUILD)/%/4_global_place.odb $(FLOW_BUILD)/%/6_place.odb: PNR_THREADS = $(FLOW_PLACE_THREADS)
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+$(FLOW_BUILD)/%/1_floorplan.odb: $(FLOW_BUILD)/%/synth.v $(FLOW_SDC_DIR)/%_func.sdc \
+		flow/scripts/floorplan.tcl flow/scripts/outline_%.tcl flow/scripts/pin_order.tcl \
+		flow/settings/%.tcl $(FLOW_COMMON)
+	$(call flow_run,$*,floorplan,1_floorplan)
+
+$(FLOW_BUILD)/%/2_pdn.odb: $(FLOW_BUILD)/%/1_floorplan.odb flow/scripts/pdn.tcl
+	$(call flow_run,$*,pdn,2_pdn)
+
+$(FLOW_BUILD)/%/3_scan_swap.odb: $(FLOW_BUILD)/%/2_pdn.odb flow/scripts/scan_swap.tcl flow/scripts/scan_common.tcl
+	$(call flow_run,$*,scan_swap,3_scan_swap)
+
+$(FLOW_BUILD)/%/4_global_place.odb: $(FLOW_BUILD)/%/3_scan_swap.odb flow/scripts/global_place.tcl
+	$(call flow_run,$*,global_place,4_global_place)
+
+$(FLOW_BUILD)/%/5_scan_stitch.odb: $(FLOW_BUILD)/%/4_global_place.odb flow/scripts/scan_stitch.tcl \
+		flow/scripts/scan_common.tcl
+	$(call flow_run,$*,scan_stitch,5_scan_stitch)
+
+$(FLOW_BUILD)/%/6_place.odb: $(FLOW_BUILD)/%/5_scan_stitch.odb flow/scripts/detail_place.tcl
+	$(call flow_run,$*,detail_place,6_place)
+
+# The top places the partition by its abstract and slow view.
+$(FLOW_BUILD)/fgs_top/1_floorplan.odb: $(FLOW_BUILD)/fgs_grain/fgs_grain.lef \
+	$(FLOW_BUILD)/fgs_grain/fgs_grain_slow.lib
+
+# ---------------------------------------------------------------------------
+# Partition views
+# ---------------------------------------------------------------------------
+$(FLOW_BUILD)/fgs_grain/fgs_grain.lef: $(FLOW_BUILD)/fgs_grain/6_place.odb flow/scripts/abstract.tcl
+	$(call flow_run,fgs_grain,abstract,7_abstract)
+
+$(FLOW_BUILD)/fgs_grain/fgs_grain_%.lib: $(FLOW_BUILD)/fgs_grain/6_place.odb flow/scripts/timing_view.tcl
+	FLOW_CORNER=$* $(call flow_run,fgs_grain,timing_view,7_timing_view_$*)
+
+# ---------------------------------------------------------------------------
+# Pictures and checks
+# ---------------------------------------------------------------------------
+$(FLOW_BUILD)/%/6_place.png: $(FLOW_BUILD)/%/6_place.odb flow/scripts/image.tcl
+	LEVEL=$* FLOW_BUILD=$(FLOW_BUILD) STAGE=6_place QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init -no_splash flow/scripts/image.tcl \
+		> $(FLOW_BUILD)/$*/6_place_image.log 2>&1 \
+		|| { tail -n 20 $(FLOW_BUILD)/$*/6_place_image.log; exit 1; }
+
+$(FLOW_BUILD)/%/check_floorplan_1_floorplan.txt: $(FLOW_BUILD)/%/1_floorplan.odb flow/scripts/check_floorplan.tcl
+	CHECK_STAGE=1_floorplan $(call flow_run,$*,check_floorplan,check_floorplan_1_floorplan)
+
+$(FLOW_BUILD)/%/check_floorplan_6_place.txt: $(FLOW_BUILD)/%/6_place.odb flow/scripts/check_floorplan.tcl
+	CHECK_STAGE=6_place $(call flow_run,$*,check_floorplan,check_floorplan_6_place)
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+.PHONY: flow-place flow-views flow-pictures flow-check $(addprefix flow-place-,$(FLOW_LEVELS))
+
+flow-place: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/6_place.odb)
+flow-place-fgs_grain: $(FLOW_BUILD)/fgs_grain/6_place.odb
+flow-place-fgs_top: $(FLOW_BUILD)/fgs_top/6_place.odb
+flow-views: $(FLOW_BUILD)/fgs_grain/fgs_grain.lef $(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/fgs_grain/fgs_grain_$(corner).lib)
+flow-pictures: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/6_place.png)
+flow-check: $(foreach level,$(FLOW_LEVELS),$(foreach stage,1_floorplan 6_place,$(FLOW_BUILD)/$(level)/check_floorplan_$(stage).txt))
+
+.PRECIOUS: $(FLOW_BUILD)/%/1_floorplan.odb $(FLOW_BUILD)/%/2_pdn.odb $(FLOW_BUILD)/%/3_scan_swap.odb \
+	$(FLOW_BUILD)/%/4_global_place.odb $(FLOW_BUILD)/%/5_scan_stitch.odb $(FLOW_BUILD)/%/6_place.odb \
+	$(FLOW_BUILD)/fgs_grain/fgs_grain_%.lib

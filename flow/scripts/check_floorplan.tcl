@@ -1,0 +1,474 @@
+# ===========================================================================
+# check_floorplan.tcl - hold a level to its floorplan and scan plan
+# ===========================================================================
+
+# Reads the DEF of one stage (CHECK_STAGE, default 6_place). The start
+# utilization is judged at the floorplan, the chains once they are stitched.
+
+set level       $::env(LEVEL)
+set build_root  [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
+set build_dir   $build_root/$level
+set check_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_place"}]
+set stage_def   [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/$check_stage.def"}]
+
+source flow/settings/common.tcl
+source flow/settings/$level.tcl
+
+set failures 0
+set lines {}
+proc judge {ok item detail} {
+    global failures lines
+    if {!$ok} { incr failures }
+    lappend lines [format "%-4s  %-36s %s" [expr {$ok ? "pass" : "FAIL"}] $item $detail]
+}
+
+# ---------------------------------------------------------------------------
+# Settings against the plan
+# ---------------------------------------------------------------------------
+set limits_file [open signoff/$level.limits.toml r]
+set limits_text [read $limits_file]
+close $limits_file
+if {![regexp {\ntop_layer\s*=\s*"(\w+)"} $limits_text -> limit_layer]} {
+    set limit_layer none
+}
+set flow_top [lindex $routing_layers end]
+set layer_number [string range $flow_top 1 end]
+judge [expr {$flow_top eq $limit_layer}] "settings: top routing layer" "$flow_top, limits file $limit_layer"
+judge [expr {$pin_layer in {M3 M5 M7} && [string range $pin_layer 1 end] <= $layer_number}] \
+    "settings: pin layer" $pin_layer
+judge [expr {$top_channel <= 12.0}] "settings: partition channel" "$top_channel um"
+judge [expr {$scan_max_length <= 1200}] "settings: chain limit" $scan_max_length
+if {$level eq "fgs_grain"} {
+    judge [expr {$core_utilization == 0.63}] "settings: start utilization" $core_utilization
+    set chain_plan {16 0}
+} else {
+    set chain_plan {4 64}
+}
+judge [expr {[list $scan_chain_count $scan_chain_first] eq $chain_plan}] "settings: chains" \
+    "$scan_chain_count from scan_in\[$scan_chain_first\]"
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+read_lef $tech_lef
+foreach lef $cell_lefs  { read_lef $lef }
+foreach lef $macro_lefs { read_lef $lef }
+foreach block_name $hardened_blocks {
+    read_lef $build_root/$block_name/$block_name.lef
+}
+read_def $stage_def
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set die_width   [expr {double([$die dx]) / $dbu}]
+set die_height  [expr {double([$die dy]) / $dbu}]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+proc box_of {inst} {
+    global dbu
+    set box [$inst getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+
+# ---------------------------------------------------------------------------
+# Utilization
+# ---------------------------------------------------------------------------
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} { continue }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} { lappend macros $inst }
+}
+set utilization [expr {100.0 * $used / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+if {$level eq "fgs_grain" && $check_stage eq "1_floorplan"} {
+    judge [expr {abs($utilization - 63.0) <= 1.0}] "start utilization" [format "%.1f %% (63 +- 1)" $utilization]
+} else {
+    judge [expr {$utilization <= 80.0}] "utilization" [format "%.1f %% (at most 80)" $utilization]
+}
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} { continue }
+    incr cells
+    if {[string match {*_ASAP7_75t_SL} $name]} { incr slvt }
+}
+set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
+judge [expr {$slvt_share <= $slvt_limit}] "SLVT share" [format "%.1f %% of %d cells (at most %.0f)" $slvt_share $cells $slvt_limit]
+
+# ---------------------------------------------------------------------------
+# Macros and keep-outs
+# ---------------------------------------------------------------------------
+# Pins face their logic: a macro's pin edge never lies on the core's edge.
+foreach inst $macros {
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    judge [expr {$orient in {R0 MY}}] "orientation $name" $orient
+    lassign [box_of $inst] x0 y0 x1 y1
+    if {[string match {fakeram*} [[$inst getMaster] getName]]} {
+        set edge_x [expr {$orient eq "MY" ? $x1 : $x0}]
+        judge [expr {abs($edge_x - $core_x0) > 1.0 && abs($edge_x - $core_x1) > 1.0}] \
+            "pins face logic $name" [format "pin edge at x %.2f" $edge_x]
+    }
+}
+
+# No standard cell inside a macro's halo.
+set intruders 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} { continue }
+    lassign [box_of $inst] cx0 cy0 cx1 cy1
+    foreach macro $macros {
+        lassign [box_of $macro] mx0 my0 mx1 my1
+        if {$cx1 > $mx0 - $macro_halo + 0.001 && $cx0 < $mx1 + $macro_halo - 0.001 &&
+            $cy1 > $my0 - $macro_halo + 0.001 && $cy0 < $my1 + $macro_halo - 0.001} {
+            incr intruders
+        }
+    }
+}
+judge [expr {$intruders == 0}] "macro keep-outs" "$intruders cells inside a halo of $macro_halo um"
+
+proc sorted_by_x {insts} {
+    return [lmap entry [lsort -real -index 0 [lmap inst $insts {list [lindex [box_of $inst] 0] $inst}]] {lindex $entry 1}]
+}
+
+if {$level eq "fgs_grain"} {
+    set banks {}
+    set tbufs {}
+    foreach inst $macros {
+        if {[string match $bank_pattern [$inst getName]]} { lappend banks $inst }
+        if {[string match $tbuf_pattern [$inst getName]]} { lappend tbufs $inst }
+    }
+    judge [expr {[llength $banks] == 8 && [llength $tbufs] == 2}] "SRAM count" \
+        "[llength $banks] banks, [llength $tbufs] transpose buffers"
+    set middle [expr {($core_y0 + $core_y1) / 2}]
+    set south 0
+    foreach inst $banks {
+        lassign [box_of $inst] x0 y0 x1 y1
+        if {($y0 + $y1) / 2 < $middle} { incr south }
+    }
+    judge [expr {$south == 8}] "banks in the south" "$south of 8"
+    set north 0
+    foreach inst $tbufs {
+        lassign [box_of $inst] x0 y0 x1 y1
+        if {($y0 + $y1) / 2 > $middle} { incr north }
+    }
+    judge [expr {$north == 2}] "transpose buffers in the north" "$north of 2"
+
+    # Four bank columns: two groups with a channel of about 5 um inside each
+    # and the datapath between them.
+    set columns [lsort -real -unique [lmap inst $banks {format %.3f [lindex [box_of $inst] 0]}]]
+    judge [expr {[llength $columns] == 4}] "bank columns" "[llength $columns]"
+    if {[llength $columns] == 4} {
+        set sram_width [expr {double([[[lindex $banks 0] getMaster] getWidth]) / $dbu}]
+        lassign $columns c0 c1 c2 c3
+        set west_channel [expr {$c1 - $c0 - $sram_width}]
+        set east_channel [expr {$c3 - $c2 - $sram_width}]
+        set datapath [expr {$c2 - $c1 - $sram_width}]
+        judge [expr {$west_channel >= 4.0 && $west_channel <= 6.0 && $east_channel >= 4.0 && $east_channel <= 6.0}] \
+            "group channels" [format "%.2f and %.2f um (about 5)" $west_channel $east_channel]
+        judge [expr {$datapath >= 0.3 * $die_width}] "datapath between groups" [format "%.1f um" $datapath]
+        foreach inst $banks {
+            set x [lindex [box_of $inst] 0]
+            set want [expr {$x < $die_width / 2 ? "MY" : "R0"}]
+            judge [expr {[$inst getOrient] eq $want}] "bank faces datapath [$inst getName]" [$inst getOrient]
+        }
+    }
+} else {
+    set partitions {}
+    set tables {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq $partition_master} { lappend partitions $inst } else { lappend tables $inst }
+    }
+    judge [expr {abs($die_width / $die_height - 2.0) < 0.001}] "die aspect" \
+        [format "%.3f x %.3f um" $die_width $die_height]
+    judge [expr {[llength $partitions] == 4}] "partitions" [llength $partitions]
+    set partitions [sorted_by_x $partitions]
+    set order [lmap inst $partitions {regexp -inline {\d+} [$inst getName]}]
+    judge [expr {[join $order ""] eq "0123"}] "partitions in pipe order" [join [lmap inst $partitions {$inst getName}]]
+    set row_y [lsort -unique [lmap inst $partitions {format %.3f [lindex [box_of $inst] 1]}]]
+    judge [expr {[llength $row_y] == 1}] "partitions in one row" "y $row_y"
+    set widest 0.0
+    for {set index 1} {$index < [llength $partitions]} {incr index} {
+        set gap [expr {[lindex [box_of [lindex $partitions $index]] 0] - [lindex [box_of [lindex $partitions $index-1]] 2]}]
+        set widest [expr {max($widest, $gap)}]
+    }
+    judge [expr {$widest <= 12.0}] "partition channels" [format "widest %.3f um (at most 12)" $widest]
+    lassign [box_of [lindex $partitions 0]] px0 py0 px1 py1
+    set south_strip [expr {$py0 - $core_y0}]
+    set north_strip [expr {$core_y1 - $py1}]
+    judge [expr {$south_strip >= 38.0 && $south_strip <= 42.0}] "south strip" [format "%.2f um (about 40)" $south_strip]
+    judge [expr {$north_strip >= 23.0 && $north_strip <= 27.0}] "north strip" [format "%.2f um (about 25)" $north_strip]
+    set west_tables 0
+    foreach inst $tables {
+        if {[lindex [box_of $inst] 2] <= $px0} { incr west_tables }
+    }
+    judge [expr {[llength $tables] == 2 && $west_tables == 2}] "tables in the west column" "$west_tables of [llength $tables]"
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+array set pin_x {}
+array set pin_edge {}
+set wrong_layer {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    set name [$bterm getName]
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0} {
+        set pin_edge($name) none
+        continue
+    }
+    set box [lindex [[lindex $bpins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    if {$layer ne $pin_layer} { lappend wrong_layer $name }
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set pin_x($name) $x
+    if {$y < 1.0} {
+        set pin_edge($name) south
+    } elseif {$y > $die_height - 1.0} {
+        set pin_edge($name) north
+    } else {
+        set pin_edge($name) side
+    }
+}
+judge [expr {[llength $wrong_layer] == 0}] "pin layer" "[llength $wrong_layer] off $pin_layer"
+
+set misplaced {}
+foreach name [array names pin_edge] {
+    set south [expr {[string match {pix_*} $name] || ([info exists south_status_ports] && $name in $south_status_ports)
+                     || ([info exists south_reset_ports] && $name in $south_reset_ports)}]
+    set want [expr {$south ? "south" : "north"}]
+    if {$pin_edge($name) ne $want} { lappend misplaced $name }
+}
+judge [expr {[llength $misplaced] == 0}] "pin sides" "[llength $misplaced] misplaced [lrange $misplaced 0 3]"
+
+foreach name {clk rst_n} {
+    set offset [expr {abs($pin_x($name) - $die_width / 2)}]
+    judge [expr {$offset <= 2.0}] "$name at the centre of its edge" [format "%.2f um off centre" $offset]
+}
+
+proc expected_order {names} {
+    global pin_x
+    set positions [lmap name $names {set pin_x($name)}]
+    return [expr {$positions eq [lsort -real $positions]}]
+}
+
+set link_control {valid ready sop eos eop comp[0] comp[1]}
+if {$level eq "fgs_grain"} {
+    set inputs [concat [lmap suffix $link_control {string cat pix_in_ $suffix}] $south_status_ports \
+        [lmap bit [lsort -integer [lmap name [array names pin_x pix_in_data*] {regexp -inline {\d+} $name}]] {string cat "pix_in_data\[$bit\]"}]]
+    set outputs [concat [lmap bit [lsort -integer [lmap name [array names pin_x pix_out_data*] {regexp -inline {\d+} $name}]] {string cat "pix_out_data\[$bit\]"}] \
+        [lmap suffix $link_control {string cat pix_out_ $suffix}]]
+    set expected [expr {87 + [llength $south_status_ports]}]
+    judge [expr {[llength $inputs] == $expected && [llength $outputs] == 87}] "link pins" "[llength $inputs] in, [llength $outputs] out"
+    judge [expr {[expected_order [concat $inputs $outputs]]}] "south pin order" "input link, then output link"
+} else {
+    set inputs {}
+    set outputs {}
+    for {set pipe 0} {$pipe < 4} {incr pipe} {
+        lappend inputs {*}[lmap suffix $link_control {string cat pix_in${pipe}_ $suffix}]
+    }
+    for {set sample 0} {$sample < 8} {incr sample} {
+        for {set pipe 0} {$pipe < 4} {incr pipe} {
+            for {set bit 0} {$bit < 10} {incr bit} {
+                lappend inputs "pix_in${pipe}_data\[[expr {10 * $sample + $bit}]\]"
+                lappend outputs "pix_out${pipe}_data\[[expr {10 * $sample + $bit}]\]"
+            }
+        }
+    }
+    for {set pipe 0} {$pipe < 4} {incr pipe} {
+        lappend outputs {*}[lmap suffix $link_control {string cat pix_out${pipe}_ $suffix}]
+    }
+    set missing [llength [lmap name [concat $inputs $outputs] {if {[info exists pin_x($name)]} continue; set name}]]
+    judge [expr {$missing == 0}] "fabric pins present" "$missing missing of [llength [concat $inputs $outputs]]"
+    if {$missing == 0} {
+        judge [expr {[expected_order [concat $inputs $outputs]]}] "south pin order" "fabric order, west to east"
+        judge [expr {$pin_x([lindex $inputs end]) < $die_width / 2 && $pin_x([lindex $outputs 0]) > $die_width / 2}] \
+            "inputs west, outputs east" "split at the centre"
+    }
+    set west_end [lindex [box_of [lindex $partitions 0]] 0]
+    set outside {}
+    foreach name [array names pin_x reg_*] {
+        if {$pin_x($name) > $west_end} { lappend outside $name }
+    }
+    judge [expr {[llength $outside] == 0}] "register port over the west column" "[llength $outside] beyond x $west_end"
+}
+
+# ---------------------------------------------------------------------------
+# Power layers
+# ---------------------------------------------------------------------------
+# M8 and M9 carry power only; a partition offers its supply on M6 pins.
+set signal_high 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] in {M8 M9}} { incr signal_high }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$bterm getSigType] ni {POWER GROUND} && [[$box getTechLayer] getName] in {M8 M9}} { incr signal_high }
+        }
+    }
+}
+judge [expr {$signal_high == 0}] "M8 and M9 for power only" "$signal_high signal shapes"
+
+set supply_layers {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { continue }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia]} { lappend supply_layers [[$wire getTechLayer] getName] }
+        }
+    }
+}
+set supply_layers [lsort -unique $supply_layers]
+if {![regexp {^[2-9]_} $check_stage]} {
+    judge 1 "power grid" "not built at $check_stage"
+} elseif {$level eq "fgs_grain"} {
+    set pin_layers {}
+    foreach net_name {VDD VSS} {
+        foreach bterm [[$block findNet $net_name] getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] { lappend pin_layers [[$box getTechLayer] getName] }
+            }
+        }
+    }
+    set pin_layers [lsort -unique $pin_layers]
+    judge [expr {$pin_layers eq "M6"}] "supply pins" "on $pin_layers"
+    judge [expr {[lindex [lsort $supply_layers] end] eq "M6"}] "grid top layer" [join $supply_layers]
+} else {
+    judge [expr {"M7" in $supply_layers && "M8" in $supply_layers && "M9" in $supply_layers}] \
+        "grid to M9" [join $supply_layers]
+}
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+# Each chain is traced back from its scan_out port through buffers and
+# inverters to the scan input of each flop in turn.
+proc source_of {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL"} { return NULL }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} { return NULL }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return $inst }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+proc is_flop {object} {
+    if {[catch {$object getMaster}]} { return 0 }
+    return [regexp {^(SDF|DFF)} [[$object getMaster] getName]]
+}
+
+# Scan predecessor of a flop: SI of a scan flop, D of a non-scan stage, or
+# of a mux ahead of one, the input that comes from a flop or a scan port.
+proc scan_predecessor {flop} {
+    if {[$flop findITerm SI] ne "NULL"} {
+        return [source_of [[$flop findITerm SI] getNet]]
+    }
+    set from [source_of [[$flop findITerm D] getNet]]
+    if {$from eq "NULL" || [is_flop $from] || [catch {$from getMaster}]} { return $from }
+    foreach iterm [$from getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set candidate [source_of [$iterm getNet]]
+        if {$candidate eq "NULL"} { continue }
+        if {[is_flop $candidate]} { return $candidate }
+        if {[catch {$candidate getMaster}] && [string match {scan_in*} [$candidate getName]]} { return $candidate }
+    }
+    return NULL
+}
+
+if {[regexp {^[5-9]_} $check_stage]} {
+    set scan_flops 0
+    foreach inst [$block getInsts] {
+        if {[string match {SDF*} [[$inst getMaster] getName]]} { incr scan_flops }
+    }
+    set chained 0
+    set lengths {}
+    set broken {}
+    set bad_ends {}
+    set chained_names [dict create]
+    for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+        set index [expr {$scan_chain_first + $chain}]
+        set port [$block findBTerm "scan_out\[$index\]"]
+        set head "scan_in\[$index\]"
+        set element [source_of [$port getNet]]
+        set length 0
+        set first 1
+        while {$element ne "NULL" && [is_flop $element]} {
+            set name [$element getName]
+            if {[dict exists $chained_names $name]} { set element NULL; break }
+            dict set chained_names $name 1
+            if {$first && [string match {*stage1*} $name]} { lappend bad_ends $name }
+            set first 0
+            incr length
+            set element [scan_predecessor $element]
+        }
+        if {$element eq "NULL" || [$element getName] ne $head} {
+            lappend broken $index
+        }
+        lappend lengths $length
+        incr chained $length
+    }
+    judge [expr {[llength $broken] == 0}] "chains from scan_in to scan_out" \
+        [expr {[llength $broken] ? "broken: $broken" : "$scan_chain_count traced"}]
+    judge [expr {[tcl::mathfunc::max {*}$lengths] <= $scan_max_length}] "chain lengths" \
+        "[tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] (at most $scan_max_length)"
+    set scan_chained 0
+    dict for {name value} $chained_names {
+        if {[string match {SDF*} [[[$block findInst $name] getMaster] getName]]} { incr scan_chained }
+    }
+    judge [expr {$scan_chained == $scan_flops}] "scan flops on chains" "$scan_chained of $scan_flops"
+    judge [expr {[llength $bad_ends] == 0}] "no chain ends on a first stage" "[llength $bad_ends] [lrange $bad_ends 0 3]"
+
+    set scan_en_net [[$block findBTerm scan_en] getNet]
+    set loose 0
+    foreach inst [$block getInsts] {
+        set enable [$inst findITerm SE]
+        if {$enable eq "NULL" || ![string match {SDF*} [[$inst getMaster] getName]]} { continue }
+        set from [source_of [$enable getNet]]
+        if {$from eq "NULL" || ![catch {$from getMaster}] || [$from getName] ne "scan_en"} { incr loose }
+    }
+    judge [expr {$loose == 0}] "scan enables from scan_en" "$loose elsewhere"
+}
+
+# ---------------------------------------------------------------------------
+# Verdict
+# ---------------------------------------------------------------------------
+set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$build_dir/check_floorplan_$check_stage.txt"}]
+set report [open $report_file w]
+puts $report "# $level at $check_stage"
+foreach line $lines {
+    puts $report $line
+    puts $line
+}
+close $report
+if {$failures > 0} {
+    error "$failures floorplan checks failed at $check_stage"
+}
+puts "all [llength $lines] floorplan checks passed at $check_stage"

@@ -1,0 +1,44 @@
+# ===========================================================================
+# timing_view.tcl - Liberty view of the placed partition at one corner
+# ===========================================================================
+
+# One corner a session: with several loaded, every view takes the slow
+# clock-to-output. The SDC is read without its set_driving_cell lines, which
+# would add the port driver's delay into every arc. Delays are nominal, since
+# the top's constraints derate the partition like any other cell.
+
+set level $::env(LEVEL)
+set build_root [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
+set sdc_source [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/${level}_func.sdc"}]
+set stage_corner $::env(FLOW_CORNER)
+set stage_input $build_root/$level/6_place.odb
+set stage_sdc $build_root/$level/view_$stage_corner.sdc
+
+# ---------------------------------------------------------------------------
+# Constraints without port drivers
+# ---------------------------------------------------------------------------
+set source_file [open $sdc_source r]
+set view_file [open $stage_sdc w]
+set dropping 0
+while {[gets $source_file line] >= 0} {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+        set dropping 1
+    }
+    if {!$dropping} {
+        puts $view_file $line
+    }
+    if {$dropping && ![regexp {\\\s*$} $line]} {
+        set dropping 0
+    }
+}
+close $source_file
+close $view_file
+
+source flow/scripts/load.tcl
+
+# ---------------------------------------------------------------------------
+# View
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+write_timing_model -library_name ${level}_$stage_corner -cell_name $level \
+    $build_dir/${level}_$stage_corner.lib

@@ -1,0 +1,73 @@
+# ===========================================================================
+# fgs_grain.tcl - partition settings by stage
+# ===========================================================================
+
+set hardened_blocks          {}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+set core_utilization         0.63
+set tap_distance             25.0
+set core_margin              $partition_core_margin
+
+# Taps and end caps at 25 um take this share of the core.
+set tap_share                0.0026
+
+# Three SRAM heights, a halo on each side of the gap and 32 rows of logic.
+set min_core_height          265.68
+
+set routing_layers           {M2 M6}
+set clock_layers             {M4 M6}
+set pin_layer                M5
+set pin_size                 {0.024 0.300}
+
+set sram_master              fakeram_256x128
+set bank_pattern             {*bank*}
+set tbuf_pattern             {*tbuf*}
+set macro_halo               2.16
+set sram_channel             4.968
+set pin_keepout_width        6.48
+
+set south_pin_gap            2.16
+
+# pic_ready gates the top's input slice, and the top's reset copy for a pipe
+# also resets that pipe's edge slices, both in the south strip. On the north
+# edge each would cross the die, so pic_ready joins the input link's pins
+# and rst_n stands between the two links.
+set south_status_ports       {stat_pic_ready}
+set south_reset_ports        {rst_n}
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set pdn_pin_layers           {M6}
+set pdn_rail_width           0.018
+set pdn_m5_width             0.120
+set pdn_m5_spacing           0.072
+set pdn_m5_pitch             5.400
+set pdn_m5_offset            0.300
+set pdn_m6_width             0.288
+set pdn_m6_spacing           0.096
+set pdn_m6_pitch             5.400
+set pdn_m6_offset            0.513
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_chain_count         16
+set scan_chain_first         0
+set scan_max_length          1200
+set scan_exclude_clock_ports {}
+set scan_exclude_instances   {}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density            0.70
+set setup_margin             0.0
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+set image_resolution         0.1

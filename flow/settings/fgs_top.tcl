@@ -1,0 +1,65 @@
+# ===========================================================================
+# fgs_top.tcl - top settings by stage
+# ===========================================================================
+
+set hardened_blocks          {fgs_grain}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+set tap_distance             25.0
+set core_margin              $top_core_margin
+
+set routing_layers           {M2 M7}
+set clock_layers             {M4 M7}
+set pin_layer                M5
+set pin_size                 {0.024 0.300}
+
+set partition_master         fgs_grain
+set gauss_master             fakeram_256x128
+set param_master             fakeram_256x64
+set macro_halo               2.16
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set pdn_rail_width           0.018
+set pdn_m5_width             0.120
+set pdn_m5_spacing           0.072
+set pdn_m5_pitch             5.400
+set pdn_m5_offset            0.300
+set pdn_m6_width             0.288
+set pdn_m6_spacing           0.096
+set pdn_m6_pitch             5.400
+set pdn_m6_offset            0.513
+set pdn_m7_width             0.544
+set pdn_m7_spacing           0.448
+set pdn_m7_pitch             5.376
+set pdn_m8_width             1.600
+set pdn_m8_spacing           1.100
+set pdn_m8_pitch             5.400
+set pdn_m9_width             1.600
+set pdn_m9_spacing           1.100
+set pdn_m9_pitch             5.400
+set bump_pitch               50.0
+set bump_size                16.0
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_chain_count         4
+set scan_chain_first         64
+set scan_max_length          1200
+set scan_exclude_clock_ports {test_clk}
+set scan_exclude_instances   {}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density            0.60
+set setup_margin             0.0
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+set image_resolution         0.25

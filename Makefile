@@ -1,0 +1,346 @@
+# ===========================================================================
+# Makefile - model cases, benches, synthesis, layout and sign-off
+# ===========================================================================
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+SHELL         := bash
+
+# ---------------------------------------------------------------------------
+# Threads and seeds
+# ---------------------------------------------------------------------------
+
+SYNTH_THREADS   ?= 8
+PNR_THREADS     ?= 4
+SIM_THREADS     ?= 4
+EQUIV_THREADS   ?= 4
+SIGNOFF_THREADS ?= 4
+SIM_SEED        ?= 1
+
+export TMPDIR := /tmp
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# RVT first, then LVT and SLVT; the slow corner for synthesis
+VT_TAGS      := R L SL
+SLOW_LIBS    := $(foreach vt,$(VT_TAGS), \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# DFFHQx4 and the falling-edge DFFLQx4 have no scan twin. Scan flops and
+# latches come only from the RTL or the scan step. The platform bars the
+# *xp* and *x1p* sizes for pin access.
+DONT_USE     := DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+
+# ---------------------------------------------------------------------------
+# Levels
+# ---------------------------------------------------------------------------
+
+BUILD        := build
+LEVELS       := fgs_grain fgs_top
+
+json_files    = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) files 2>/dev/null)
+json_bench    = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(1) $(2) 2>/dev/null)
+
+fgs_grain_SHORT  := grain
+fgs_grain_JSON   := designs/fgs_grain.json
+fgs_grain_MACROS := fakeram_256x128
+fgs_grain_BOXES  :=
+fgs_grain_CLOCKS := clk
+fgs_grain_PARAMS := $(if $(LANES),LANES=$(LANES))
+
+fgs_top_SHORT    := top
+fgs_top_JSON     := design.json
+fgs_top_MACROS   := fakeram_256x128 fakeram_256x64
+fgs_top_BOXES    := fgs_grain
+fgs_top_CLOCKS   := clk reg_clk test_clk
+fgs_top_PARAMS   :=
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# $(call content_stamp,FILES,WORDS) rewrites the target only when the
+# contents of FILES or the WORDS change. A stage that depends on the stamp
+# is redone after a change of content, never after a change of date alone.
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) && echo '$(strip $(2))'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Help
+# ---------------------------------------------------------------------------
+
+.PHONY: help
+help:
+	@echo "make cases          model cases into tests/cases (cases-check compares)"
+	@echo "make model-test     the model's unit tests"
+	@echo "make sim            the top's runs of tb/runs.txt"
+	@echo "make sim-grain      the partition's runs of tb/runs.txt"
+	@echo "make runs-check     design files' plusargs against tb/runs.txt"
+	@echo "make synth-grain    synthesis of fgs_grain (LANES=N BUILD=DIR for a study)"
+	@echo "make synth-top      synthesis of fgs_top, fgs_grain as a black box"
+	@echo "make flow-place     layout stages to placement (flow/flow.mk)"
+	@echo "make early          constraints of each level, on its latest layout or netlist"
+	@echo "make equiv          each level's last netlist against its RTL"
+	@echo "make power-sources  the top's bump feed points from its layout"
+	@echo "make lock           configurations and locked limits"
+	@echo "make ci             all that CI runs, in order"
+	@echo "make signoff        whole sign-off of fgs_grain, then fgs_top"
+
+# ---------------------------------------------------------------------------
+# Model
+# ---------------------------------------------------------------------------
+
+CASES_DIR := tests/cases
+
+.PHONY: cases cases-check model-test
+cases:
+	$(PYTHON) model/gen_cases.py --out $(CASES_DIR)
+
+# The committed cases must equal what the model writes
+cases-check:
+	$(PYTHON) model/gen_cases.py --check --out $(CASES_DIR)
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+
+# ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+
+SIM_DIR   := $(BUILD)/sim
+RUNS_FILE := tb/runs.txt
+
+# Kit cells that the RTL instantiates, and the benches' own SRAM models
+KIT_MODELS  := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SRAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+
+# The runs of one bench: the lines under its '# BENCH_TOP' heading
+bench_lines = awk -v bench=$(1) '/^\#/ { section = $$2; next } NF && section == bench' $(RUNS_FILE)
+
+# $(call bench_runs,LEVEL,BENCH_TOP,PERIOD_NS): one simulation for each run
+# of the bench; a run passes on BENCH PASS without BENCH FAIL
+define bench_runs
+@mkdir -p $(SIM_DIR)/$(1)
+@printf '%s\n' $(KIT_MODELS) $(SRAM_MODELS) $(call json_files,$($(1)_JSON)) \
+    $(call json_bench,$($(1)_JSON),files) > $(SIM_DIR)/$(1)/files.f
+@$(call bench_lines,$(2)) > $(SIM_DIR)/$(1)/runs.txt
+@status=0; count=0; \
+while IFS= read -r args; do \
+    count=$$((count + 1)); \
+    log=$(SIM_DIR)/$(1)/run$$count.log; \
+    if $(call sim_run,$(SIM_DIR)/$(1)/files.f,$(2),$$args +period_ns=$(3),$(SIM_SEED)) > $$log 2>&1 \
+       && grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+        echo "PASS $(2) $$args"; \
+    else \
+        echo "FAIL $(2) $$args ($$log)"; status=1; \
+    fi; \
+done < $(SIM_DIR)/$(1)/runs.txt; \
+if [ $$count -eq 0 ]; then echo "no run of $(2) in $(RUNS_FILE)"; status=1; fi; \
+exit $$status
+endef
+
+.PHONY: sim sim-grain runs-check
+sim:
+	$(call bench_runs,fgs_top,fgs_top_tb,0.7407)
+
+sim-grain:
+	$(call bench_runs,fgs_grain,fgs_grain_tb,0.7407)
+
+# Each design file lists exactly its bench's runs, in the order of the run list
+runs-check:
+	@for level in $(LEVELS); do \
+	    case $$level in fgs_top) json=$(fgs_top_JSON) ;; *) json=$(fgs_grain_JSON) ;; esac; \
+	    bench=$$($(PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $$json); \
+	    $(call bench_lines,$$bench) | $(PYTHON) -c 'import json,sys; \
+	    runs = sys.stdin.read().splitlines(); listed = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+	    sys.exit(0 if runs == listed else sys.argv[1] + ": plusargs differ from the runs of " + sys.argv[2] + " in $(RUNS_FILE)")' $$json $$bench \
+	        || exit 1; \
+	    echo "$$json: plusargs match $(RUNS_FILE)"; \
+	done
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# $(call synth_level,LEVEL): the run writes into build/synth/LEVEL/, and
+# synth.v and synth.sdc are replaced only when their contents change, so that
+# the layout stages behind them stand after a run that changed nothing
+define synth_level
+$(1)_RTL    = $$(call json_files,$$($(1)_JSON))
+$(1)_SDC    = constraints/$(1)_func.sdc
+$(1)_MLIBS  = $$(foreach macro,$$($(1)_MACROS),$(LIB_DIR)/$$(macro).lib)
+$(1)_MLEFS  = $$(foreach macro,$$($(1)_MACROS),$(LEF_DIR)/$$(macro).lef)
+$(1)_SYNTH_WORDS = top=$(1) filelist=$(BUILD)/synth/$(1)/rtl.f sdc=$$($(1)_SDC) \
+    out=$(BUILD)/synth/$(1) threads=$(SYNTH_THREADS) \
+    $$(addprefix lib=,$(SLOW_LIBS)) $$(addprefix macro_lib=,$$($(1)_MLIBS)) \
+    $$(addprefix lef=,$(TECH_LEF) $(CELL_LEFS) $$($(1)_MLEFS)) \
+    $$(addprefix param=,$$($(1)_PARAMS)) $$(addprefix blackbox=,$$($(1)_BOXES)) \
+    $$(foreach pattern,$(DONT_USE),'dont_use=$$(pattern)')
+
+$(BUILD)/synth/$(1)/synth.hash: FORCE
+	$$(call content_stamp,$$($(1)_RTL) $$($(1)_SDC) $(TOOLS_DIR)/synth.tcl,$$($(1)_SYNTH_WORDS) $$(shell $(synth_version)))
+
+$(BUILD)/synth/$(1)/done: $(BUILD)/synth/$(1)/synth.hash
+	@rm -f $$@ $(BUILD)/synth/$(1)/synth.v
+	@mkdir -p $(BUILD)/synth/$(1) $(BUILD)/$(1)
+	@printf '%s\n' $$($(1)_RTL) > $(BUILD)/synth/$(1)/rtl.f
+	@echo "synthesis of $(1)"
+	@$$(call synth_run,$$($(1)_SYNTH_WORDS)) > $(BUILD)/synth/$(1)/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/synth/$(1)/synth.log; exit 1; }
+	@$$(call synth_summary,$(BUILD)/synth/$(1)/synth.log)
+	@cmp -s $(BUILD)/synth/$(1)/synth.v $(BUILD)/$(1)/synth.v \
+	    || cp $(BUILD)/synth/$(1)/synth.v $(BUILD)/$(1)/synth.v
+	@cmp -s $$($(1)_SDC) $(BUILD)/$(1)/synth.sdc || cp $$($(1)_SDC) $(BUILD)/$(1)/synth.sdc
+	@touch $$@
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/synth/$(1)/done
+	@test -f $$@ || cp $(BUILD)/synth/$(1)/synth.v $$@
+
+$(BUILD)/$(1)/synth.sdc: $(BUILD)/synth/$(1)/done
+	@test -f $$@ || cp $$($(1)_SDC) $$@
+
+.PHONY: synth-$$($(1)_SHORT)
+synth-$$($(1)_SHORT): $(BUILD)/$(1)/synth.v
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
+
+.PHONY: synth
+synth: synth-grain synth-top
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+-include flow/flow.mk
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# The last netlist of a level: that of its latest layout stage, else the
+# synthesized one
+last_def  = $(or $(wildcard $(BUILD)/$(1)/final.def),$(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.def))))
+box_lefs  = $(foreach box,$($(1)_BOXES),$(BUILD)/$(box)/$(box).lef)
+
+define equiv_level
+.PHONY: equiv-$$($(1)_SHORT)
+equiv-$$($(1)_SHORT): $(BUILD)/$(1)/synth.v
+	@mkdir -p $(BUILD)/synth/$(1)/equiv
+	@printf '%s\n' $$($(1)_RTL) > $(BUILD)/synth/$(1)/equiv/rtl.f
+	@netlist=$(BUILD)/$(1)/synth.v; def='$$(call last_def,$(1))'; \
+	if [ -n "$$$$def" ]; then \
+	    netlist=$(BUILD)/synth/$(1)/equiv/layout.v; \
+	    $$(call pnr_def2v,$(TECH_LEF) $(CELL_LEFS) $$($(1)_MLEFS) $$(call box_lefs,$(1)),$$$$def,$$$$netlist) \
+	        || { echo "no netlist from $$$$def"; exit 1; }; \
+	fi; \
+	echo "equivalence of $(1): $$$$netlist"; \
+	$$(call equiv_run,top=$(1) netlist=$$$$netlist filelist=$(BUILD)/synth/$(1)/equiv/rtl.f \
+	    stages=$(BUILD)/synth/$(1)/stages work=$(BUILD)/synth/$(1)/equiv threads=$(EQUIV_THREADS) \
+	    $$(addprefix clock=,$$($(1)_CLOCKS)) $$(addprefix lib=,$(SLOW_LIBS)) \
+	    $$(addprefix macro_lib=,$$($(1)_MLIBS)) $$(addprefix blackbox=,$$($(1)_BOXES)) \
+	    $$(addprefix param=,$$($(1)_PARAMS)) remove_port=scan_out constant=scan_en=0)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))
+
+.PHONY: equiv
+equiv: equiv-grain equiv-top
+
+# ---------------------------------------------------------------------------
+# Bump feed points
+# ---------------------------------------------------------------------------
+
+# The top's configuration carries the feed points that the power stage
+# writes, so that it reads without a layout. power-sources copies them in,
+# and power-sources-check holds the two equal.
+POWER_SOURCES := $(BUILD)/fgs_top/power_sources.toml
+TOP_CONFIG    := signoff/fgs_top.toml
+
+.PHONY: power-sources power-sources-check
+power-sources: $(POWER_SOURCES)
+	@$(PYTHON) -c 'import sys; \
+	config = open(sys.argv[1]).read(); built = open(sys.argv[2]).read(); \
+	head = "[power]\n"; assert built.startswith(head), "no [power] table in " + sys.argv[2]; \
+	start = config.index("sources.VDD = ["); \
+	open(sys.argv[1], "w").write(config[:start] + built[len(head):])' $(TOP_CONFIG) $(POWER_SOURCES)
+	@echo "$(TOP_CONFIG): feed points from $(POWER_SOURCES)"
+
+power-sources-check: $(POWER_SOURCES)
+	@$(PYTHON) -c 'import sys, tomllib; \
+	ours = tomllib.load(open(sys.argv[1], "rb"))["power"]["sources"]; \
+	built = tomllib.load(open(sys.argv[2], "rb"))["power"]["sources"]; \
+	sys.exit(0 if ours == built else sys.argv[1] + ": feed points differ from " + sys.argv[2] + " (make power-sources)")' \
+	    $(TOP_CONFIG) $(POWER_SOURCES)
+	@echo "$(TOP_CONFIG): feed points match the layout"
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# --early takes the latest placed DEF of a level, else its netlist
+early_input = $(or $(call last_def,$(1)),$(BUILD)/$(1)/synth.v)
+
+.PHONY: lock early early-grain early-top signoff signoff-grain signoff-top
+
+lock:
+	$(SIGNOFF) validate signoff/fgs_grain.toml
+	$(SIGNOFF) validate signoff/fgs_top.toml
+	$(SIGNOFF) lock
+
+early-grain: $(BUILD)/fgs_grain/synth.v
+	$(call signoff_early,signoff/fgs_grain.toml,$(call early_input,fgs_grain))
+
+early-top: $(BUILD)/fgs_top/synth.v
+	$(call signoff_early,signoff/fgs_top.toml,$(call early_input,fgs_top))
+
+early: early-grain early-top
+
+signoff-grain:
+	$(call signoff_run,signoff/fgs_grain.toml)
+
+signoff-top: power-sources-check
+	$(call signoff_run,signoff/fgs_top.toml)
+
+# The top's levels check needs the partition's whole run first.
+signoff:
+	$(MAKE) signoff-grain
+	$(MAKE) signoff-top
+
+# ---------------------------------------------------------------------------
+# CI
+# ---------------------------------------------------------------------------
+
+CI_STEPS := lock runs-check model-test cases-check sim sim-grain synth-grain synth-top early equiv
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -332,7 +332,33 @@ signoff:
 # CI
 # ---------------------------------------------------------------------------
 
-CI_STEPS := lock runs-check model-test cases-check sim sim-grain synth-grain synth-top early equiv
+# Sign-off's function checks, each level in a folder of its own so that a
+# later whole run keeps its report
+.PHONY: bench-signoff bench-signoff-grain bench-signoff-top formal
+
+bench-signoff-grain:
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci_fgs_grain \
+	    --only lock,design,bench,mutants signoff/fgs_grain.toml
+
+bench-signoff-top:
+	$(SIGNOFF) run -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci_fgs_top \
+	    --only lock,design,bench,mutants signoff/fgs_top.toml
+
+bench-signoff: bench-signoff-grain bench-signoff-top
+
+# Bounded proofs of the rebuild control and the test clock divider
+formal:
+	@mkdir -p $(BUILD)/formal
+	@for proof in $(wildcard tests/formal/*.sby); do \
+	    name=$$(basename $$proof .sby); \
+	    echo "proof $$name"; \
+	    ( cd tests/formal && sby -f --prefix ../../$(BUILD)/formal/$$name $$name.sby ) \
+	        > $(BUILD)/formal/$$name.log 2>&1 \
+	        || { grep -E 'DONE|failed|Assert' $(BUILD)/formal/$$name.log | tail -n 20; exit 1; }; \
+	done
+
+CI_STEPS := lock runs-check model-test cases-check formal sim-grain sim bench-signoff \
+            synth-grain flow-place flow-check early equiv
 
 .PHONY: ci
 ci:

@@ -25,27 +25,53 @@ flow_run = LEVEL=$(1) FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC_DIR)/$(1)_fun
 $(FLOW_BUILD)/%/4_global_place.odb $(FLOW_BUILD)/%/6_place.odb: PNR_THREADS = $(FLOW_PLACE_THREADS)
 
 # ---------------------------------------------------------------------------
+# Stage inputs
+# ---------------------------------------------------------------------------
+
+# Each stage depends on a stamp of its scripts and settings, which changes
+# only with their content, so a fresh checkout beside an old build folder
+# redoes only the stages whose inputs changed.
+FLOW_STAGES := 1_floorplan 2_pdn 3_scan_swap 4_global_place 5_scan_stitch 6_place
+FLOW_VIEWS  := abstract timing_view check_floorplan
+
+flow_inputs_1_floorplan    = $(FLOW_SDC_DIR)/$(1)_func.sdc flow/scripts/floorplan.tcl \
+                             flow/scripts/outline_$(1).tcl flow/scripts/pin_order.tcl flow/settings/$(1).tcl
+flow_inputs_2_pdn          = flow/scripts/pdn.tcl flow/settings/$(1).tcl
+flow_inputs_3_scan_swap    = flow/scripts/scan_swap.tcl flow/scripts/scan_common.tcl flow/settings/$(1).tcl
+flow_inputs_4_global_place = flow/scripts/global_place.tcl flow/settings/$(1).tcl
+flow_inputs_5_scan_stitch  = flow/scripts/scan_stitch.tcl flow/scripts/scan_common.tcl flow/settings/$(1).tcl
+flow_inputs_6_place        = flow/scripts/detail_place.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
+flow_inputs_abstract       = flow/scripts/abstract.tcl
+flow_inputs_timing_view    = flow/scripts/timing_view.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc
+flow_inputs_check_floorplan = flow/scripts/check_floorplan.tcl flow/settings/$(1).tcl
+
+define flow_stamp_rule
+$(FLOW_BUILD)/$(1)/$(2).inputs: FORCE
+	$$(call content_stamp,$$(call flow_inputs_$(2),$(1)) $(FLOW_COMMON),$(1) $(2))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES) $(FLOW_VIEWS), \
+    $(eval $(call flow_stamp_rule,$(level),$(stage)))))
+
+# ---------------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------------
-$(FLOW_BUILD)/%/1_floorplan.odb: $(FLOW_BUILD)/%/synth.v $(FLOW_SDC_DIR)/%_func.sdc \
-		flow/scripts/floorplan.tcl flow/scripts/outline_%.tcl flow/scripts/pin_order.tcl \
-		flow/settings/%.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/%/1_floorplan.odb: $(FLOW_BUILD)/%/synth.v $(FLOW_BUILD)/%/1_floorplan.inputs
 	$(call flow_run,$*,floorplan,1_floorplan)
 
-$(FLOW_BUILD)/%/2_pdn.odb: $(FLOW_BUILD)/%/1_floorplan.odb flow/scripts/pdn.tcl
+$(FLOW_BUILD)/%/2_pdn.odb: $(FLOW_BUILD)/%/1_floorplan.odb $(FLOW_BUILD)/%/2_pdn.inputs
 	$(call flow_run,$*,pdn,2_pdn)
 
-$(FLOW_BUILD)/%/3_scan_swap.odb: $(FLOW_BUILD)/%/2_pdn.odb flow/scripts/scan_swap.tcl flow/scripts/scan_common.tcl
+$(FLOW_BUILD)/%/3_scan_swap.odb: $(FLOW_BUILD)/%/2_pdn.odb $(FLOW_BUILD)/%/3_scan_swap.inputs
 	$(call flow_run,$*,scan_swap,3_scan_swap)
 
-$(FLOW_BUILD)/%/4_global_place.odb: $(FLOW_BUILD)/%/3_scan_swap.odb flow/scripts/global_place.tcl
+$(FLOW_BUILD)/%/4_global_place.odb: $(FLOW_BUILD)/%/3_scan_swap.odb $(FLOW_BUILD)/%/4_global_place.inputs
 	$(call flow_run,$*,global_place,4_global_place)
 
-$(FLOW_BUILD)/%/5_scan_stitch.odb: $(FLOW_BUILD)/%/4_global_place.odb flow/scripts/scan_stitch.tcl \
-		flow/scripts/scan_common.tcl
+$(FLOW_BUILD)/%/5_scan_stitch.odb: $(FLOW_BUILD)/%/4_global_place.odb $(FLOW_BUILD)/%/5_scan_stitch.inputs
 	$(call flow_run,$*,scan_stitch,5_scan_stitch)
 
-$(FLOW_BUILD)/%/6_place.odb: $(FLOW_BUILD)/%/5_scan_stitch.odb flow/scripts/detail_place.tcl
+$(FLOW_BUILD)/%/6_place.odb: $(FLOW_BUILD)/%/5_scan_stitch.odb $(FLOW_BUILD)/%/6_place.inputs
 	$(call flow_run,$*,detail_place,6_place)
 
 # The top places the partition by its abstract and slow view.
@@ -55,10 +81,10 @@ $(FLOW_BUILD)/fgs_top/1_floorplan.odb: $(FLOW_BUILD)/fgs_grain/fgs_grain.lef \
 # ---------------------------------------------------------------------------
 # Partition views
 # ---------------------------------------------------------------------------
-$(FLOW_BUILD)/fgs_grain/fgs_grain.lef: $(FLOW_BUILD)/fgs_grain/6_place.odb flow/scripts/abstract.tcl
+$(FLOW_BUILD)/fgs_grain/fgs_grain.lef: $(FLOW_BUILD)/fgs_grain/6_place.odb $(FLOW_BUILD)/fgs_grain/abstract.inputs
 	$(call flow_run,fgs_grain,abstract,7_abstract)
 
-$(FLOW_BUILD)/fgs_grain/fgs_grain_%.lib: $(FLOW_BUILD)/fgs_grain/6_place.odb flow/scripts/timing_view.tcl
+$(FLOW_BUILD)/fgs_grain/fgs_grain_%.lib: $(FLOW_BUILD)/fgs_grain/6_place.odb $(FLOW_BUILD)/fgs_grain/timing_view.inputs
 	FLOW_CORNER=$* $(call flow_run,fgs_grain,timing_view,7_timing_view_$*)
 
 # ---------------------------------------------------------------------------
@@ -70,10 +96,10 @@ $(FLOW_BUILD)/%/6_place.png: $(FLOW_BUILD)/%/6_place.odb flow/scripts/image.tcl
 		> $(FLOW_BUILD)/$*/6_place_image.log 2>&1 \
 		|| { tail -n 20 $(FLOW_BUILD)/$*/6_place_image.log; exit 1; }
 
-$(FLOW_BUILD)/%/check_floorplan_1_floorplan.txt: $(FLOW_BUILD)/%/1_floorplan.odb flow/scripts/check_floorplan.tcl
+$(FLOW_BUILD)/%/check_floorplan_1_floorplan.txt: $(FLOW_BUILD)/%/1_floorplan.odb $(FLOW_BUILD)/%/check_floorplan.inputs
 	CHECK_STAGE=1_floorplan $(call flow_run,$*,check_floorplan,check_floorplan_1_floorplan)
 
-$(FLOW_BUILD)/%/check_floorplan_6_place.txt: $(FLOW_BUILD)/%/6_place.odb flow/scripts/check_floorplan.tcl
+$(FLOW_BUILD)/%/check_floorplan_6_place.txt: $(FLOW_BUILD)/%/6_place.odb $(FLOW_BUILD)/%/check_floorplan.inputs
 	CHECK_STAGE=6_place $(call flow_run,$*,check_floorplan,check_floorplan_6_place)
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,98 @@
+// ===========================================================================
+// top_edge.v - pixel input and output slices of one pipe
+// ===========================================================================
+
+module top_edge (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        sync_n,
+    input  wire        scan_en,
+    input  wire        pin_in_valid,
+    output wire        pin_in_ready,
+    input  wire        pin_in_sop,
+    input  wire        pin_in_eos,
+    input  wire        pin_in_eop,
+    input  wire [1:0]  pin_in_comp,
+    input  wire [79:0] pin_in_data,
+    output wire        pin_out_valid,
+    input  wire        pin_out_ready,
+    output wire        pin_out_sop,
+    output wire        pin_out_eos,
+    output wire        pin_out_eop,
+    output wire [1:0]  pin_out_comp,
+    output wire [79:0] pin_out_data,
+    output wire        grain_in_valid,
+    input  wire        grain_in_ready,
+    output wire        grain_in_sop,
+    output wire        grain_in_eos,
+    output wire        grain_in_eop,
+    output wire [1:0]  grain_in_comp,
+    output wire [79:0] grain_in_data,
+    input  wire        grain_out_valid,
+    output wire        grain_out_ready,
+    input  wire        grain_out_sop,
+    input  wire        grain_out_eos,
+    input  wire        grain_out_eop,
+    input  wire [1:0]  grain_out_comp,
+    input  wire [79:0] grain_out_data,
+    input  wire        pic_ready
+);
+
+    // -----------------------------------------------------------------------
+    // Picture admission
+    // -----------------------------------------------------------------------
+
+    // Rows are counted modulo 8 as the partition counts them, so sop and
+    // eop act here only on the rows where the partition honours them.
+    reg  [2:0] row;
+    reg        between;
+    wire       accept = pin_in_valid & pin_in_ready;
+
+    wire picture_end   = accept & pin_in_eop & (row == 3'd7);
+    wire picture_start = accept & pin_in_sop & (row == 3'd0);
+    wire between_next  = picture_end | (between & ~picture_start);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            row     <= 3'd0;
+            between <= 1'b1;
+        end else begin
+            if (accept)
+                row <= row + 3'd1;
+            between <= between_next;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Slices
+    // -----------------------------------------------------------------------
+
+    top_edge_slice u_in (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (sync_n),
+        .scan_en   (scan_en),
+        .admit     (~between_next | pic_ready),
+        .in_valid  (pin_in_valid),
+        .in_ready  (pin_in_ready),
+        .in_row    ({pin_in_sop, pin_in_eos, pin_in_eop, pin_in_comp, pin_in_data}),
+        .out_valid (grain_in_valid),
+        .out_ready (grain_in_ready),
+        .out_row   ({grain_in_sop, grain_in_eos, grain_in_eop, grain_in_comp, grain_in_data})
+    );
+
+    top_edge_slice u_out (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .enable    (sync_n),
+        .scan_en   (scan_en),
+        .admit     (1'b1),
+        .in_valid  (grain_out_valid),
+        .in_ready  (grain_out_ready),
+        .in_row    ({grain_out_sop, grain_out_eos, grain_out_eop, grain_out_comp, grain_out_data}),
+        .out_valid (pin_out_valid),
+        .out_ready (pin_out_ready),
+        .out_row   ({pin_out_sop, pin_out_eos, pin_out_eop, pin_out_comp, pin_out_data})
+    );
+
+endmodule

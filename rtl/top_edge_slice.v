@@ -1,0 +1,83 @@
+// ===========================================================================
+// top_edge_slice.v - pixel row register slice with skid entry
+// ===========================================================================
+
+module top_edge_slice (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        enable,
+    input  wire        scan_en,
+    input  wire        admit,
+    input  wire        in_valid,
+    output wire        in_ready,
+    input  wire [84:0] in_row,
+    output wire        out_valid,
+    input  wire        out_ready,
+    output wire [84:0] out_row
+);
+
+    reg         head_valid;
+    reg         skid_valid;
+    reg  [1:0]  skid_select;
+    reg         ready;
+    reg  [84:0] head_row;
+    reg  [84:0] skid_row;
+    wire        head_clk;
+    wire        skid_clk;
+
+    // enable is low from the moment a reset asserts, so that nothing moves
+    // in the cycles before the pipelined reset arrives.
+    assign in_ready  = ready & enable;
+    assign out_valid = head_valid & enable;
+    assign out_row   = head_row;
+
+    wire push      = in_valid & in_ready;
+    wire pop       = out_valid & out_ready;
+    wire head_free = ~head_valid | pop;
+    wire head_load = head_free & (skid_valid | push);
+    wire skid_load = push & ~head_free;
+
+    // ready is registered, so it is cleared one row before the slice is
+    // full. The skid entry takes the row that moves in that cycle.
+    wire skid_next = skid_valid ? ~head_free : skid_load;
+
+    // skid_select holds two copies of skid_valid, each driving the head
+    // multiplexer of one half of the row, which keeps that load off the
+    // enable paths.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_valid  <= 1'b0;
+            skid_valid  <= 1'b0;
+            skid_select <= 2'b00;
+            ready       <= 1'b0;
+        end else begin
+            head_valid  <= ~head_free | skid_valid | push;
+            skid_valid  <= skid_next;
+            skid_select <= {2{skid_next}};
+            ready       <= ~skid_next & admit;
+        end
+    end
+
+    fgs_clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      (head_load),
+        .test_enable (scan_en),
+        .gclk        (head_clk)
+    );
+
+    fgs_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_load),
+        .test_enable (scan_en),
+        .gclk        (skid_clk)
+    );
+
+    always @(posedge head_clk) begin
+        head_row[84:43] <= skid_select[1] ? skid_row[84:43] : in_row[84:43];
+        head_row[42:0]  <= skid_select[0] ? skid_row[42:0] : in_row[42:0];
+    end
+
+    always @(posedge skid_clk)
+        skid_row <= in_row;
+
+endmodule

@@ -1,0 +1,75 @@
+// ===========================================================================
+// top_reset.v - reset synchronizers and partition reset pipelines
+// ===========================================================================
+
+module top_reset (
+    input  wire       core_clk,
+    input  wire       port_clk,
+    input  wire       rst_n,
+    input  wire       reg_rst_n,
+    input  wire       test_mode,
+    input  wire       scan_en,
+    output wire       core_sync_n,
+    output wire       port_sync_n,
+    output wire       core_port_sync_n,
+    output wire       core_rst_n,
+    output wire [3:0] grain_rst_n
+);
+
+    // -----------------------------------------------------------------------
+    // Synchronizers
+    // -----------------------------------------------------------------------
+
+    // scan_in of every synchronizer is tied low here. The flow connects each
+    // to its point on a top-level scan chain.
+    fgs_reset_sync u_core_sync (
+        .clk       (core_clk),
+        .arst_n    (rst_n),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
+        .scan_in   (1'b0),
+        .rst_n     (core_sync_n)
+    );
+
+    fgs_reset_sync u_port_sync (
+        .clk       (port_clk),
+        .arst_n    (reg_rst_n),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
+        .scan_in   (1'b0),
+        .rst_n     (port_sync_n)
+    );
+
+    // rst_n in the port domain, so that the register port acknowledges
+    // nothing from the moment a core reset asserts.
+    fgs_reset_sync u_core_port_sync (
+        .clk       (port_clk),
+        .arst_n    (rst_n),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
+        .scan_in   (1'b0),
+        .rst_n     (core_port_sync_n)
+    );
+
+    // -----------------------------------------------------------------------
+    // Core reset pipelines
+    // -----------------------------------------------------------------------
+
+    // Every copy has the same two stages, so the top's own logic and the
+    // four partitions leave reset on the same clock edge.
+    reg       core_stage1;
+    reg       core_stage2;
+    reg [3:0] grain_stage1;
+    reg [3:0] grain_stage2;
+
+    always @(posedge core_clk) begin
+        core_stage1  <= core_sync_n;
+        core_stage2  <= core_stage1;
+        grain_stage1 <= {4{core_sync_n}};
+        grain_stage2 <= grain_stage1;
+    end
+
+    assign core_rst_n  = core_stage2;
+    assign grain_rst_n = grain_stage2;
+
+endmodule

@@ -196,17 +196,8 @@ module grain_blend (
         .rdata (bank_rdata[7])
     );
 
-    // The checks start after the first reset, because a random start state
-    // can show any pair of enables before reset has acted.
-    reg checks_on;
-
     always @(posedge clk) begin
-        if (!rst_n)
-            checks_on <= 1'b1;
-    end
-
-    always @(posedge clk) begin
-        if (rst_n && checks_on) begin
+        if (rst_n) begin
             assert (!(|(gen_write & read_enable)))
                 else $error("grain_blend: bank %b written by the generator while read", gen_write & read_enable);
             assert (!(adv && read_busy && sel_any && gen_owns[sel_bank]))

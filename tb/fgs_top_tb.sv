@@ -1418,7 +1418,10 @@ module fgs_top_tb;
     // Reset sequences
     // =======================================================================
 
+    // The design's own assertions judge state that only reset defines, so
+    // they are held off from a random start until the first reset has acted.
     task automatic power_up();
+        $assertoff;
         rst_n     = 1'b0;
         reg_rst_n = 1'b0;
         fork
@@ -1434,6 +1437,7 @@ module fgs_top_tb;
             end
         join
         clk_cycles(8);
+        $asserton;
         xcheck_on = 1;
         ports_on  = 1;
     endtask

@@ -32,7 +32,8 @@ divider and the reset synchronizers. Ports, registers and the order of events
 at the ports are given in the interface specification (doc/interface.rst).
 
 The only sizing parameter is ``LANES``, the number of multiply lanes in each
-pattern generator (default 24, accepted range 8 to 28).
+pattern generator (accepted range 8 to 28). It is built at 28, the value
+that brings the placed partition nearest its estimate (section 7).
 
 2 Function
 ==========
@@ -173,7 +174,8 @@ The lanes take outputs in order across line boundaries, so a build takes
     ceil(64H / LANES) V + ceil(4096 / LANES) H + D
 
 cycles, where D is at most 64. At 24 lanes the worst case (H = V = 64) is
-21,888 + D cycles, and eight such patterns take about 175,000 cycles.
+21,888 + D cycles, and eight such patterns take about 175,000 cycles. At the
+28 lanes built, the worst case is 18,816 + D cycles.
 
 2.6 Block mean and interval lookup
 ----------------------------------
@@ -476,7 +478,10 @@ The requirement's sizes are placed cells (67,000 per partition and 25,000
 for the top). SRAM hold buffers, the clock tree and repair add about 20%
 after synthesis, so a partition should synthesize near 55,000 cells.
 ``LANES`` is set from the first synthesis and corrected at the first
-placement; both counts are kept in the run records (runs/).
+placement; both counts are kept in the run records (runs/). Each lane costs
+about 730 synthesized cells, and the partition synthesizes to about 45,000
+cells at 28 lanes, the top of the accepted range. The partition therefore
+stays below its estimate, and 28 lanes is the value nearest to it.
 
 8 Verification
 ==============

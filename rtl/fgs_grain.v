@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module fgs_grain #(
-    parameter LANES = 24
+    parameter LANES = 28
 ) (
     input  wire         clk,
     input  wire         rst_n,

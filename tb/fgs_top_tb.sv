@@ -19,7 +19,8 @@ module fgs_top_tb;
     localparam longint      POLL_LIMIT    = 200000;
     localparam longint      ACK_LIMIT     = 200000;
     localparam logic [31:0] ID_VALUE      = 32'h4647_5331;
-    localparam int          LANES         = 24;
+    // multiply lanes of the generator as built (+lanes=N for another)
+    int                     lanes         = 28;
 
     // register map
     localparam logic [11:0] A_ID         = 12'h000;
@@ -1056,7 +1057,7 @@ module fgs_top_tb;
                 desc = b % 2 == 0 ? next_mirror[p*64 + 48 + 2*(b/2)] : next_mirror[p*64 + 49 + 2*(b/2)];
                 h = 4 * (desc[3:0] + 1);
                 v = 4 * (desc[7:4] + 1);
-                base += ceil_div(64 * h, LANES) * v + ceil_div(4096, LANES) * h;
+                base += ceil_div(64 * h, lanes) * v + ceil_div(4096, lanes) * h;
                 banks++;
             end
         if (bt_pending[p])
@@ -1993,6 +1994,7 @@ module fgs_top_tb;
             case_name = test_name == "resets" ? "stripes" : test_name;
         if (!$value$plusargs("cases=%s", cases_root))
             cases_root = "tests/cases";
+        void'($value$plusargs("lanes=%d", lanes));
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         if (!$value$plusargs("period_ns=%f", period_ns))

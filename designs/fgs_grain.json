@@ -29,9 +29,10 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=full",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2"
+      "+test=full +case=grain",
+      "+test=backpressure +seed=1 +case=grain",
+      "+test=full +case=grain_sets_a",
+      "+test=backpressure +seed=2 +case=grain_sets_b"
     ]
   },
   "spec": "doc/plan.rst",

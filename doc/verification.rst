@@ -91,12 +91,13 @@ File              Digits      Content
 ``setA.hex``      8           commit_race only: the 64 NEXT halves of set A
 ``setB.hex``      8           commit_race only: the 64 NEXT halves of set B
 ``build.hex``     3           build_time only: one build per pipe, section 2.3
-``param.hex``     16          grain only: the 32 set words, word 0 first
-``gauss.hex``     32          grain only: the 256 Gaussian table words
+``param.hex``     16          partition cases: the sets, 32 words each, section 2.3
+``commits.hex``   10          partition cases: when each set is copied, section 2.3
+``gauss.hex``     32          partition cases: the 256 Gaussian table words
 ================  ==========  ==================================================
 
 Every top-level case has all eight row files. A pipe without traffic has only
-the end line.
+the end line. A partition case has ``in0.hex`` and ``out0.hex`` only.
 
 2.1 Register script
 -------------------
@@ -148,8 +149,33 @@ pipe have the same length and the same bits 87:80.
 
 ``setA.hex`` and ``setB.hex`` hold the NEXT window in address order. Data
 line i (from 0, after the comment line) is the value for B+i, so line 2w
-holds bits 31:0 and line 2w+1 bits 63:32 of set word w. ``param.hex`` holds one 64-bit set word a line and ``gauss.hex`` one
-128-bit table word a line, address 0 first.
+holds bits 31:0 and line 2w+1 bits 63:32 of set word w. ``gauss.hex`` holds
+one 128-bit table word a line, address 0 first.
+
+``param.hex`` holds the sets of a partition case in the order of their
+copies, one 64-bit set word a line: data lines 32k to 32k+31 are words 0 to 31
+of set k. A comment line names each set. ``commits.hex`` holds one 40-bit
+line for each set, laid out as below.
+
+======  ===================================================================
+Bits    Field
+======  ===================================================================
+15:0    anchor: rows of picture j-1 that move before the copy starts, or
+        0xFFFF to start it once every output row of picture j-1 has left
+31:16   picture j, the first picture that takes the set (0 for set 0)
+32      ``stat_pic_ready`` must be low 4 cycles after the flag rises
+33      ``stat_pic_ready`` must be high 4 cycles after the flag rises
+34      ``stat_building`` must stay low from the flag's rise until the first
+        row of the last block of picture j-1 has moved
+39:35   zero
+======  ===================================================================
+
+The model sets bit 32 when the set uses a bank of its own rebuild mask, and
+bit 33 when every bank that the set uses is built and none is queued. It sets
+bit 34 when the current set uses every bank of the mask, no earlier build can
+still run and at least 160 rows separate the anchor from the last block, so
+that the copy ends well before the release even with source gaps. The
+comment line above each data line repeats the fields in words.
 
 A ``build.hex`` data line is a 12-bit word with the bank in bits 11:8, vcode
 in bits 7:4 and hcode in bits 3:0, one line per pipe in pipe order. The comment line above each word gives H, V and the cycle
@@ -177,48 +203,67 @@ SETS_TAKEN unchanged.
 
 The cases are listed below, with the review item that each one answers.
 
-===========  ======  ===================================================================
-Case         Review  Coverage
-===========  ======  ===================================================================
-workload     R3      All four pipes at full rate, three back-to-back pictures each of
-                     4:2:0 stripes of 8 to 32 blocks, full Gaussian table, 16 and more
-                     intervals. A second set per pipe, equal to the first but rebuilding
-                     banks 4 to 7, is committed during the first picture, so the
-                     generators build while every pipe blends.
-stalls       R1      Pipes 1 and 2, four short pictures each with one set. The output
-                     does not depend on timing, so the testbench adds back-pressure and
-                     source gaps.
-pictures     R3      Pipe 1, sets A, B and A' that differ in bounds, scales, seeds,
-                     shift and limits, each committed during the picture before. B
-                     rebuilds bank 5, which A does not use, so its first picture waits
-                     at the pin. A' uses banks built for A and B.
-rebuild      R4      Pipe 2, five pictures and four commits whose masks name banks that
-                     the current set uses, banks that only the new set uses and banks
-                     that neither uses. A Gaussian write during a build is refused
-                     (STATUS[0] set, cleared by writing 1, GAUSS_ADDR unchanged) and
-                     later patterns read the unchanged word. Sets use banks whose
-                     descriptor they do not hold.
-commit_race  R2      Pipe 0, 20 pictures of one stripe of 2 to 4 blocks. The testbench
-                     issues the commits (section 3.1).
-stripes              Pipe 0, stripes of 1, 2, 4, 5, 9 and 10 blocks in 4:2:0 and planar
-                     order, up to ten stripes of a component (three bands), comp 3, a
-                     one-block picture, a picture that starts with chroma, and comp
-                     values on rows 1 to 7 that differ from row 0.
-admission    R3      Pipe 3. The set committed during each picture rebuilds banks that
-                     the picture uses, so the next picture waits at the pin until the
-                     builds end. PIPE_STATUS shows those banks unbuilt and pic_ready low
-                     during the picture.
-regs         R6      Register map without pixel traffic: reset values (ID, GAUSS_ADDR,
-                     STATUS, PIPE_STATUS, SETS_TAKEN), unmapped addresses, GAUSS_ADDR
-                     staging and wrap, NEXT and CURRENT read back, shared NEXT staging,
-                     COMMIT with bit 0 clear, refused NEXT write and COMMIT, sticky bits
-                     and their clear, Gaussian write refused during a build.
-build_time   R10     One build per pipe, (H, V) = (64, 64), (32, 8), (8, 32) and (4, 4),
-                     one after the other. The testbench measures each from the commit
-                     acknowledge to the built flag.
-grain                The partition alone: one copy of ``param.hex``, builds of banks 1
-                     and 6 from ``gauss.hex``, then two pictures (section 3.2).
-===========  ======  ===================================================================
+============  ======  ===================================================================
+Case          Review  Coverage
+============  ======  ===================================================================
+workload      R3      All four pipes at full rate, three back-to-back pictures each of
+                      4:2:0 stripes of 8 to 32 blocks, full Gaussian table, 16 and more
+                      intervals. Pipe 0, whose builds are the longest, has its first set
+                      written ahead of the table and committed right after it, and the
+                      four first sets are committed before any is polled. A second set
+                      per pipe, equal to the first but rebuilding banks 4 to 7, is
+                      committed during the first picture, so the generators build while
+                      every pipe blends.
+stalls        R1      Pipes 1 and 2, four short pictures each with one set. The output
+                      does not depend on timing, so the testbench adds back-pressure and
+                      source gaps.
+pictures      R3      Pipe 1, sets A, B and A' that differ in bounds, scales, seeds,
+                      shift and limits, each committed during the picture before. B
+                      rebuilds bank 5, which A does not use, so its first picture waits
+                      at the pin. A' uses banks built for A and B.
+rebuild       R4      Pipe 2, five pictures and four commits whose masks name banks that
+                      the current set uses, banks that only the new set uses and banks
+                      that neither uses. A Gaussian write during a build is refused
+                      (STATUS[0] set, cleared by writing 1, GAUSS_ADDR unchanged) and
+                      later patterns read the unchanged word. Sets use banks whose
+                      descriptor they do not hold.
+commit_race   R2      Pipe 0, 20 pictures of one stripe of 2 to 4 blocks. The testbench
+                      issues the commits (section 3.1).
+stripes               Pipe 0, stripes of 1, 2, 4, 5, 9 and 10 blocks in 4:2:0 and planar
+                      order, up to ten stripes of a component (three bands), comp 3, a
+                      one-block picture, a picture that starts with chroma, and comp
+                      values on rows 1 to 7 that differ from row 0.
+admission     R3      Pipe 3. The set committed during each picture rebuilds banks that
+                      the picture uses, so the next picture waits at the pin until the
+                      builds end. PIPE_STATUS shows those banks unbuilt and pic_ready low
+                      during the picture.
+regs          R6      Register map without pixel traffic: reset values (ID, GAUSS_ADDR,
+                      STATUS, PIPE_STATUS, SETS_TAKEN), unmapped addresses, GAUSS_ADDR
+                      staging and wrap, NEXT and CURRENT read back, shared NEXT staging,
+                      COMMIT with bit 0 clear, refused NEXT write and COMMIT, sticky bits
+                      and their clear, Gaussian write refused during a build.
+build_time    R10     One build per pipe, (H, V) = (64, 64), (32, 8), (8, 32) and (4, 4),
+                      one after the other. The testbench measures each from the commit
+                      acknowledge to the built flag.
+grain                 The partition alone (section 3.2), five sets and seven pictures.
+                      All eight banks are built, with H and V from 4 to 64, and used.
+                      Every component has 16 intervals, with blocks on and beside each
+                      bound, counts below and above 16, overlapping and inverted
+                      intervals, shifts 0, 3, 5, 6 and 8, and narrow limits. Pictures
+                      are 4:2:0 and planar with two bands of a component, stripes of 1
+                      to 40 blocks, a one-block picture and one that starts with
+                      chroma, with full-range samples. Later sets rebuild banks that
+                      the current set uses and banks that it does not, copied inside a
+                      picture and after one.
+grain_sets_a          The partition alone, 37 sets copied inside pictures. Each set's
+                      rebuild mask names the seven banks that the current set names in
+                      one interval slot alone, so no build may start before the release,
+                      and the set uses them, so the next picture waits for pic_ready.
+                      Over both halves every bank is the only one named in every slot
+                      once. Four sets have counts below 16 and name their rebuilt bank
+                      only past the count, so pic_ready stays high.
+grain_sets_b          The second half of the slot schedule of grain_sets_a, 29 sets.
+============  ======  ===================================================================
 
 The sizes are listed below. Build cycles are the formula's, summed over the
 pipes, without D, and accesses count the script's register operations.
@@ -235,12 +280,15 @@ stripes        2424, 0, 0, 0             6         4       7,072         243
 admission      0, 0, 0, 4896             3         6       8,616         358
 regs           none                      0         3       9,032         558
 build_time     none                      0         4       30,848        265
-grain          488 (partition)           2         2       2,228         none
+grain          9056 (partition)          7         16      58,512        none
+grain_sets_a   11136 (partition)         37        208     164,040       none
+grain_sets_b   8544 (partition)          29        204     162,144       none
 =============  ========================  ========  ======  ============  ========
 
-The workload case writes the whole Gaussian table. The other cases write only
-the words that their builds read, except regs and build_time, whose patterns
-are never read, so their builds may read words that were never written.
+The workload case writes the whole Gaussian table. The other top-level cases
+write only the words that their builds read, except regs and build_time, whose
+patterns are never read, so their builds may read words that were never
+written. The partition cases serve the whole table.
 
 3.1 Commit race
 ---------------
@@ -255,19 +303,47 @@ the testbench must see PIPE_STATUS[0] clear before it writes a set. Picture i
 must equal the rows of picture i in ``out0.hex`` if it used A and in
 ``outB0.hex`` if it used B, which SETS_TAKEN tells.
 
-3.2 Partition case
-------------------
+3.2 Partition cases
+-------------------
 
-The grain case drives ``fgs_grain`` alone. The testbench copies the 32 words
-of ``param.hex`` on ``param_*``, answers each ``gauss_req`` from
-``gauss.hex``, waits for ``stat_pic_ready`` and then sends ``in0.hex``. The
-rebuild mask names banks 1 and 6, and ``stat_sets_taken`` ends at 1.
+The partition cases drive ``fgs_grain`` alone. The testbench answers each
+``gauss_req`` from ``gauss.hex`` after a random 3 to 8 cycles, copies set 0 on
+``param_*`` after reset and then sends ``in0.hex``. Set k is copied once its
+anchor has passed and ``stat_next_valid`` is low, one word a cycle or with
+random gaps, and ``stat_sets_taken`` must then equal k. Four cycles after the
+flag rises, the banks of the set's rebuild mask must read unbuilt on
+``stat_built`` and ``stat_pic_ready`` must meet bits 32 and 33 of the set's
+line. The first row of every picture is held until the copies due before it
+have ended and ``stat_pic_ready`` is high, as the top's input slice holds it.
+At the end every output row must have arrived, every bank named in a rebuild
+mask must be built with ``stat_building`` low, ``stat_pic_ready`` high and
+``stat_next_valid`` low, and ``stat_sets_taken`` must equal the number of
+sets.
+
+The runs are listed below. Full-rate runs also check every block's latency
+against 26 cycles (the specification's limit, section 3.3, less the top's two
+slices) and the rate of every picture of 256 rows or more over its middle
+three quarters.
+
+=================================================  =============================
+Run                                                Flow
+=================================================  =============================
+``+test=full +case=grain``                         full rate
+``+test=backpressure +seed=1 +case=grain``         source gaps, back-pressure
+``+test=full +case=grain_sets_a``                  full rate
+``+test=backpressure +seed=2 +case=grain_sets_b``  source gaps, back-pressure
+=================================================  =============================
+
+The four runs take about 6 seconds together in Verilator, most of it in the
+400 builds of the grain_sets cases. Each pair of bank and slot is checked by
+one rebuild of that bank, so the 384 pairs cost 384 builds, and the schedule
+is split between the two cases.
 
 4 Regeneration
 ==============
 
 The command ``python3 model/gen_cases.py`` rewrites every case folder and
-removes files that no case produces. It takes about two seconds and prints
+removes files that no case produces. It takes about six seconds and prints
 the sizes above. The random values come from a fixed-seed generator of the
 script's own, so two runs give identical files with any Python 3 version.
 ``python3 model/gen_cases.py --check`` writes nothing and exits 1 when a

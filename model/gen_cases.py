@@ -479,10 +479,20 @@ def case_workload():
     ]
     pictures = [[picture(rng, layout) for layout in layouts[p]] for p in range(4)]
 
+    # Pipe 0 has the longest builds, so its set is written ahead of the
+    # table and committed as soon as the table holds every word.
+    case.note("pipe 0: first set")
+    case.write_set(0, first[0])
     case.note("Gaussian table")
     case.load_table(table)
+    case.commit(0)
+    for p in range(1, 4):
+        case.note("pipe %d: first set" % p)
+        case.write_set(p, first[p])
+        case.commit(p)
+    case.note("builds of the first sets")
     for p in range(4):
-        setup_pipe(case, p, first[p])
+        case.wait_built(p)
 
     case.note("streams; second sets build banks 4 to 7 while every pipe blends")
     case.start()
@@ -925,32 +935,362 @@ def case_build_time():
     return case
 
 
+# --------------------------------------------------------------------------
+# Partition cases
+# --------------------------------------------------------------------------
+
+# A commits.hex line holds the picture before which a set is copied, the
+# rows of the picture before it that move ahead of the copy, and the checks
+# that follow the flag's rise.
+COPY_AFTER_OUTPUT = 0xFFFF
+CHECK_NOT_READY   = 1 << 32
+CHECK_READY       = 1 << 33
+CHECK_QUIET       = 1 << 34
+
+# A quiet check needs this many rows between the copy's anchor and the
+# picture's last block, so that the copy lands well before the release
+# even when the source and the copy both run with gaps.
+QUIET_ROWS  = 160
+FULL_LIMITS = (0, 1023, 0, 1023)
+SLOTS       = 48
+
+
+def spaced_ranges(rng, count=16):
+    """Disjoint ranges with gaps between them, in random slot order."""
+    points = set()
+    while len(points) < 2 * count:
+        points.add(rng.below(1024))
+    points = sorted(points)
+    return rng.shuffle([(points[2 * i], points[2 * i + 1]) for i in range(count)])
+
+
+def grain_scale(rng, shift):
+    if rng.chance(6):
+        return 0
+    unit = 1 << shift
+    return clip(rng.range(unit // 2, 3 * unit), 1, 255)
+
+
+def slot_set(rng, owners, counts, shift, builds, mask=None, base=None, seed=None,
+             limits=FULL_LIMITS, overlaps=0, inverted=0):
+    """A set whose interval in slot 16c+i names bank owners[16c+i].
+
+    Every slot gets bounds, also beyond the count, so that blocks can show
+    that those intervals never match.  `overlaps` intervals are widened over
+    their neighbours and `inverted` ones get lower above upper.
+    """
+    words = list(base) if base else [rng.word(64) for _ in range(32)]
+    for c in range(3):
+        ranges = spaced_ranges(rng)
+        for _ in range(overlaps):
+            i = rng.below(16)
+            lower, upper = ranges[i]
+            ranges[i] = (max(lower - rng.range(20, 120), 0), min(upper + rng.range(20, 120), 1023))
+        for _ in range(inverted):
+            i = rng.below(16)
+            ranges[i] = ranges[i][::-1]
+        for i, (lower, upper) in enumerate(ranges):
+            value = pack_interval(lower, upper, grain_scale(rng, shift), owners[16 * c + i],
+                                  rng.below(2))
+            set_half(words, 8 * c + i // 2, i & 1, value)
+    words = with_descriptors(rng, words, builds)
+    if mask is None:
+        mask = sum(1 << b for b in builds)
+    seed = rng.word(16) if seed is None else seed
+    words[28] = pack_control(seed, shift, counts, mask, words[28] >> 43)
+    words[29] = pack_limits(*limits, reserved=words[29] >> 40)
+    return words
+
+
+def spread_owners(rng, banks):
+    """48 slot owners that name every bank of `banks` at least once."""
+    owners = list(banks) + [rng.choice(banks) for _ in range(SLOTS - len(banks))]
+    return rng.shuffle(owners)
+
+
+def mean_targets(param, component):
+    """Means at and beside every bound, with the sum's low bits at the edge
+    that a one-count change of the sum would cross."""
+    targets = []
+    for interval in param.intervals[component]:
+        for mean, residue in ((interval.lower, 0), (interval.lower - 1, 63),
+                              (interval.upper, 63), (interval.upper + 1, 0)):
+            if 0 <= mean <= 1023:
+                targets.append((mean, 0 if mean == 1023 else residue))
+    return targets
+
+
+def mean_block(rng, mean, residue, spread):
+    """8x8 samples around `mean` whose sum is exactly 64 mean + residue."""
+    samples = [clip(mean + rng.range(-spread, spread), 0, 1023) for _ in range(64)]
+    excess = sum(samples) - (64 * mean + residue)
+    order = rng.shuffle(list(range(64)))
+    while excess:
+        share = -(-abs(excess) // 64)
+        for i in order:
+            if excess > 0:
+                change = min(share, excess, samples[i])
+                samples[i] -= change
+                excess -= change
+            elif excess < 0:
+                change = min(share, -excess, 1023 - samples[i])
+                samples[i] += change
+                excess += change
+    return [samples[8 * i:8 * i + 8] for i in range(8)]
+
+
+def grain_picture(rng, layout, param, stray_comp=False):
+    """Picture whose blocks mostly sit on the bounds of the set `param`."""
+    queues = [rng.shuffle(mean_targets(param, c)) for c in range(3)]
+    rows = []
+    for s, (comp, blocks) in enumerate(layout):
+        for b in range(blocks):
+            queue = queues[min(comp, 2)]
+            if queue and rng.chance(75):
+                mean, residue = queue.pop()
+            else:
+                mean = rng.below(1024)
+                residue = 0 if mean == 1023 else rng.below(64)
+            kind = rng.below(10)
+            spread = rng.range(2, 40) if kind < 7 else (rng.range(100, 300) if kind < 9 else 1023)
+            samples = mean_block(rng, mean, residue, spread)
+            for i in range(8):
+                sop = int(s == 0 and b == 0 and i == 0)
+                eos = int(b == blocks - 1 and i == 7)
+                eop = int(eos and s == len(layout) - 1)
+                code = comp if i == 0 or not stray_comp else rng.below(4)
+                rows.append(Row(pack_samples(samples[i]), code, eop, eos, sop))
+    return rows
+
+
+class PartitionStream:
+    """Pictures and set copies of the partition testbench, run on the model."""
+
+    def __init__(self, case, table):
+        self.case    = case
+        self.table   = table
+        self.pipe    = Pipe(list(table))
+        self.sets    = []
+        self.lines   = []
+        self.pending = 0
+        self.count   = 0
+
+    def first(self, words):
+        """The set copied after reset, which picture 0 takes."""
+        self.commit(words, 0, 0, 0)
+
+    def commit(self, words, number, anchor, rows_left):
+        param = ParamSet(words)
+        used = sum(1 << b for b in param.used_banks())
+        checks = 0
+        if used & param.mask:
+            checks |= CHECK_NOT_READY
+        elif not used & (param.mask | self.pending):
+            checks |= CHECK_READY
+        current = sum(1 << b for b in self.pipe.current.used_banks())
+        if (self.sets and anchor != COPY_AFTER_OUTPUT and param.mask & ~current == 0
+                and not self.pending and rows_left >= QUIET_ROWS):
+            checks |= CHECK_QUIET
+        self.pipe.commit(words)
+        self.pending |= param.mask
+        for bank in range(BANKS):
+            if param.mask >> bank & 1:
+                self.case.builds.append((0, bank, param.descriptors[bank]))
+        self.lines.append((number, anchor, checks))
+        self.sets.append(words)
+
+    def picture(self, rows, copy=None, anchor=COPY_AFTER_OUTPUT):
+        """Sends a picture; `copy` is the set for the next picture, copied
+        after `anchor` rows of this one or after its last output row."""
+        taken = self.pipe.taken
+        self.feed(rows[:8])
+        due = self.lines[-1][0] == self.count
+        if self.pipe.taken != taken + due:
+            raise ModelError("%s: picture %d did not take its set" % (self.case.name, self.count))
+        self.pending &= ~sum(1 << b for b in self.pipe.current.used_banks())
+        number = self.count + 1
+        if copy is None:
+            self.feed(rows[8:])
+        elif anchor == COPY_AFTER_OUTPUT:
+            self.feed(rows[8:])
+            self.commit(copy, number, anchor, 0)
+        else:
+            if not 16 <= anchor <= len(rows) - 8:
+                raise ModelError("%s: anchor %d outside picture %d" % (self.case.name, anchor, self.count))
+            self.feed(rows[8:anchor])
+            self.commit(copy, number, anchor, len(rows) - 8 - anchor)
+            self.feed(rows[anchor:])
+        self.count = number
+
+    def feed(self, rows):
+        self.case.inputs[0] += rows
+        self.case.outputs[0] += self.pipe.feed(rows)
+
+    def render(self):
+        if self.lines[-1][0] >= self.count:
+            raise ModelError("%s: copy after the last picture" % self.case.name)
+        if self.pipe.taken != len(self.sets):
+            raise ModelError("%s: %d of %d sets taken" % (self.case.name, self.pipe.taken, len(self.sets)))
+        self.pipe.finish_builds()
+        masks = 0
+        for words in self.sets:
+            masks |= ParamSet(words).mask
+        if self.pipe.built_mask() != masks:
+            raise ModelError("%s: banks built at the end differ from the masks" % self.case.name)
+        case = self.case
+        case.render(registers=False, pipes=[0])
+        case.files["gauss.hex"] = ["%032x" % w for w in self.table]
+        case.files["param.hex"] = []
+        for k, words in enumerate(self.sets):
+            case.files["param.hex"].append("// set %d" % k)
+            case.files["param.hex"] += ["%016x" % w for w in words]
+        lines = []
+        for k, (number, anchor, checks) in enumerate(self.lines):
+            names = [name for flag, name in ((CHECK_NOT_READY, "not ready"), (CHECK_READY, "ready"),
+                                             (CHECK_QUIET, "quiet")) if checks & flag]
+            when = ("after picture %d has left" % (number - 1) if anchor == COPY_AFTER_OUTPUT
+                    else "after %d rows of picture %d" % (anchor, number - 1) if k else "after reset")
+            lines.append("// set %d for picture %d, %s; %s" % (k, number, when, ", ".join(names) or "no check"))
+            lines.append("%010x" % (checks | (number << 16) | anchor))
+        case.files["commits.hex"] = lines
+        return case
+
+
 def case_grain():
     case = Case("grain", 0x5EED000A)
     rng = case.rng
     table = gauss_table(rng)
-    words = make_set(rng, (1, 6), {1: (1, 0), 6: (0, 1)}, (6, 3, 3))
-    pictures = [picture(rng, interleaved(6, 4)), picture(rng, planar(3, 5, 1, 5, red=3))]
+    stream = PartitionStream(case, table)
 
-    pipe = Pipe(list(table))
-    pipe.commit(words)
-    pipe.finish_builds()
-    case.builds = [(0, b, ParamSet(words).descriptors[b]) for b in range(BANKS)
-                   if ParamSet(words).mask >> b & 1]
-    for rows in pictures:
-        case.inputs[0] += rows
-        case.outputs[0] += pipe.feed(rows)
-    if pipe.taken != 1 or pipe.stripe or pipe.pending:
-        raise ModelError("grain: stream did not take the set")
+    # all eight banks, with H and V from 4 to 64
+    first = slot_set(rng, spread_owners(rng, range(8)), (16, 12, 20), 6,
+                     {0: (0, 0), 1: (7, 1), 2: (1, 7), 3: (3, 3), 4: (0, 15), 5: (15, 15),
+                      6: (2, 5), 7: (5, 2)}, overlaps=3, inverted=1)
+    # 2 and 3 are used by the current set and wait for its release
+    second = slot_set(rng, spread_owners(rng, (0, 1, 2, 3, 6)), (16, 16, 16), 0,
+                      {2: (2, 1), 3: (1, 2)}, base=first)
+    # copied once picture 1 has left: 0 is used by neither new set, 7 by the new one
+    third = slot_set(rng, spread_owners(rng, (1, 4, 6, 7)), (9, 16, 5), 3,
+                     {0: (1, 0), 7: (0, 3)}, base=second, limits=(32, 1000, 64, 960), overlaps=2)
+    # 4 waits for the release, 5 is built at once
+    fourth = slot_set(rng, spread_owners(rng, (0, 2, 3, 5)), (31, 17, 16), 8,
+                      {4: (1, 1), 5: (4, 0)}, base=third, seed=0, limits=(64, 940, 128, 896))
+    # 1 and 6 are used by neither and leave pic_ready high
+    fifth = slot_set(rng, spread_owners(rng, (0, 2, 3, 5)), (16, 14, 16), 5,
+                     {1: (0, 2), 6: (3, 0)}, base=fourth, seed=0x4000, overlaps=4)
 
-    case.render(registers=False, pipes=[0])
-    case.files["param.hex"] = ["%016x" % w for w in words]
-    case.files["gauss.hex"] = ["%032x" % w for w in table]
-    return case
+    long_and_short = [(0, 40), (0, 1), (1, 1), (2, 1), (0, 1), (0, 40), (1, 20), (2, 20),
+                      (0, 1), (1, 1), (3, 1)]
+    chroma_first = [(1, 6), (2, 6), (0, 12), (0, 12), (1, 6), (2, 6), (0, 12), (0, 12)] * 2
+
+    stream.first(first)
+    param = ParamSet(first)
+    stream.picture(grain_picture(rng, interleaved(24, 8), param), second, anchor=256)
+    param = ParamSet(second)
+    stream.picture(grain_picture(rng, planar(10, 8, 5, 6, red=3), param), third)
+    param = ParamSet(third)
+    stream.picture(grain_picture(rng, long_and_short, param, stray_comp=True))
+    stream.picture(grain_picture(rng, interleaved(16, 6, 3), param), fourth, anchor=296)
+    param = ParamSet(fourth)
+    stream.picture(grain_picture(rng, [(0, 1)], param), fifth)
+    param = ParamSet(fifth)
+    stream.picture(grain_picture(rng, chroma_first, param))
+    stream.picture(grain_picture(rng, interleaved(32, 6), param))
+    return stream.render()
+
+
+def probe_schedule(rng):
+    """Rounds of a filler bank and seven banks that each own one slot alone,
+    until every bank has owned every slot alone once."""
+    open_pairs = {(b, s) for b in range(BANKS) for s in range(SLOTS)}
+    rounds = []
+    while open_pairs:
+        left = [sum(1 for b, _ in open_pairs if b == bank) for bank in range(BANKS)]
+        filler = min(range(BANKS), key=lambda b: (left[b], b))
+        singles = {}
+        banks = rng.shuffle([b for b in range(BANKS) if b != filler])
+        banks.sort(key=lambda b: left[b])
+        for bank in banks:
+            free = [s for s in range(SLOTS) if s not in singles.values()]
+            wanted = [s for s in free if (bank, s) in open_pairs]
+            slot = rng.choice(wanted or free)
+            singles[bank] = slot
+            open_pairs.discard((bank, slot))
+        rounds.append((filler, singles))
+    return rounds
+
+
+PROBE_ROUNDS = probe_schedule(Random(0x5EED000B))
+
+
+def grain_sets(name, seed, rounds, below_16):
+    """Set copies whose rebuild masks name the banks that the current set
+    uses in one slot alone, for the rounds `rounds` of PROBE_ROUNDS."""
+    case = Case(name, seed)
+    rng = case.rng
+    table = gauss_table(rng)
+    stream = PartitionStream(case, table)
+    layouts = [interleaved(6, 4), interleaved(7, 4, 3), planar(6, 4, 3, 2), planar(8, 3, 4, 2)]
+
+    def owners(filler, singles):
+        names = [filler] * SLOTS
+        for bank, slot in singles.items():
+            names[slot] = bank
+        return names
+
+    def cutoff():
+        return rng.choice([(0, 0)] * 8 + [(1, 0), (0, 1)])
+
+    def full_counts():
+        return tuple(16 if rng.chance(60) else rng.range(17, 31) for _ in range(3))
+
+    # Each rebuild mask names the banks that the set in force names in one
+    # slot alone, so no build may start before that set's release.
+    rounds = list(rounds) + [(rng.below(BANKS), {})]
+    words = slot_set(rng, owners(*rounds[0]), full_counts(), rng.range(4, 8),
+                     {b: cutoff() for b in range(BANKS)})
+    stream.first(words)
+    for filler, singles in rounds[1:]:
+        param = ParamSet(words)
+        alone = [param.intervals[i // 16][i % 16].bank for i in range(SLOTS)]
+        builds = {b: cutoff() for b in range(BANKS) if alone.count(b) == 1}
+        names = owners(filler, singles) if singles else spread_owners(rng, range(BANKS))
+        words = slot_set(rng, names, full_counts(), rng.range(4, 8), builds)
+        rows = grain_picture(rng, rng.choice(layouts), param)
+        stream.picture(rows, words, anchor=rng.range(16, 40))
+
+    # Counts below 16. Only slots past the count name the rebuilt bank, so
+    # the new set does not use it and pic_ready stays high.
+    for index in range(4 if below_16 else 0):
+        param = ParamSet(words)
+        spare = rng.below(BANKS)
+        counts = (0, 0, 0) if index == 3 else tuple(rng.range(0, 15) for _ in range(3))
+        others = [b for b in range(BANKS) if b != spare]
+        names = [rng.choice(others) if i % 16 < counts[i // 16] else spare for i in range(SLOTS)]
+        limits = (rng.range(0, 200), rng.range(800, 1023), 600, 400) if index == 2 else FULL_LIMITS
+        words = slot_set(rng, names, counts, rng.range(0, 9), {spare: cutoff()}, limits=limits)
+        stream.picture(grain_picture(rng, rng.choice(layouts), param), words, anchor=rng.range(16, 40))
+        param = ParamSet(words)
+        words = slot_set(rng, spread_owners(rng, range(BANKS)), full_counts(), rng.range(4, 8), {},
+                         mask=0)
+        stream.picture(grain_picture(rng, rng.choice(layouts), param), words, anchor=rng.range(16, 40))
+    stream.picture(grain_picture(rng, interleaved(6, 4), ParamSet(words)))
+    return stream.render()
+
+
+def case_grain_sets_a():
+    half = len(PROBE_ROUNDS) // 2
+    return grain_sets("grain_sets_a", 0x5EED000B, PROBE_ROUNDS[:half], True)
+
+
+def case_grain_sets_b():
+    half = len(PROBE_ROUNDS) // 2
+    return grain_sets("grain_sets_b", 0x5EED000C, PROBE_ROUNDS[half:], False)
 
 
 GENERATORS = [case_workload, case_stalls, case_pictures, case_rebuild, case_commit_race,
-              case_stripes, case_admission, case_regs, case_build_time, case_grain]
+              case_stripes, case_admission, case_regs, case_build_time, case_grain,
+              case_grain_sets_a, case_grain_sets_b]
 
 
 # --------------------------------------------------------------------------

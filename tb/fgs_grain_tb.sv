@@ -11,10 +11,14 @@ module fgs_grain_tb;
     // =======================================================================
 
     localparam int     MAX_ROWS      = 32768;
+    localparam int     MAX_PICTURES  = 256;
+    localparam int     MAX_SETS      = 128;
     localparam int     LATENCY_LIMIT = 26;
     localparam real    MIN_MSPS      = 10800.0;
-    localparam longint BUILD_LIMIT   = 400000;
-    localparam longint STREAM_LIMIT  = 200000;
+    localparam int     RATE_ROWS     = 256;
+    localparam longint BUILD_LIMIT   = 100000;
+    localparam longint HOLD_LIMIT    = 100000;
+    localparam longint STALL_LIMIT   = 100000;
 
     // =======================================================================
     // Ports
@@ -144,9 +148,18 @@ module fgs_grain_tb;
 
     logic [87:0]  in_rows  [MAX_ROWS];
     logic [87:0]  out_rows [MAX_ROWS];
-    logic [63:0]  params   [32];
+    logic [63:0]  params   [MAX_SETS*32];
+    logic [39:0]  commits  [MAX_SETS];
     logic [127:0] gauss    [256];
     int           row_count;
+    int           set_count;
+    logic [7:0]   all_masks;
+
+    // pictures: first row, first row of the last block, sets copied before it
+    int           pic_count;
+    int           pic_first [MAX_PICTURES+1];
+    int           pic_last  [MAX_PICTURES];
+    int           pic_due   [MAX_PICTURES];
 
     logic [31:0]  rng [4];
     longint       cycle;
@@ -180,6 +193,15 @@ module fgs_grain_tb;
         return text;
     endfunction
 
+    function automatic string status_text();
+        return $sformatf("next %b pic_ready %b building %b built %08b taken %0d",
+                         stat_next_valid, stat_pic_ready, stat_building, stat_built, stat_sets_taken);
+    endfunction
+
+    function automatic logic [7:0] set_mask(input int set);
+        return params[32*set + 28][42:35];
+    endfunction
+
     task automatic fail(input string msg);
         fails++;
         $display("BENCH FAIL %s: %s (%0.3f ns, cycle %0d)", test_name, msg, $realtime, cycle);
@@ -203,6 +225,26 @@ module fgs_grain_tb;
             return 0;
         $fclose(fd);
         return 1;
+    endfunction
+
+    // data lines of a hex file, comment and empty lines aside
+    function automatic int data_lines(input string path);
+        int    fd;
+        int    count;
+        string line;
+        fd = $fopen(path, "r");
+        if (fd == 0)
+            return -1;
+        count = 0;
+        while (!$feof(fd)) begin
+            line = "";
+            if ($fgets(line, fd) == 0)
+                break;
+            if (line.len() > 0 && line[0] != "/" && line[0] != "\n")
+                count++;
+        end
+        $fclose(fd);
+        return count;
     endfunction
 
     // =======================================================================
@@ -294,14 +336,19 @@ module fgs_grain_tb;
     bit          src_on;
     int          src_idx;
     int          src_gap;
+    int          src_pic;
+    longint      hold_start;
     int          snk_idx;
+    int          snk_pic;
+    longint      snk_cycle;
+    int          copies_done;
     longint      blk_in_cycle [MAX_ROWS/8];
     int          lat_max;
     int          lat_blocks;
-    int          rate_lo;
-    int          rate_hi;
-    realtime     rate_t0;
-    realtime     rate_t1;
+    int          rate_lo [MAX_PICTURES];
+    int          rate_hi [MAX_PICTURES];
+    realtime     rate_t0 [MAX_PICTURES];
+    realtime     rate_t1 [MAX_PICTURES];
 
     always @(posedge clk) begin : pixel_ports
         logic [87:0] row;
@@ -311,16 +358,31 @@ module fgs_grain_tb;
         if (moved_now) begin
             if (src_idx % 8 == 0)
                 blk_in_cycle[src_idx / 8] = cycle;
+            if (src_pic < pic_count && src_idx == pic_first[src_pic])
+                src_pic++;
             src_idx++;
         end
 
-        // a picture's first row waits for pic_ready, as the top's input slice does
+        // A picture's first row waits for the copies due before it and then
+        // for pic_ready, as the top's input slice holds it.
         if (in_valid !== 1'b1 || moved_now) begin
             bit present;
             row = in_rows[src_idx];
             present = src_on && src_idx < row_count;
-            if (present && src_idx % 8 == 0 && row[84] === 1'b1 && stat_pic_ready !== 1'b1)
-                present = 0;
+            if (present && src_pic < pic_count && src_idx == pic_first[src_pic]) begin
+                if (copies_done < pic_due[src_pic] || stat_pic_ready !== 1'b1) begin
+                    present = 0;
+                    if (hold_start < 0)
+                        hold_start = cycle;
+                    else if (cycle - hold_start == HOLD_LIMIT) begin
+                        fail($sformatf("case %s: picture %0d held for %0d cycles, %0d of %0d sets copied; %s",
+                                       case_name, src_pic, HOLD_LIMIT, copies_done, pic_due[src_pic], status_text()));
+                        stop_run = 1;
+                    end
+                end else begin
+                    hold_start = -1;
+                end
+            end
             if (present && src_gap > 0) begin
                 src_gap--;
                 present = 0;
@@ -339,6 +401,7 @@ module fgs_grain_tb;
         if (out_valid === 1'b1 && out_ready === 1'b1) begin
             logic [87:0] expect_row;
             row = {3'b000, out_sop, out_eos, out_eop, out_comp, out_data};
+            snk_cycle = cycle;
             if (snk_idx >= row_count) begin
                 fail($sformatf("case %s: unexpected output row %0d after the last (%0d rows): %s",
                                case_name, snk_idx, row_count, row_text(row)));
@@ -358,10 +421,12 @@ module fgs_grain_tb;
                         fail($sformatf("case %s block %0d: latency %0d cycles, limit %0d",
                                        case_name, snk_idx / 8, latency, LATENCY_LIMIT));
                 end
-                if (snk_idx == rate_lo)
-                    rate_t0 = $realtime;
-                if (snk_idx == rate_hi)
-                    rate_t1 = $realtime;
+                if (snk_pic + 1 < pic_count && snk_idx == pic_first[snk_pic + 1])
+                    snk_pic++;
+                if (snk_idx == rate_lo[snk_pic])
+                    rate_t0[snk_pic] = $realtime;
+                if (snk_idx == rate_hi[snk_pic])
+                    rate_t1[snk_pic] = $realtime;
             end
             snk_idx++;
         end
@@ -384,6 +449,7 @@ module fgs_grain_tb;
 
     task automatic load_case();
         string path;
+        int    last_pic;
 
         case_dir = {cases_root, "/", case_name};
         path = {case_dir, "/in0.hex"};
@@ -401,31 +467,28 @@ module fgs_grain_tb;
         else
             fail($sformatf("case %s: missing %s", case_name, path));
 
-        for (int i = 0; i < 32; i++)
-            params[i] = 'x;
-        path = {case_dir, "/param.hex"};
-        if (file_exists(path))
-            $readmemh(path, params);
+        path = {case_dir, "/commits.hex"};
+        set_count = data_lines(path);
+        if (set_count < 1 || set_count > MAX_SETS)
+            fail($sformatf("case %s: %s holds %0d sets, 1 to %0d expected", case_name, path, set_count, MAX_SETS));
         else
-            fail($sformatf("case %s: missing %s", case_name, path));
-        for (int i = 0; i < 32; i++)
-            if ($isunknown(params[i])) begin
-                fail($sformatf("case %s: param.hex has fewer than 32 words", case_name));
-                break;
-            end
+            $readmemh(path, commits);
 
-        for (int i = 0; i < 256; i++)
-            gauss[i] = 'x;
-        path = {case_dir, "/gauss.hex"};
-        if (file_exists(path))
-            $readmemh(path, gauss);
+        path = {case_dir, "/param.hex"};
+        if (data_lines(path) != 32 * set_count)
+            fail($sformatf("case %s: %s holds %0d words, not %0d for %0d sets", case_name, path,
+                           data_lines(path), 32 * set_count, set_count));
         else
-            fail($sformatf("case %s: missing %s", case_name, path));
-        for (int i = 0; i < 256; i++)
-            if ($isunknown(gauss[i])) begin
-                fail($sformatf("case %s: gauss.hex has fewer than 256 words", case_name));
-                break;
-            end
+            $readmemh(path, params);
+        all_masks = '0;
+        for (int k = 0; k < set_count; k++)
+            all_masks |= set_mask(k);
+
+        path = {case_dir, "/gauss.hex"};
+        if (data_lines(path) != 256)
+            fail($sformatf("case %s: %s holds %0d words, not 256", case_name, path, data_lines(path)));
+        else
+            $readmemh(path, gauss);
 
         row_count = -1;
         for (int i = 0; i < MAX_ROWS; i++)
@@ -440,29 +503,101 @@ module fgs_grain_tb;
             end
         if (row_count < 0 || row_count % 8 != 0)
             fail($sformatf("case %s: in0.hex needs an end line after whole blocks (%0d rows)", case_name, row_count));
-        note($sformatf("case %s: %0d rows", case_name, row_count));
+
+        // pictures start at a row 0 with sop and end at a row 7 with eop
+        pic_count = 0;
+        for (int i = 0; i < row_count; i += 8) begin
+            if (in_rows[i][84] === 1'b1) begin
+                if (pic_count == MAX_PICTURES) begin
+                    fail($sformatf("case %s: more than %0d pictures", case_name, MAX_PICTURES));
+                    break;
+                end
+                pic_first[pic_count] = i;
+                pic_last[pic_count]  = -1;
+                pic_count++;
+            end
+            if (pic_count > 0 && in_rows[i + 7][82] === 1'b1)
+                pic_last[pic_count - 1] = i;
+        end
+        pic_first[pic_count] = row_count;
+        if (pic_count == 0 || pic_first[0] != 0)
+            fail($sformatf("case %s: in0.hex does not start with a picture", case_name));
+        for (int p = 0; p < pic_count; p++) begin
+            int rows;
+            rows = pic_first[p + 1] - pic_first[p];
+            rate_lo[p] = rows >= RATE_ROWS ? pic_first[p] + rows / 8 : -1;
+            rate_hi[p] = rows >= RATE_ROWS ? pic_first[p + 1] - rows / 8 : -1;
+            if (pic_last[p] < 0)
+                fail($sformatf("case %s: picture %0d has no eop", case_name, p));
+        end
+
+        if (fails > 0)
+            return;
+
+        // set k is copied before picture commits[k][31:16], in order
+        last_pic = 0;
+        for (int k = 0; k < set_count; k++) begin
+            int number;
+            number = int'(commits[k][31:16]);
+            if (k == 0 ? number != 0 : (number < last_pic || number == 0 || number >= pic_count))
+                fail($sformatf("case %s: commits.hex line %0d names picture %0d", case_name, k, number));
+            last_pic = number;
+        end
+        for (int p = 0; p < pic_count; p++) begin
+            pic_due[p] = 0;
+            for (int k = 0; k < set_count; k++)
+                if (int'(commits[k][31:16]) <= p)
+                    pic_due[p] = k + 1;
+        end
+        note($sformatf("case %s: %0d rows, %0d pictures, %0d sets", case_name, row_count, pic_count, set_count));
     endtask
 
     // =======================================================================
-    // Sequence
+    // Set copies
     // =======================================================================
 
-    task automatic copy_params();
-        longint start;
-        start = cycle;
+    bit quiet_on;
+    int quiet_end;
+    int quiet_set;
+
+    // No build may start while the current set uses every bank that the new
+    // set names, until the last block of the picture has entered.
+    always @(posedge clk)
+        if (quiet_on) begin
+            if (src_idx > quiet_end)
+                quiet_on = 0;
+            else if (stat_building !== 1'b0) begin
+                fail($sformatf("case %s: a build started after set %0d was copied, before the release of the picture in flight; %s",
+                               case_name, quiet_set, status_text()));
+                quiet_on = 0;
+            end
+        end
+
+    task automatic copy_set(input int set);
+        longint     start;
+        logic [7:0] mask;
+        int         number;
+
+        mask   = set_mask(set);
+        number = int'(commits[set][31:16]);
+        start  = cycle;
         while (stat_next_valid !== 1'b0) begin
             @(posedge clk);
-            if (cycle - start > 1000) begin
-                fail("stat_next_valid not low before the copy");
+            if (cycle - start > HOLD_LIMIT) begin
+                fail($sformatf("set %0d: stat_next_valid still high %0d cycles after the copy was due; %s",
+                               set - 1, HOLD_LIMIT, status_text()));
                 halt();
             end
         end
+        if (stat_sets_taken !== 16'(set))
+            fail($sformatf("stat_sets_taken %0d before the copy of set %0d", stat_sets_taken, set));
+
         for (int w = 0; w < 32; w++) begin
             if (random_flow)
                 repeat (rand32(2) % 3) @(posedge clk);
             param_valid <= 1'b1;
             param_addr  <= 5'(w);
-            param_data  <= params[w];
+            param_data  <= params[32*set + w];
             @(posedge clk);
             param_valid <= 1'b0;
             param_addr  <= 5'(rand32(2));
@@ -472,63 +607,106 @@ module fgs_grain_tb;
         while (stat_next_valid !== 1'b1) begin
             @(posedge clk);
             if (cycle - start > 16) begin
-                fail("stat_next_valid not set within 16 cycles of the copy's last word");
+                fail($sformatf("set %0d: stat_next_valid not set within 16 cycles of the copy's last word", set));
                 break;
             end
         end
+
+        if (commits[set][34]) begin
+            quiet_set = set;
+            quiet_end = pic_last[number - 1];
+            if (src_idx > quiet_end)
+                fail($sformatf("set %0d: copy ended after the last block of picture %0d entered, so the release went unchecked",
+                               set, number - 1));
+            else
+                quiet_on = 1;
+        end
+
+        repeat (4) @(posedge clk);
+        if ((stat_built & mask) !== 8'd0)
+            fail($sformatf("set %0d: banks %08b of the rebuild mask still built after the flag rose; %s",
+                           set, stat_built & mask, status_text()));
+        if (commits[set][32] && stat_pic_ready !== 1'b0)
+            fail($sformatf("set %0d: stat_pic_ready high although the set uses banks of its rebuild mask %08b; %s",
+                           set, mask, status_text()));
+        if (commits[set][33] && stat_pic_ready !== 1'b1)
+            fail($sformatf("set %0d: stat_pic_ready low although every bank the set uses is built; %s",
+                           set, status_text()));
+        copies_done = set + 1;
     endtask
 
-    task automatic wait_built();
-        logic [7:0] mask;
-        longint     start;
-        mask = params[28][42:35];
-        start = cycle;
-        while (!((stat_built & mask) === mask && stat_pic_ready === 1'b1 && stat_building === 1'b0)) begin
+    task automatic run_copies();
+        for (int set = 1; set < set_count; set++) begin
+            int number;
+            int anchor;
+            number = int'(commits[set][31:16]);
+            anchor = int'(commits[set][15:0]);
+            if (anchor == 16'hFFFF)
+                wait (snk_idx >= pic_first[number]);
+            else
+                wait (src_idx >= pic_first[number - 1] + anchor);
             @(posedge clk);
-            if (cycle - start > BUILD_LIMIT) begin
-                fail($sformatf("banks %08b not built after %0d cycles: built %08b building %b pic_ready %b",
-                               mask, BUILD_LIMIT, stat_built, stat_building, stat_pic_ready));
-                halt();
-            end
+            copy_set(set);
         end
-        note($sformatf("banks %08b built after %0d cycles, %0d table reads", mask, cycle - start, gauss_reads));
     endtask
+
+    // =======================================================================
+    // Sequence
+    // =======================================================================
 
     task automatic run_stream();
         longint start;
-        rate_lo = row_count / 8;
-        rate_hi = row_count - row_count / 8;
+        real    msps;
+        real    msps_min;
+
         src_on = 1;
-        start = cycle;
         while (snk_idx < row_count) begin
             @(posedge clk);
-            if (cycle - start > STREAM_LIMIT) begin
-                fail($sformatf("case %s: %0d of %0d output rows after %0d cycles, %0d rows moved in",
-                               case_name, snk_idx, row_count, STREAM_LIMIT, src_idx));
+            if (cycle - snk_cycle > STALL_LIMIT) begin
+                fail($sformatf("case %s: no output row for %0d cycles, %0d of %0d received, %0d moved in; %s",
+                               case_name, STALL_LIMIT, snk_idx, row_count, src_idx, status_text()));
                 halt();
             end
         end
         repeat (64) @(posedge clk);
 
-        if (stat_sets_taken !== 16'd1)
-            fail($sformatf("stat_sets_taken %0d after one copied set", stat_sets_taken));
+        start = cycle;
+        while (!(stat_building === 1'b0 && stat_built === all_masks)) begin
+            @(posedge clk);
+            if (cycle - start > BUILD_LIMIT) begin
+                fail($sformatf("banks %08b not built %0d cycles after the stream; %s",
+                               all_masks, BUILD_LIMIT, status_text()));
+                halt();
+            end
+        end
+        repeat (16) @(posedge clk);
+        if (stat_sets_taken !== 16'(set_count))
+            fail($sformatf("stat_sets_taken %0d after %0d sets", stat_sets_taken, set_count));
         if (stat_next_valid !== 1'b0)
             fail("stat_next_valid still set after the stream");
+        if (stat_pic_ready !== 1'b1 || stat_building !== 1'b0 || stat_built !== all_masks)
+            fail($sformatf("status after the stream: %s, expected every bank of %08b built", status_text(), all_masks));
+        note($sformatf("%0d table reads", gauss_reads));
 
         if (!random_flow) begin
-            real msps;
             if (lat_blocks == 0)
                 fail("no block latency measured");
             else
                 $display("FIGURE block_latency_cycles %0d", lat_max);
-            if (row_count < 256) begin
-                fail($sformatf("case %s: %0d rows are too few for a rate window", case_name, row_count));
-            end else begin
-                msps = (rate_hi - rate_lo) * 8.0 * 1000.0 / (rate_t1 - rate_t0);
-                $display("FIGURE pipe_msps %0.1f", msps);
-                if (msps < MIN_MSPS)
-                    fail($sformatf("rate %0.1f Msamples/s, limit %0.1f", msps, MIN_MSPS));
-            end
+            msps_min = -1.0;
+            for (int p = 0; p < pic_count; p++)
+                if (rate_lo[p] >= 0) begin
+                    msps = (rate_hi[p] - rate_lo[p]) * 8.0 * 1000.0 / (rate_t1[p] - rate_t0[p]);
+                    if (msps_min < 0.0 || msps < msps_min)
+                        msps_min = msps;
+                    if (msps < MIN_MSPS)
+                        fail($sformatf("case %s picture %0d: rate %0.1f Msamples/s, limit %0.1f",
+                                       case_name, p, msps, MIN_MSPS));
+                end
+            if (msps_min < 0.0)
+                fail($sformatf("case %s: no picture of %0d rows or more for a rate window", case_name, RATE_ROWS));
+            else
+                $display("FIGURE pipe_msps %0.1f", msps_min);
         end
     endtask
 
@@ -553,18 +731,29 @@ module fgs_grain_tb;
         src_on       = 0;
         src_idx      = 0;
         src_gap      = 0;
+        src_pic      = 0;
+        hold_start   = -1;
         snk_idx      = 0;
+        snk_pic      = 0;
+        snk_cycle    = 0;
+        copies_done  = 0;
         lat_max      = 0;
         lat_blocks   = 0;
-        rate_lo      = -1;
-        rate_hi      = -1;
-        rate_t0      = 0.0;
-        rate_t1      = 0.0;
+        quiet_on     = 0;
+        quiet_end    = 0;
+        quiet_set    = 0;
         gauss_busy   = 0;
         gauss_wait   = 0;
         gauss_word   = '0;
         building_run = 0;
         gauss_reads  = 0;
+        pic_count    = 0;
+        for (int p = 0; p < MAX_PICTURES; p++) begin
+            rate_lo[p] = -1;
+            rate_hi[p] = -1;
+            rate_t0[p] = 0.0;
+            rate_t1[p] = 0.0;
+        end
 
         if (!$value$plusargs("test=%s", test_name))
             test_name = "full";
@@ -577,7 +766,7 @@ module fgs_grain_tb;
         if (!$value$plusargs("period_ns=%f", period_ns))
             period_ns = 0.7407;
         if (!$value$plusargs("max_cycles=%d", max_cycles))
-            max_cycles = 600000;
+            max_cycles = 1500000;
         for (int i = 0; i < 4; i++)
             rng[i] = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ (i * 32'h7F4A_7C15) | 32'h1;
 
@@ -606,8 +795,11 @@ module fgs_grain_tb;
         repeat (4) @(posedge clk);
         xcheck_on = 1;
 
-        copy_params();
-        wait_built();
+        copy_set(0);
+        snk_cycle = cycle;
+        fork
+            run_copies();
+        join_none
         run_stream();
         halt();
     end

@@ -35,17 +35,32 @@ set_load 10 [all_outputs]
 # Port budgets
 # ---------------------------------------------------------------------------
 
-# Every port faces a register of the top across up to 600 um of wire. Half
-# the cycle, 370 ps, goes to the top's side of each path (clock to output or
-# setup, and the repeated wire), and the partition keeps the other half.
+# Every port faces a register of the top. The pixel links and the picture
+# admission flag cross up to 600 um of wire to the pin slices: the top's side
+# takes about 90 ps of clock to output or 25 ps of setup and 350 ps of
+# repeated wire, which with the 22 ps uncertainty leaves about 250 ps inside
+# the partition, where the port registers stand next to the pins. The table
+# and parameter links, the status and the reset meet register stages of the
+# top close to the partition, and their wide fan-out inside needs half the
+# cycle, so they take 370 ps outside.
 source /opt/signoff/sdc.tcl
-set port_budget 370
-set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
+set link_budget  490
+set local_budget 370
+set inputs      [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
+set link_ports  [get_ports {pix_in_* pix_out_* stat_pic_ready}]
+set link_inputs [delete_from_list $inputs [delete_from_list $inputs $link_ports]]
+set link_outputs [delete_from_list [all_outputs] [delete_from_list [all_outputs] $link_ports]]
+set local_inputs  [delete_from_list $inputs $link_inputs]
+set local_outputs [delete_from_list [all_outputs] $link_outputs]
 
-set_input_delay  {*}[at_mean_arrival clk] -max $port_budget $inputs
-set_input_delay  {*}[at_mean_arrival clk] -min 0 $inputs
-set_output_delay {*}[at_mean_arrival clk] -max $port_budget [all_outputs]
-set_output_delay {*}[at_mean_arrival clk] -min 0 [all_outputs]
+set_input_delay  {*}[at_mean_arrival clk] -max $link_budget  $link_inputs
+set_input_delay  {*}[at_mean_arrival clk] -min 0             $link_inputs
+set_output_delay {*}[at_mean_arrival clk] -max $link_budget  $link_outputs
+set_output_delay {*}[at_mean_arrival clk] -min 0             $link_outputs
+set_input_delay  {*}[at_mean_arrival clk] -max $local_budget $local_inputs
+set_input_delay  {*}[at_mean_arrival clk] -min 0             $local_inputs
+set_output_delay {*}[at_mean_arrival clk] -max $local_budget $local_outputs
+set_output_delay {*}[at_mean_arrival clk] -min 0             $local_outputs
 
 # ---------------------------------------------------------------------------
 # Derates

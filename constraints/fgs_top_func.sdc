@@ -56,19 +56,21 @@ set_output_delay {*}[at_mean_arrival clk] -min 0   $pix_outputs
 # Scan ports, clk and reg_clk
 # ---------------------------------------------------------------------------
 
-# The scan ports carry no data in this mode, but the scan flops' data checks
-# have no condition on SE, so they keep the pixel ports' budgets. A top chain
-# can end on a register-port flop, so the outputs are timed against both
-# clocks.
+# The scan ports carry no data in this mode, and nothing outside samples
+# them, but the scan flops' data checks have no condition on SE. They get a
+# nominal 74 ps (a tenth of the clk period) outside, so that the chain ends,
+# which the stitcher places by location, are not held to the pixel budgets.
+# A top chain can end on a register-port flop, so the outputs are timed
+# against both clocks.
 set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 
-set_input_delay  {*}[at_mean_arrival clk] -max 333 $scan_inputs
-set_input_delay  {*}[at_mean_arrival clk] -min 0   $scan_inputs
-set_output_delay {*}[at_mean_arrival clk] -max 296 $scan_outputs
-set_output_delay {*}[at_mean_arrival clk] -min 0   $scan_outputs
-set_output_delay {*}[at_mean_arrival reg_clk] -max 296 -add_delay $scan_outputs
-set_output_delay {*}[at_mean_arrival reg_clk] -min 0   -add_delay $scan_outputs
+set_input_delay  {*}[at_mean_arrival clk] -max 74 $scan_inputs
+set_input_delay  {*}[at_mean_arrival clk] -min 0  $scan_inputs
+set_output_delay {*}[at_mean_arrival clk] -max 74 $scan_outputs
+set_output_delay {*}[at_mean_arrival clk] -min 0  $scan_outputs
+set_output_delay {*}[at_mean_arrival reg_clk] -max 74 -add_delay $scan_outputs
+set_output_delay {*}[at_mean_arrival reg_clk] -min 0  -add_delay $scan_outputs
 
 # ---------------------------------------------------------------------------
 # Register port, reg_clk
@@ -107,10 +109,14 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {reg_write reg_addr* r
 # ---------------------------------------------------------------------------
 
 # rst_n and reg_rst_n assert at once through the synchronizers' clears and
-# release through their two stages, so hold does not apply. rst_n clears
-# synchronizers in both domains and is bound to one clk cycle, reg_rst_n to
-# one reg_clk cycle.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# release through their two stages, so hold does not apply. rst_n runs from
+# the north centre to the core synchronizer and to the pin-gate copies at
+# both ends of the south edge, about 700 um, and is bound to two clk cycles.
+# The copies may then leave reset a cycle or two apart, which is harmless,
+# because the slices they gate stay in reset until the reset pipeline
+# behind the core synchronizer releases them. reg_rst_n is bound to one
+# reg_clk cycle.
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $reg_clk_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]

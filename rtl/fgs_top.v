@@ -87,7 +87,8 @@ module fgs_top (
     wire [3:0] grain_clk;
     wire       core_clk;
     wire       port_clk;
-    wire       core_sync_n;
+    wire       pin_in_sync_n;
+    wire       pin_out_sync_n;
     wire       port_sync_n;
     wire       core_port_sync_n;
     wire       core_rst_n;
@@ -111,7 +112,8 @@ module fgs_top (
         .reg_rst_n        (reg_rst_n),
         .test_mode        (test_mode),
         .scan_en          (scan_en),
-        .core_sync_n      (core_sync_n),
+        .pin_in_sync_n    (pin_in_sync_n),
+        .pin_out_sync_n   (pin_out_sync_n),
         .port_sync_n      (port_sync_n),
         .core_port_sync_n (core_port_sync_n),
         .core_rst_n       (core_rst_n),
@@ -257,7 +259,8 @@ module fgs_top (
     top_edge u_edge0 (
         .clk             (core_clk),
         .rst_n           (grain_rst_n[0]),
-        .sync_n          (core_sync_n),
+        .in_sync_n       (pin_in_sync_n),
+        .out_sync_n      (pin_out_sync_n),
         .scan_en         (scan_en),
         .pin_in_valid    (pix_in0_valid),
         .pin_in_ready    (pix_in0_ready),
@@ -293,7 +296,8 @@ module fgs_top (
     top_edge u_edge1 (
         .clk             (core_clk),
         .rst_n           (grain_rst_n[1]),
-        .sync_n          (core_sync_n),
+        .in_sync_n       (pin_in_sync_n),
+        .out_sync_n      (pin_out_sync_n),
         .scan_en         (scan_en),
         .pin_in_valid    (pix_in1_valid),
         .pin_in_ready    (pix_in1_ready),
@@ -329,7 +333,8 @@ module fgs_top (
     top_edge u_edge2 (
         .clk             (core_clk),
         .rst_n           (grain_rst_n[2]),
-        .sync_n          (core_sync_n),
+        .in_sync_n       (pin_in_sync_n),
+        .out_sync_n      (pin_out_sync_n),
         .scan_en         (scan_en),
         .pin_in_valid    (pix_in2_valid),
         .pin_in_ready    (pix_in2_ready),
@@ -365,7 +370,8 @@ module fgs_top (
     top_edge u_edge3 (
         .clk             (core_clk),
         .rst_n           (grain_rst_n[3]),
-        .sync_n          (core_sync_n),
+        .in_sync_n       (pin_in_sync_n),
+        .out_sync_n      (pin_out_sync_n),
         .scan_en         (scan_en),
         .pin_in_valid    (pix_in3_valid),
         .pin_in_ready    (pix_in3_ready),

@@ -5,7 +5,8 @@
 module top_edge (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        sync_n,
+    input  wire        in_sync_n,
+    input  wire        out_sync_n,
     input  wire        scan_en,
     input  wire        pin_in_valid,
     output wire        pin_in_ready,
@@ -68,9 +69,10 @@ module top_edge (
     // -----------------------------------------------------------------------
 
     top_edge_slice u_in (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .enable    (sync_n),
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .in_enable  (in_sync_n),
+        .out_enable (1'b1),
         .scan_en   (scan_en),
         .admit     (~between_next | pic_ready),
         .in_valid  (pin_in_valid),
@@ -82,9 +84,10 @@ module top_edge (
     );
 
     top_edge_slice u_out (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .enable    (sync_n),
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .in_enable  (1'b1),
+        .out_enable (out_sync_n),
         .scan_en   (scan_en),
         .admit     (1'b1),
         .in_valid  (grain_out_valid),

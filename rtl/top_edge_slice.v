@@ -5,7 +5,8 @@
 module top_edge_slice (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        enable,
+    input  wire        in_enable,
+    input  wire        out_enable,
     input  wire        scan_en,
     input  wire        admit,
     input  wire        in_valid,
@@ -25,10 +26,12 @@ module top_edge_slice (
     wire        head_clk;
     wire        skid_clk;
 
-    // enable is low from the moment a reset asserts, so that nothing moves
-    // in the cycles before the pipelined reset arrives.
-    assign in_ready  = ready & enable;
-    assign out_valid = head_valid & enable;
+    // The enable of a pin side is low from the moment a reset asserts, so
+    // that nothing moves there in the cycles before the pipelined reset
+    // arrives. The partition side is reset by the same pipeline as the
+    // slice and needs no gate.
+    assign in_ready  = ready & in_enable;
+    assign out_valid = head_valid & out_enable;
     assign out_row   = head_row;
 
     wire push      = in_valid & in_ready;

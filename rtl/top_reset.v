@@ -9,7 +9,8 @@ module top_reset (
     input  wire       reg_rst_n,
     input  wire       test_mode,
     input  wire       scan_en,
-    output wire       core_sync_n,
+    output wire       pin_in_sync_n,
+    output wire       pin_out_sync_n,
     output wire       port_sync_n,
     output wire       core_port_sync_n,
     output wire       core_rst_n,
@@ -20,6 +21,8 @@ module top_reset (
     // Synchronizers
     // -----------------------------------------------------------------------
 
+    wire core_sync_n;
+
     // scan_in of every synchronizer is tied low here. The flow connects each
     // to its point on a top-level scan chain.
     fgs_reset_sync u_core_sync (
@@ -29,6 +32,28 @@ module top_reset (
         .scan_en   (scan_en),
         .scan_in   (1'b0),
         .rst_n     (core_sync_n)
+    );
+
+    // Copies for the ready and valid gates at the pins. The input and output
+    // pins lie at opposite ends of the die, and each copy stands next to its
+    // pins; the two may leave reset a cycle apart, which the pipeline between
+    // them absorbs.
+    fgs_reset_sync u_pin_in_sync (
+        .clk       (core_clk),
+        .arst_n    (rst_n),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
+        .scan_in   (1'b0),
+        .rst_n     (pin_in_sync_n)
+    );
+
+    fgs_reset_sync u_pin_out_sync (
+        .clk       (core_clk),
+        .arst_n    (rst_n),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
+        .scan_in   (1'b0),
+        .rst_n     (pin_out_sync_n)
     );
 
     fgs_reset_sync u_port_sync (

@@ -26,7 +26,24 @@ sdc  = ["constraints/fgs_grain_capture.sdc"]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-# Port budgets: half of each mode's cycle to the top's side of every path
+# Port budgets: the top's side of a pixel link or the admission flag takes
+# 490 ps of the functional cycle (its register and 600 um of repeated wire),
+# other ports half the cycle, and every port half the cycle in test
+[[timing.port]]
+name      = "pix_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.490]
+output_ns = [0.0, 0.490]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "stat_pic_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.490]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]

@@ -57,6 +57,21 @@ set scan_exclude_instances   {}
 # Placement
 # ---------------------------------------------------------------------------
 set place_density            0.60
+
+# The slices' admission, ready and valid registers and the reset copies
+# that gate them answer the control pins within one cycle of a 333 ps input
+# or 296 ps output budget. They are kept in the south strip beside those
+# pins, at the west end for the inputs and at the east end for the outputs.
+set control_regions {
+    input_control pix_in*_[vrse]* {
+        u_edge*.u_in.ready* u_edge*.u_in.head_valid* u_edge*.u_in.skid_valid*
+        u_edge*.between* u_edge*.row* u_reset.u_pin_in_sync.*
+    } 20.0 36.0
+    output_control pix_out*_[vrse]* {
+        u_edge*.u_out.ready* u_edge*.u_out.head_valid* u_edge*.u_out.skid_valid*
+        u_reset.u_pin_out_sync.*
+    } 20.0 36.0
+}
 set setup_margin             0.0
 
 # ---------------------------------------------------------------------------

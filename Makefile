@@ -140,6 +140,10 @@ bench_lines = awk -v bench=$(1) '/^\#/ { section = $$2; next } NF && section == 
 
 # $(call bench_runs,LEVEL,BENCH_TOP,PERIOD_NS): one simulation for each run
 # of the bench; a run passes on BENCH PASS without BENCH FAIL
+# A run that fails is a miss only while signoff/pending lists it under
+# sim_BENCH_RUN, and a listed run that passes fails, so the row comes out.
+PENDING := signoff/pending
+
 define bench_runs
 @mkdir -p $(SIM_DIR)/$(1)
 @printf '%s\n' $(KIT_MODELS) $(SRAM_MODELS) $(call json_files,$($(1)_JSON)) \
@@ -149,9 +153,14 @@ define bench_runs
 while IFS= read -r args; do \
     count=$$((count + 1)); \
     log=$(SIM_DIR)/$(1)/run$$count.log; \
+    key="sim_$(2)_$$(echo $$args | sed -e 's/^+test=//' -e 's/[ +=]\+/_/g')"; \
+    listed=$$(grep -c "^$$key " $(PENDING) || true); \
     if $(call sim_run,$(SIM_DIR)/$(1)/files.f,$(2),$$args +period_ns=$(3),$(SIM_SEED)) > $$log 2>&1 \
-       && grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
-        echo "PASS $(2) $$args"; \
+       && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+        if [ $$listed -ne 0 ]; then echo "FAIL $(2) $$args passes but $$key is still listed"; status=1; \
+        else echo "PASS $(2) $$args"; fi; \
+    elif [ $$listed -ne 0 ]; then \
+        echo "MISS $(2) $$args, listed as $$key ($$log)"; \
     else \
         echo "FAIL $(2) $$args ($$log)"; status=1; \
     fi; \

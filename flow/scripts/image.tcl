@@ -20,5 +20,7 @@ read_def $build_dir/$stage.def
 
 # Picture
 
+if {[info exists ::env(IMAGE_RESOLUTION)]} { set image_resolution $::env(IMAGE_RESOLUTION) }
+set image_file [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$build_dir/$stage.png"}]
 save_image -resolution $image_resolution -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} -display_option {Nets/Signal false} $build_dir/$stage.png
+    -display_option {Nets/Ground false} -display_option {Nets/Signal false} $image_file

@@ -1,0 +1,26 @@
+.. ==========================================================================
+.. runs.rst - table of the flow runs
+.. ==========================================================================
+
+=========================
+Midzor-FGS flow runs
+=========================
+
+The runs of the flow are listed below, newest last. Slack is at the slow
+corner with ideal clocks before the clock tree. Hold, overflow and DRC
+figures appear from the stage that first measures them.
+
+=====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
+Run    Level       Stage        WNS (ps)   TNS (ps)  Hold      Overflow    DRC       Area (um2)    Cells
+=====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
+001    fgs_grain   synthesis    +1 (est)   n/a       n/a       n/a         n/a       20,487        43,926
+001    fgs_top     synthesis    +20 (est)  n/a       n/a       n/a         n/a       3,177         6,987
+002    fgs_grain   placement    +0.9       0         n/a       0           n/a       7,991.8       48,225
+002    fgs_top     placement    +13.2      0         n/a       0           n/a       1,661.3       10,731
+003    fgs_grain   placement    +2.8       0         n/a       n/a         n/a       8,130         48,687
+003    fgs_top     placement    -16.4      -16.7     n/a       n/a         n/a       1,666         10,699
+=====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
+
+Areas of placed runs are standard cells only; the SRAMs add 14,044.8 um2
+to a partition and 2,064 um2 to the top. Each run has a record of its own
+beside this table.

@@ -87,7 +87,10 @@ until it sees ``reg_ack`` high. The port raises ``reg_ack`` once the access is
 done; after a read ``reg_rdata`` is valid while ``reg_ack`` is high. The master
 then lowers ``reg_req`` and the port lowers ``reg_ack``. A new request may be
 raised only after ``reg_ack`` has been seen low. Each access is carried out
-once, in the ``clk`` domain.
+once, in the ``clk`` domain. ``reg_rdata`` has no defined value after a
+write. Status bits that follow the partitions (building, pic_ready, built
+banks, the next flag) are sampled through a register and may lag the
+partition by a cycle.
 
 3.2 Register map
 ----------------
@@ -132,7 +135,7 @@ then advances by one, wrapping at 255. GAUSS_DATA reads return 0.
 ----------
 
 A write of 1 to COMMIT copies the 32 words of NEXT to the partition, in order,
-and to CURRENT. The write is acknowledged after the partition's next flag has
+and to CURRENT. A write with bit 0 clear has no effect and is not refused. The write is acknowledged after the partition's next flag has
 been seen set. The set is then taken by the first picture that reaches the
 lookup with all of the set's used banks built (doc/plan.rst, section 2.10),
 and it is in force for every picture whose first row moves after the
@@ -188,7 +191,10 @@ reg_rst_n   4 reg_clk cycles         Clears the handshake. ``reg_ack`` falls at 
 test_mode   held low                 Clears the test clock divider.
 ==========  =======================  ================================================================
 
-While a domain is in reset its ports accept nothing. A register access that
+After a core reset the current set of every pipe is all zero: no interval
+matches and both limits are 0, so every output sample is 0 until a set has
+been committed and taken. While a domain is in reset its ports accept
+nothing. A register access that
 meets an ``rst_n`` assertion is carried out after ``rst_n`` is released, on
 the reset state, and then acknowledged. An access cut by ``reg_rst_n`` may or
 may not take effect; after ``reg_rst_n`` is released the port accepts a new

@@ -36,14 +36,14 @@ lef  = "build/fgs_grain/fgs_grain.lef"
 gds  = "build/fgs_grain/final.gds"
 lib  = { slow = "build/fgs_grain/fgs_grain_slow.lib", typical = "build/fgs_grain/fgs_grain_typical.lib", fast = "build/fgs_grain/fgs_grain_fast.lib" }
 
-# Budgets that the specification leaves open: the scan ports take the pixel
-# ports' budgets in functional mode, and the functional ports take the scan
-# ports' budgets in the test modes
+# Budgets that the specification leaves open: the scan ports carry no data
+# in functional mode and get a nominal tenth of the clk period outside, and
+# the functional ports take the scan ports' budgets in the test modes
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.333]
-output_ns = [0.0, 0.296]
+input_ns  = [0.0, 0.074]
+output_ns = [0.0, 0.074]
 
 [[timing.port]]
 name      = "pix_*"

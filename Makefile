@@ -169,6 +169,8 @@ if [ $$count -eq 0 ]; then echo "no run of $(2) in $(RUNS_FILE)"; status=1; fi; 
 exit $$status
 endef
 
+include tests/checks/checks.mk
+
 .PHONY: sim sim-grain runs-check
 sim:
 	$(call bench_runs,fgs_top,fgs_top_tb,0.7407)
@@ -366,8 +368,8 @@ formal:
 	        || { grep -E 'DONE|failed|Assert' $(BUILD)/formal/$$name.log | tail -n 20; exit 1; }; \
 	done
 
-CI_STEPS := lock runs-check model-test cases-check formal sim-grain sim bench-signoff \
-            synth-grain flow-place flow-check early equiv
+CI_STEPS := lock runs-check model-test cases-check formal sim-grain sim check-xreset bench-signoff \
+            synth-grain flow-place flow-check check-scan early equiv
 
 .PHONY: ci
 ci:

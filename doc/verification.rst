@@ -375,3 +375,132 @@ different ways. The model settles each one as given.
    writing it.
 #. PIPE_STATUS[1] (building) is set while a queued bank may be built, that is
    unless it waits for the release of the current set.
+
+6 Scan and reset checks
+=======================
+
+Two checks stand beside the testbenches. ``make check-scan`` shifts a
+pattern through every scan chain of the placed netlists, and
+``make check-xreset`` runs the RTL from an all-unknown state through the
+shortest resets. Their benches and scripts are in ``tests/checks``. Each
+check prints a verdict line for each level and a closing line that counts
+the levels passed and failed. It exits non-zero on any failure, and also
+when an input file is missing, a line cannot be parsed or a simulation
+runs longer than 300 s.
+
+6.1 Scan shift
+--------------
+
+The partition's placed netlist is simulated alone. The top's placed
+netlist is simulated with each ``fgs_grain`` replaced by a black box whose
+outputs are all unknown, so only the top's own chains are shifted there.
+The kit's cell models cover RVT alone, so the check copies them once for
+each threshold with the cell names renamed. The copies give flops and
+latches a 10 ps clock-to-output delay. In a zero-delay simulation a flop
+behind a clock gate is clocked a few deltas after its neighbour in the
+chain, and without the delay it could take the neighbour's new value.
+Functional inputs are held unknown during the shift, so that any path from
+them into a chain shows at the chain's output. The shift conditions are
+listed below.
+
+=========  ==========================  ============================================
+Level      Shift clock                 Other inputs
+=========  ==========================  ============================================
+fgs_grain  ``clk``, 10 ns              ``scan_en`` high, ``rst_n`` unknown
+fgs_top    ``scan_clk[0]``, 10 ns,     ``test_mode`` and ``scan_en`` high,
+           from ``test_clk`` (2.5 ns)  ``rst_n`` and ``reg_rst_n`` low,
+                                       ``clk`` and ``reg_clk`` low
+=========  ==========================  ============================================
+
+At the top, ``test_mode`` rises while ``scan_en`` is already high. The
+divider's clear is released on the second rising edge of ``test_clk``, the
+third edge sees the change to shift and starts four cycles of hold, and
+``scan_clk[0]`` first rises on the tenth edge and then on every fourth.
+The bench drives ``scan_in`` and samples ``scan_out`` on a falling edge of
+``test_clk`` once every four cycles, between two scan clock edges. Both
+resets are held low, which also shows that ``test_mode`` keeps the
+synchronizers' clears off.
+
+Each chain receives a pseudo-random sequence of its own for 1,264 shifts,
+which is the limit of 1,200 flops plus a window of 64 shifts. The measured
+length of a chain is the smallest delay at which ``scan_out`` repeats
+``scan_in``, or its complement, on every later shift. A chain passes when
+the measured length equals its line in ``scan_chains.txt`` and is at most
+1,200, and when ``scan_out`` carries no X or Z from the listed length on.
+A level also fails when its chain file does not list 16 chains (partition)
+or 4 (top), or when its chains hold fewer flops than the netlist has scan
+flops. A chain
+of scan flops alone inverts when its length is odd, but a reset
+synchronizer shifts as two flops and inverts once. The polarity is
+therefore measured and reported rather than predicted.
+
+6.2 Four-state reset
+--------------------
+
+The RTL of ``fgs_top`` is simulated with the SRAM models of ``tb/models``
+and the kit's cell models, and every register starts unknown. The stimulus
+is listed below.
+
+=====================  ==========================================================
+Input                  Value
+=====================  ==========================================================
+``clk``                0.7407 ns period
+``reg_clk``            5 ns period
+``rst_n``              low for the first 16 ``clk`` cycles (11.85 ns)
+``reg_rst_n``          low for the first 4 ``reg_clk`` cycles (20 ns)
+``test_clk``           low
+``test_mode``          0
+``scan_en``            0
+valid and request      0, except for one read of ID
+ready                  0 until 100 cycles into the watch, then 1
+payloads               unknown while their valid or request is low
+=====================  ==========================================================
+
+The watch starts two ``clk`` cycles after the later release and lasts 200
+``clk`` cycles (21.48 ns to 169.62 ns). During it every ``pix_in<p>_ready``,
+``pix_out<p>_valid``, ``pix_out<p>_sop``, ``pix_out<p>_eos``,
+``pix_out<p>_eop`` and ``reg_ack`` must stay known at every change, and
+not only at clock edges. The ready inputs stay low for the first half so
+that a valid left unknown by its reset cannot clear itself. The read of ID
+starts with the watch. ``reg_rdata`` must be known whenever ``reg_ack`` is
+high and must read 0x46475331, and ``reg_ack`` must fall after the request
+is withdrawn.
+
+``fgs_grain`` is checked alone in the same way, with ``rst_n`` low for 16
+cycles and the watch from 13.33 ns to 161.47 ns. The outputs watched there
+are ``pix_in_ready``, ``pix_out_valid``, ``gauss_req``, ``stat_next_valid``,
+``stat_pic_ready``, ``stat_building``, ``stat_built`` and
+``stat_sets_taken``.
+
+6.3 Results
+-----------
+
+The results on the current placement and RTL are listed below. Run times
+are those of the simulations on two threads.
+
+======  =========  ============================================  ========
+Check   Level      Result                                        Time
+======  =========  ============================================  ========
+scan    fgs_grain  pass, 16 chains of 736 and 737 flops,         2 s
+                   11,791 in all, every chain as listed
+scan    fgs_top    pass, 4 chains of 715 and 716 flops,          7 s
+                   2,861 in all, every chain as listed
+xreset  fgs_grain  pass, all 30 output bits known                1 s
+xreset  fgs_top    fail, ``pix_out<p>_sop``, ``_eos`` and        1 s
+                   ``_eop`` of every pipe unknown through the
+                   watch, ID read 0x46475331
+======  =========  ============================================  ========
+
+The top's output sideband comes from the row register of the output slice
+(``head_row`` in ``top_edge_slice``), which has no reset and is loaded only
+by the first row. It stays unknown after reset until a row leaves. The
+``pix_out<p>_valid`` outputs stay known and low, so no sink takes an
+unknown row.
+
+Each check was seen to fail on a scratch input: a chain file with one flop
+removed from chain 5, a netlist copy with one scan input left open, and an
+RTL copy without the reset of the partition's ``pix_out_valid``.
+
+The shift has no cell or wire delays beyond the 10 ps of the flops, so
+hold on the chains is left to timing sign-off. Capture and the partitions' chains inside the top are not
+simulated, and the divider's own flops lie on no chain.

@@ -61,9 +61,12 @@ module top_edge_slice (
         end
     end
 
+    // The head also opens in reset, which clears its sideband bits, so that
+    // sop, eos and eop are known from reset on and not only from the first
+    // row.
     fgs_clock_gate u_head_gate (
         .clk         (clk),
-        .enable      (head_load),
+        .enable      (head_load | ~rst_n),
         .test_enable (scan_en),
         .gclk        (head_clk)
     );
@@ -76,7 +79,11 @@ module top_edge_slice (
     );
 
     always @(posedge head_clk) begin
-        head_row[84:43] <= skid_select[1] ? skid_row[84:43] : in_row[84:43];
+        if (!rst_n)
+            head_row[84:80] <= 5'd0;
+        else
+            head_row[84:80] <= skid_select[1] ? skid_row[84:80] : in_row[84:80];
+        head_row[79:43] <= skid_select[1] ? skid_row[79:43] : in_row[79:43];
         head_row[42:0]  <= skid_select[0] ? skid_row[42:0] : in_row[42:0];
     end
 

@@ -23,8 +23,9 @@ Widths and partition places are multiples of 0.432 um, the least common
 multiple of the 0.054 um site and the 0.048 um M5 pitch, so that every pin
 of a partition lands on a track of the top.
 
-The figures of this document come from the placement of the first
-synthesized netlists (43,926 cells in the partition, 6,987 in the top). The
+The sizes of this document come from the placement of the first
+synthesized netlists (run 002: 43,926 cells in the partition, 6,987 in the
+top); the scan and placement figures are those of run 003. The
 scripts derive every size from the netlist that they read, so the outline
 follows a new synthesis without edits.
 
@@ -318,16 +319,16 @@ of the inverter and the chain. Every chain leaves through a buffer to its
 ``scan_out`` port, and every scan enable hangs on ``scan_en``, which the
 placement's repair buffers.
 
-The chains are listed below.
+The chains of run 003 (28 lanes) are listed below.
 
 =========  =====================  ======  ========  ============  ============
 Level      Ports                  Chains  Flops     Per chain     Limit
 =========  =====================  ======  ========  ============  ============
-fgs_grain  scan_in/out[15:0]      16      11,588    724 or 725    1,200
-fgs_top    scan_in/out[67:64]     4       2,848     712           1,200
+fgs_grain  scan_in/out[15:0]      16      11,791    736 or 737    1,200
+fgs_top    scan_in/out[67:64]     4       2,861     715 or 716    1,200
 =========  =====================  ======  ========  ============  ============
 
-The top's count holds 2,842 scan flops and the six flops of three reset
+The top's count holds 2,851 scan flops and the ten flops of five reset
 synchronizers. The test clock divider's own reset synchronizer runs on
 ``test_clk`` and stays off the chains. The stitch writes each level's
 chains as ``scan_chains.txt`` in its build folder.
@@ -368,8 +369,9 @@ the port driver's delay would be counted into every arc.
 6.2 Results
 -----------
 
-The results of the first placement are listed below. Placed cells leave
-out taps and end caps. Congestion is that of a trial global route on the
+The results of the first placement (run 002, 24 lanes) are listed below,
+and run 003 records the placement at 28 lanes. Placed cells leave out taps
+and end caps. Congestion is that of a trial global route on the
 placed design.
 
 ===============================  ==============  ==============

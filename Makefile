@@ -369,7 +369,7 @@ formal:
 	done
 
 CI_STEPS := lock runs-check model-test cases-check formal sim-grain sim check-xreset bench-signoff \
-            synth-grain flow-place flow-check check-scan early equiv
+            synth-grain flow-place flow-views flow-check check-scan early equiv
 
 .PHONY: ci
 ci:

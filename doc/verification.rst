@@ -486,16 +486,15 @@ scan    fgs_grain  pass, 16 chains of 736 and 737 flops,         2 s
 scan    fgs_top    pass, 4 chains of 715 and 716 flops,          7 s
                    2,861 in all, every chain as listed
 xreset  fgs_grain  pass, all 30 output bits known                1 s
-xreset  fgs_top    fail, ``pix_out<p>_sop``, ``_eos`` and        1 s
-                   ``_eop`` of every pipe unknown through the
-                   watch, ID read 0x46475331
+xreset  fgs_top    pass, 21 controls known for 200 cycles,       1 s
+                   ID read 0x46475331
 ======  =========  ============================================  ========
 
-The top's output sideband comes from the row register of the output slice
-(``head_row`` in ``top_edge_slice``), which has no reset and is loaded only
-by the first row. It stays unknown after reset until a row leaves. The
-``pix_out<p>_valid`` outputs stay known and low, so no sink takes an
-unknown row.
+The first run of the reset check failed at the top: ``pix_out<p>_sop``,
+``_eos`` and ``_eop`` of every pipe stayed unknown after reset until a row
+left, because the output slice's row register was loaded only by rows. The
+slices now clear the sideband bits of that register in reset, and the
+check passes.
 
 Each check was seen to fail on a scratch input: a chain file with one flop
 removed from chain 5, a netlist copy with one scan input left open, and an
@@ -504,3 +503,32 @@ RTL copy without the reset of the partition's ``pix_out_valid``.
 The shift has no cell or wire delays beyond the 10 ps of the flops, so
 hold on the chains is left to timing sign-off. Capture and the partitions' chains inside the top are not
 simulated, and the divider's own flops lie on no chain.
+
+7 Known weaknesses
+==================
+
+The mutant bars are met at both levels, but the draws left survivors. The
+ones listed below change behaviour that no run observes, and each is open
+for a better test.
+
+==============================================  ==========================================
+Mutant                                          Why no run sees it
+==============================================  ==========================================
+``u_grain*.u_in.flush_count[3]`` stuck at 1     only changes when the idle pipeline stops
+                                                its clock gates
+``u_testclk`` clock multiplexer test select     the RTL has no scan chains, so no run
+stuck at 0 (partition 3)                        clocks a partition in test mode
+``u_testclk.base_next`` stuck at 1              the same
+``u_regs.commit_wait`` set stuck at 1           no run reads PIPE_STATUS in the cycle
+                                                that it would change
+``u_bounds.copy_write`` step condition          rewrites a CURRENT word with equal data
+``u_grain*.u_in.in_next`` term stuck at 0       needs a stall pattern the runs lack
+``u_blend.pat_we`` stuck at 1 (partition)       the bank is rewritten whole and never
+                                                read while the generator owns it
+==============================================  ==========================================
+
+The four-state ``testclk`` run of the top bench fails and is listed as a
+miss: in shift mode the unstitched RTL loads the never-reset next set into
+the current set through the open clock gates, and ``pix_in<p>_ready``
+turns unknown. Silicon shifts known scan data there, and the run passes in
+the two-state simulator.

@@ -358,6 +358,44 @@ if {![regexp {^[2-9]_} $check_stage]} {
 }
 
 # ---------------------------------------------------------------------------
+# Supplies and macro legality
+# ---------------------------------------------------------------------------
+if {[regexp {^[2-9]_} $check_stage]} {
+    set unconnected 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {($kind eq "POWER" || $kind eq "GROUND") && [$iterm getNet] eq "NULL"} {
+                incr unconnected
+            }
+        }
+    }
+    judge [expr {$unconnected == 0}] "supply pins connected" "$unconnected left open"
+}
+
+set core_box [$block getCoreArea]
+set macro_boxes {}
+set illegal {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
+        [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax] ||
+        [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend illegal [$inst getName]
+    }
+    foreach other $macro_boxes {
+        lassign $other name x0 y0 x1 y1
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+            lappend illegal "[$inst getName]/$name"
+        }
+    }
+    lappend macro_boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+judge [expr {[llength $illegal] == 0}] "macros inside the core, fixed, apart" \
+    "[llength $macro_boxes] macros, [llength $illegal] illegal [lrange $illegal 0 3]"
+
+# ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
 # Each chain is traced back from its scan_out port through buffers and

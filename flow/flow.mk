@@ -1,5 +1,5 @@
 # ===========================================================================
-# flow.mk - floorplan to placement stages of both levels
+# flow.mk - floorplan to GDS stages of both levels
 # ===========================================================================
 
 # The tools include gives pnr_run (SCRIPT, LOG), which runs an OpenROAD Tcl
@@ -42,7 +42,7 @@ flow_inputs_4_global_place = flow/scripts/global_place.tcl flow/settings/$(1).tc
 flow_inputs_5_scan_stitch  = flow/scripts/scan_stitch.tcl flow/scripts/scan_common.tcl flow/settings/$(1).tcl
 flow_inputs_6_place        = flow/scripts/detail_place.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
 flow_inputs_abstract       = flow/scripts/abstract.tcl
-flow_inputs_timing_view    = flow/scripts/timing_view.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc
+flow_inputs_timing_view    = flow/scripts/timing_view.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc $(TOOLS_DIR)/layout_hooks.tcl
 flow_inputs_check_floorplan = flow/scripts/check_floorplan.tcl flow/settings/$(1).tcl
 
 define flow_stamp_rule
@@ -81,11 +81,12 @@ $(FLOW_BUILD)/fgs_top/1_floorplan.odb: $(FLOW_BUILD)/fgs_grain/fgs_grain.lef \
 # ---------------------------------------------------------------------------
 # Partition views
 # ---------------------------------------------------------------------------
-$(FLOW_BUILD)/fgs_grain/fgs_grain.lef: $(FLOW_BUILD)/fgs_grain/6_place.odb $(FLOW_BUILD)/fgs_grain/abstract.inputs
-	$(call flow_run,fgs_grain,abstract,7_abstract)
+# Written from the routed partition, so the top is placed after it.
+$(FLOW_BUILD)/fgs_grain/fgs_grain.lef: $(FLOW_BUILD)/fgs_grain/final.odb $(FLOW_BUILD)/fgs_grain/abstract.inputs
+	$(call flow_run,fgs_grain,abstract,10_abstract)
 
-$(FLOW_BUILD)/fgs_grain/fgs_grain_%.lib: $(FLOW_BUILD)/fgs_grain/6_place.odb $(FLOW_BUILD)/fgs_grain/timing_view.inputs
-	FLOW_CORNER=$* $(call flow_run,fgs_grain,timing_view,7_timing_view_$*)
+$(FLOW_BUILD)/fgs_grain/fgs_grain_%.lib: $(FLOW_BUILD)/fgs_grain/final.odb $(FLOW_BUILD)/fgs_grain/timing_view.inputs
+	FLOW_CORNER=$* $(call flow_run,fgs_grain,timing_view,10_timing_view_$*)
 
 # ---------------------------------------------------------------------------
 # Pictures and checks
@@ -126,3 +127,77 @@ flow-check: $(foreach level,$(FLOW_LEVELS),$(foreach stage,1_floorplan 6_place,$
 .PRECIOUS: $(FLOW_BUILD)/%/1_floorplan.odb $(FLOW_BUILD)/%/2_pdn.odb $(FLOW_BUILD)/%/3_scan_swap.odb \
 	$(FLOW_BUILD)/%/4_global_place.odb $(FLOW_BUILD)/%/5_scan_stitch.odb $(FLOW_BUILD)/%/6_place.odb \
 	$(FLOW_BUILD)/fgs_grain/fgs_grain_%.lib
+
+# ===========================================================================
+# Clock tree, routing and final stages
+# ===========================================================================
+
+# These stages time the slow and fast corners in one session.
+FLOW_ROUTE_STAGES := 7_cts 8_grt 9_drt 10_final
+FLOW_ROUTE_COMMON := flow/scripts/load_corners.tcl flow/scripts/report_stage.tcl flow/settings/common.tcl \
+                     $(TOOLS_DIR)/layout_hooks.tcl
+FLOW_GDS_MERGE    := flow/scripts/gds_merge.py
+KLAYOUT           ?= klayout
+
+flow_inputs_7_cts    = flow/scripts/cts.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
+flow_inputs_8_grt    = flow/scripts/global_route.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
+flow_inputs_9_drt    = flow/scripts/detail_route.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
+flow_inputs_10_final = flow/scripts/final.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
+
+define flow_route_stamp_rule
+$(FLOW_BUILD)/$(1)/$(2).inputs: FORCE
+	$$(call content_stamp,$$(call flow_inputs_$(2),$(1)) $(FLOW_ROUTE_COMMON),$(1) $(2))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_ROUTE_STAGES), \
+    $(eval $(call flow_route_stamp_rule,$(level),$(stage)))))
+
+$(FLOW_BUILD)/%/7_cts.odb: $(FLOW_BUILD)/%/6_place.odb $(FLOW_BUILD)/%/7_cts.inputs
+	$(call flow_run,$*,cts,7_cts)
+
+$(FLOW_BUILD)/%/8_grt.odb: $(FLOW_BUILD)/%/7_cts.odb $(FLOW_BUILD)/%/8_grt.inputs
+	$(call flow_run,$*,global_route,8_grt)
+
+$(FLOW_BUILD)/%/9_drt.odb: $(FLOW_BUILD)/%/8_grt.odb $(FLOW_BUILD)/%/9_drt.inputs
+	$(call flow_run,$*,detail_route,9_drt)
+
+$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v: \
+	$(FLOW_BUILD)/%/9_drt.odb $(FLOW_BUILD)/%/10_final.inputs
+	$(call flow_run,$*,final,10_final)
+
+# The top's tree balances against the routed partition's own tree, whose
+# insertion delay its timing views carry.
+$(foreach stage,7_cts 8_grt 9_drt,$(FLOW_BUILD)/fgs_top/$(stage).odb) $(FLOW_BUILD)/fgs_top/final.odb: \
+	$(foreach corner,slow fast,$(FLOW_BUILD)/fgs_grain/fgs_grain_$(corner).lib)
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+# The kit's cells and, at the top, the partition's own GDS. The fakerams
+# have no layout and stay empty cells, as in the platform.
+FLOW_CELL_GDS     = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[RL]_*.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)
+flow_block_gds    = $(if $(filter fgs_top,$(1)),$(FLOW_BUILD)/fgs_grain/final.gds)
+flow_block_lef    = $(if $(filter fgs_top,$(1)),$(FLOW_BUILD)/fgs_grain/fgs_grain.lef)
+
+$(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/final.def $(FLOW_GDS_MERGE)
+	LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram_256x64.lef $(call flow_block_lef,$*)" \
+	GDS_FILES="$(FLOW_CELL_GDS) $(call flow_block_gds,$*)" GDS_ALLOW_EMPTY='fakeram_.*' \
+	TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt DEF_FILE=$< GDS_OUT=$@ \
+		$(KLAYOUT) -zz -r $(FLOW_GDS_MERGE) > $(FLOW_BUILD)/$*/10_gds.log 2>&1 \
+		|| { tail -n 20 $(FLOW_BUILD)/$*/10_gds.log; exit 1; }
+
+$(FLOW_BUILD)/fgs_top/final.gds: $(FLOW_BUILD)/fgs_grain/final.gds
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+.PHONY: flow-route flow-route-fgs_grain flow-route-fgs_top
+flow_route_files = $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.gds $(FLOW_BUILD)/$(1)/final.v
+
+flow-route-fgs_grain: $(call flow_route_files,fgs_grain) $(FLOW_BUILD)/fgs_grain/fgs_grain.lef \
+	$(foreach corner,$(FLOW_CORNERS),$(FLOW_BUILD)/fgs_grain/fgs_grain_$(corner).lib)
+flow-route-fgs_top: $(call flow_route_files,fgs_top)
+flow-route: flow-route-fgs_grain flow-route-fgs_top
+
+.PRECIOUS: $(FLOW_BUILD)/%/7_cts.odb $(FLOW_BUILD)/%/8_grt.odb $(FLOW_BUILD)/%/9_drt.odb \
+	$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v

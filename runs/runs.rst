@@ -7,8 +7,9 @@ Midzor-FGS flow runs
 =========================
 
 The runs of the flow are listed below, newest last. Slack is at the slow
-corner with ideal clocks before the clock tree. Hold, overflow and DRC
-figures appear from the stage that first measures them.
+corner, with ideal clocks before the clock tree, and hold at the fast
+corner. Hold, overflow and DRC figures appear from the stage that first
+measures them.
 
 =====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
 Run    Level       Stage        WNS (ps)   TNS (ps)  Hold      Overflow    DRC       Area (um2)    Cells
@@ -19,6 +20,10 @@ Run    Level       Stage        WNS (ps)   TNS (ps)  Hold      Overflow    DRC  
 002    fgs_top     placement    +13.2      0         n/a       0           n/a       1,661.3       10,731
 003    fgs_grain   placement    +2.8       0         n/a       n/a         n/a       8,130         48,687
 003    fgs_top     placement    -16.4      -16.7     n/a       n/a         n/a       1,666         10,699
+004    fgs_grain   clock tree   -20.0      -78       +6.5      n/a         n/a       8,445         51,312
+004    fgs_grain   route        -8.3       -20       +4.4      0           6         8,580         52,981
+004    fgs_top     clock tree   -172.6     -1,853    -68.1     n/a         n/a       2,081         14,504
+004    fgs_top     global rt.   -143.8     -18,990   -70.4     18          n/a       2,563         19,505
 =====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
 
 Areas of placed runs are standard cells only; the SRAMs add 14,044.8 um2

@@ -1,10 +1,11 @@
 # ===========================================================================
-# abstract.tcl - abstract LEF of the placed partition
+# abstract.tcl - abstract LEF of the partition
 # ===========================================================================
 
 set level $::env(LEVEL)
 set build_root [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
-set stage_input $build_root/$level/6_place.odb
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
+set stage_input $build_root/$level/$view_stage.odb
 source flow/scripts/load.tcl
 
 # Every layer up to M6 is closed over the die, so the top reaches the

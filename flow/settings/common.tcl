@@ -71,3 +71,40 @@ set partition_core_margin 2.16
 set ocv_derate            0.05
 set typical_only_derate   0.10
 set typical_only_cells    {fakeram_*}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The platform prices clock wires at 51 ohm/um. The tree is routed on M4 to
+# M6, and M5, at 19 ohm/um, is the nearer estimate.
+set cts_wire_layer        M5
+set cts_buffers           {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer       BUFx16f_ASAP7_75t_L
+set cts_max_skew          30.0
+set cts_ndr               root_only
+set cts_setup_margin      10.0
+
+# The double-clock gates (ICGx4DC and up) ask 75 to 95 ps of enable setup at
+# the slow corner, against 45 for ICGx1 to ICGx3, and their enables come
+# from ports and register banks that arrive late already. Sizing keeps to
+# the small gates, and the tree drives their loads.
+set late_dont_use_cells   {ICGx*DC_ASAP7_75t_*}
+
+# Area is cheap next to the period here: 1% of period may cost 10% of area.
+set repair_area_per_period 10
+set macro_clock_pattern   fakeram_*
+set macro_clock_pin       clk
+set macro_buffer_offset   3.0
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+set grt_adjustment        0.25
+set grt_setup_margin      5.0
+
+# ---------------------------------------------------------------------------
+# Detailed route and final
+# ---------------------------------------------------------------------------
+set drt_time_limit        3600
+set rc_rules              $platform_dir/rcx_patterns.rules
+set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

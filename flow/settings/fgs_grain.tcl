@@ -71,3 +71,10 @@ set setup_margin             0.0
 # Pictures
 # ---------------------------------------------------------------------------
 set image_resolution         0.1
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Hold inside the partition reads a few ps worse in the top's flat timing,
+# so the partition keeps that much in hand.
+set hold_margin              10.0

@@ -78,3 +78,11 @@ set setup_margin             0.0
 # Pictures
 # ---------------------------------------------------------------------------
 set image_resolution         0.25
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The test clock tree and the clock muxes are timed in shift and capture
+# as well, each mode at both corners.
+set stage_modes              {shift capture}
+set hold_margin              5.0

@@ -375,8 +375,17 @@ formal:
 	        || { grep -E 'DONE|failed|Assert' $(BUILD)/formal/$$name.log | tail -n 20; exit 1; }; \
 	done
 
+# Router violations, wiring faults and slack of each routed level, against
+# the open-items list
+.PHONY: route-check
+route-check: $(BUILD)/fgs_grain/final.odb
+	$(PYTHON) flow/scripts/check_route.py fgs_grain $(BUILD)/fgs_grain/9_drt_report.txt $(PENDING)
+
+# The partition is routed to its final views; the top goes as far as
+# placement, since its tree and global route do not converge yet.
 CI_STEPS := lock runs-check model-test cases-check formal sim-grain sim check-xreset bench-signoff \
-            synth-grain flow-place flow-views flow-check check-scan early equiv
+            synth-grain synth-top flow-route-fgs_grain route-check flow-place-fgs_top flow-check \
+            check-scan early equiv
 
 .PHONY: ci
 ci:

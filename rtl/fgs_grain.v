@@ -223,13 +223,34 @@ module fgs_grain #(
     // Parameter sets, rebuild control and pattern generator
     // -----------------------------------------------------------------------
 
+    // -----------------------------------------------------------------------
+    // Parameter link register
+    // -----------------------------------------------------------------------
+
+    // The copy words are registered at the pins before they reach the 55
+    // word gates of the next set, since the link leaves too little of the
+    // cycle for the address decode and the gate enables. A copy takes one
+    // cycle longer, which the commit's acknowledge follows.
+    reg         param_valid_q;
+    reg  [4:0]  param_addr_q;
+    reg  [63:0] param_data_q;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            param_valid_q <= 1'b0;
+        else
+            param_valid_q <= param_valid;
+        param_addr_q <= param_addr;
+        param_data_q <= param_data;
+    end
+
     grain_params u_params (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .param_valid  (param_valid),
-        .param_addr   (param_addr),
-        .param_data   (param_data),
+        .param_valid  (param_valid_q),
+        .param_addr   (param_addr_q),
+        .param_data   (param_data_q),
         .take_req     (take_req),
         .bank_ready   (bank_ready),
         .nxt_valid    (nxt_valid),

@@ -453,10 +453,17 @@ module grain_blend (
     reg  [84:0] out_bits;
     reg  [84:0] spare_bits;
 
+    // pix_out_ready comes from the far end of a long top wire, so it drives
+    // no gate enable. The output register holds through its own multiplexer
+    // while its row waits, and the spare entry's gate opens whenever a new
+    // row could meet a waiting one; a spare loaded without need is never
+    // used, since out_hold stays low.
     wire        new_row    = adv & row_valid;
     wire [84:0] blend_bits = {row_bits[84:80], blend_data};
-    wire        load_out   = out_hold ? pix_out_ready : new_row & (~pix_out_valid | pix_out_ready);
     wire        load_spare = new_row & pix_out_valid & ~pix_out_ready;
+    wire        out_wait   = pix_out_valid & ~pix_out_ready;
+    wire        open_out   = out_hold | new_row;
+    wire        open_spare = new_row & pix_out_valid & ~out_hold;
     wire        out_clk;
     wire        spare_clk;
 
@@ -472,20 +479,21 @@ module grain_blend (
 
     fgs_clock_gate u_gate_out (
         .clk         (clk),
-        .enable      (load_out),
+        .enable      (open_out),
         .test_enable (scan_en),
         .gclk        (out_clk)
     );
 
     fgs_clock_gate u_gate_spare (
         .clk         (clk),
-        .enable      (load_spare),
+        .enable      (open_spare),
         .test_enable (scan_en),
         .gclk        (spare_clk)
     );
 
     always @(posedge out_clk) begin
-        out_bits <= out_hold ? spare_bits : blend_bits;
+        if (!out_wait)
+            out_bits <= out_hold ? spare_bits : blend_bits;
     end
 
     always @(posedge spare_clk) begin

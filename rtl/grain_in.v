@@ -50,8 +50,14 @@ module grain_in (
     wire        accept     = pix_in_valid & pix_in_ready;
     wire        push_real  = adv & in_valid;
     wire        in_free    = ~in_valid | push_real;
-    wire        load_in    = in_free & (skid_valid | accept);
     wire        load_skid  = accept & ~in_free;
+
+    // The row registers' clock gates open whenever a row may arrive, not
+    // only when one does, so that pix_in_valid, which reaches the pin late,
+    // drives no gate enable. A row register loaded without a row holds
+    // nothing that is used, since its valid flag stays low.
+    wire        open_in    = in_free & (skid_valid | pix_in_ready);
+    wire        open_skid  = pix_in_ready & ~in_free;
     wire [84:0] pin_bits   = {pix_in_sop, pix_in_eos, pix_in_eop, pix_in_comp, pix_in_data};
     wire        in_next    = ~in_free | skid_valid | accept;
     wire        skid_next  = skid_valid ? ~in_free : load_skid;
@@ -79,14 +85,14 @@ module grain_in (
 
     fgs_clock_gate u_gate_in (
         .clk         (clk),
-        .enable      (load_in),
+        .enable      (open_in),
         .test_enable (scan_en),
         .gclk        (in_clk)
     );
 
     fgs_clock_gate u_gate_skid (
         .clk         (clk),
-        .enable      (load_skid),
+        .enable      (open_skid),
         .test_enable (scan_en),
         .gclk        (skid_clk)
     );

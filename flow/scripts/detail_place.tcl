@@ -28,6 +28,10 @@ foreach pattern $typical_only_cells {
 # ---------------------------------------------------------------------------
 # Repair and legalize
 # ---------------------------------------------------------------------------
+# Every port that switches meets a buffer of its own, so that the level's
+# timing at its pins does not depend on the logic behind them.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -57,7 +57,7 @@ set west_inner  [snap_up [expr {$west_outer + $sram_width + $sram_channel}] $sit
 set east_outer  [snap_down [expr {$core_x1 - $sram_width}] $site_width]
 set east_inner  [snap_down [expr {$east_outer - $sram_channel - $sram_width}] $site_width]
 set south_row   $core_y0
-set north_row   [expr {$core_y0 + $sram_height}]
+set north_row   [expr {$core_y0 + $sram_height + $bank_stack_gap}]
 set top_row     [snap_down [expr {$core_y1 - $sram_height}] 2.16]
 
 set macro_plan [list \

@@ -14,8 +14,14 @@ set core_margin              $partition_core_margin
 # Taps and end caps at 25 um take this share of the core.
 set tap_share                0.0026
 
-# Three SRAM heights, a halo on each side of the gap and 32 rows of logic.
-set min_core_height          265.68
+# Stacked banks stand a grid step apart. Abutting, the upper bank's lowest
+# pin (48 nm above its edge) had no legal access, which left six spacing
+# violations at detailed route.
+set bank_stack_gap           2.16
+
+# Three SRAM heights, the stack gap, a halo on each side of the gap to the
+# transpose buffers and 32 rows of logic.
+set min_core_height          267.84
 
 set routing_layers           {M2 M6}
 set clock_layers             {M4 M6}

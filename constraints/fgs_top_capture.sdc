@@ -66,10 +66,21 @@ for {set phase 0} {$phase < 4} {incr phase} {
     set chain_inputs  [get_ports [lmap bit $bits {string cat "scan_in\[$bit\]"}]]
     set chain_outputs [get_ports [lmap bit $bits {string cat "scan_out\[$bit\]"}]]
 
-    set_input_delay  {*}[at_mean_arrival scan_clk$phase] -max 4000 $chain_inputs
-    set_input_delay  {*}[at_mean_arrival scan_clk$phase] -min 0    $chain_inputs
-    set_output_delay {*}[at_mean_arrival scan_clk$phase] -max 4000 $chain_outputs
-    set_output_delay {*}[at_mean_arrival scan_clk$phase] -min 0    $chain_outputs
+    # Phases 1 to 3 clock no top register, so their ports count from the
+    # phase's own mux output, where it leaves for the partition's clock pin.
+    # From the ideal edge, the partitions' chain inputs missed hold by the
+    # whole tree ahead of them.
+    if {$phase == 0} {
+        set reference [at_mean_arrival scan_clk0]
+    } else {
+        set reference [list -clock scan_clk$phase \
+            -reference_pin [get_pins $testclk.u_mux_grain$phase.u_mux/Y]]
+    }
+
+    set_input_delay  {*}$reference -max 4000 $chain_inputs
+    set_input_delay  {*}$reference -min 0    $chain_inputs
+    set_output_delay {*}$reference -max 4000 $chain_outputs
+    set_output_delay {*}$reference -min 0    $chain_outputs
 }
 
 # ---------------------------------------------------------------------------

@@ -46,17 +46,19 @@ SRAMs                           14,044.8 um2     10 x 16.72 x 84.0
 taps and end caps               0.26% of core    2,836 cells of 0.029 um2
 core area needed                33,109 um2       (6,727.8 + 14,044.8) / (0.63 - 0.0026)
 core height for a 2:1 top       244.08 um        section 3.1, rounded up to 2.16
-core height for the SRAM stack  265.68 um        3 x 84.0 + 2 x 2.16 + 8.64, rounded up
-core height                     265.68 um        the larger of the two
-core width                      124.848 um       33,109 / 265.68, rounded up to 0.432
+core height for the SRAM stack  267.84 um        3 x 84.0 + 3 x 2.16 + 8.64, rounded up
+core height                     267.84 um        the larger of the two
+core width                      124.848 um       33,109 / 267.84, rounded up to 0.432
 core margin                     2.16 um          each side
-die                             129.168 x 270.0  core and margins
+die                             129.168 x        core and margins
+                                272.16
 utilization at floorplan        62.9%            taps included
 ==============================  ===============  ======================================
 
-The stack of two bank rows and a transpose buffer sets the height. The
-8.64 um term keeps 32 rows of logic between the bank groups and the
-transpose buffers, beside the halos. A partition whose logic outgrows the
+The stack of two bank rows and a transpose buffer sets the height. One
+2.16 um term parts the stacked banks, since the upper bank's lowest pin
+has no legal access when they abut, and the 8.64 um term keeps 32 rows of
+logic between the bank groups and the transpose buffers, beside the halos. A partition whose logic outgrows the
 SRAMs takes its height from section 3.1 instead, and the top then needs no
 more west column than planned.
 
@@ -361,8 +363,9 @@ it. The target density is 0.70 in the partition and 0.60 in the top.
 
 For the partition, the abstract LEF (``fgs_grain.lef``) closes every layer
 up to M6 over the die, and the Liberty views (``fgs_grain_slow.lib``,
-``_typical`` and ``_fast``) are written from the placed design, one corner
-a session, from the SDC without its ``set_driving_cell`` lines. With
+``_typical`` and ``_fast``) are written from the routed design with its
+extracted wires and propagated tree, one corner a session, from the SDC
+without its ``set_driving_cell`` lines. With
 several corners loaded every view would take the slow clock-to-output, and
 the port driver's delay would be counted into every arc.
 
@@ -372,7 +375,8 @@ the port driver's delay would be counted into every arc.
 The results of the first placement (run 002, 24 lanes) are listed below,
 and run 003 records the placement at 28 lanes. Placed cells leave out taps
 and end caps. Congestion is that of a trial global route on the
-placed design.
+placed design. The stacked banks were later parted by one 2.16 um grid
+step (run 005), which raises the partition's core height to 267.84 um.
 
 ===============================  ==============  ==============
 Figure                           fgs_grain       fgs_top

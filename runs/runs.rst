@@ -24,8 +24,14 @@ Run    Level       Stage        WNS (ps)   TNS (ps)  Hold      Overflow    DRC  
 004    fgs_grain   route        -8.3       -20       +4.4      0           6         8,580         52,981
 004    fgs_top     clock tree   -172.6     -1,853    -68.1     n/a         n/a       2,081         14,504
 004    fgs_top     global rt.   -143.8     -18,990   -70.4     18          n/a       2,563         19,505
+005    fgs_grain   route        -9.1       -93.7     +6.4      0           0         n/a           53,886
+005    fgs_top     placement    -9.9       -9.9      n/a       n/a         n/a       1,658         10,777
+006    fgs_top     placement    +39.6      0         n/a       n/a         n/a       n/a           n/a
+006    fgs_top     clock tree   -173.2     -5,804    -323.4    n/a         n/a       n/a           15,332
+006    fgs_top     global rt.   -77.9      -9,099    -119.9    7           n/a       n/a           20,183
 =====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
 
-Areas of placed runs are standard cells only; the SRAMs add 14,044.8 um2
+Hold is the worst over modes and corners. Areas of placed runs are
+standard cells only; the SRAMs add 14,044.8 um2
 to a partition and 2,064 um2 to the top. Each run has a record of its own
 beside this table.

@@ -112,6 +112,237 @@ foreach entry $macro_clock_pins {
 detailed_placement
 
 # ---------------------------------------------------------------------------
+# Test clock muxes
+# ---------------------------------------------------------------------------
+# Late rise arrival at the first corner, in ps
+proc clock_arrival {pin} {
+    global stage_corners
+    with_output_to_variable text [list report_arrival -scene [lindex $stage_corners 0] -digits 3 $pin]
+    if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { return {} }
+    return $late
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [clock_arrival $pin]}] }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Register clock pins below an instance, through buffers and gates
+proc clock_sinks {inst} {
+    set pins {}
+    set front [list $inst]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach driver $front {
+            set output [$driver getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { continue }
+                set load [$iterm getInst]
+                set master [$load getMaster]
+                if {[$master isBlock]} { continue }
+                if {[$master isSequential]} {
+                    lappend pins [sta_pin $iterm]
+                } else {
+                    lappend next $load
+                }
+            }
+        }
+        set front $next
+    }
+    return $pins
+}
+
+# A mux and the copies that the tree builder made of it
+proc mux_copies {name} {
+    set copies {}
+    set pattern "*[string map {. _} $name]"
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getName] eq $name || [string match $pattern [$inst getName]]} { lappend copies $inst }
+    }
+    return $copies
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        if {[sta::is_clock [sta_pin $iterm]]} { return $iterm }
+    }
+    error "no clock reaches [$inst getName]"
+}
+
+# The first net up the tree from a pin that the clock reaches by the time
+# given
+proc net_by_arrival {iterm time} {
+    set net [$iterm getNet]
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} { return $net }
+        if {[clock_arrival [sta_pin $driver]] <= $time} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# Clock buffers left without loads, up to the branch that still has some
+proc remove_idle_clock_buffers {} {
+    set removed 0
+    while {1} {
+        set idle {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match {BUF*} [[$inst getMaster] getName]]} { continue }
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL"} { continue }
+            set net [$output getNet]
+            if {$net ne "NULL" && ([$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1
+                                   || [llength [$net getBTerms]] > 0)} { continue }
+            lappend idle $inst
+        }
+        if {[llength $idle] == 0} { break }
+        foreach inst $idle {
+            set net [[$inst getFirstOutput] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        }
+        incr removed [llength $idle]
+    }
+    return $removed
+}
+
+# The mux input that the divider's phase reaches, through inverters or
+# buffers
+proc phase_input {mux} {
+    foreach iterm [$mux getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        set net [$iterm getNet]
+        for {set step 0} {$step < 4} {incr step} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} { break }
+            set source [$driver getInst]
+            if {[string match {u_testclk.scan_clk*} [$source getName]]} { return $iterm }
+            set input [$source findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} { break }
+            set net [$input getNet]
+        }
+    }
+    return NULL
+}
+
+proc location_of {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Buffers go in after the mux until the mean arrival at the pins reaches the
+# target. The first one inserted ends up driving the old loads, so it is a
+# tree cell.
+proc delay_below {inst pins target} {
+    global test_delay_buffer cts_buffers
+    set location [location_of $inst]
+    set cell [lindex $cts_buffers 0]
+    set step 15.0
+    set count 0
+    estimate_parasitics -placement
+    set now [mean_arrival $pins]
+    while {$target - $now > $step / 2 && $count < 80} {
+        set net [get_nets [[[$inst getFirstOutput] getNet] getName]]
+        insert_buffer -buffer_cell $cell -net $net -location $location \
+            -buffer_name test_clock_delay -net_name test_clock_delay_net
+        set cell $test_delay_buffer
+        incr count
+        estimate_parasitics -placement
+        set before $now
+        set now [mean_arrival $pins]
+        if {$now > $before} { set step [expr {$now - $before}] }
+    }
+    puts [format "test clock: %d buffers below %s, %.1f ps against %.1f" $count [$inst getName] $now $target]
+}
+
+# The tree builder balances each partition against the core ahead of its
+# mux, so that in test, where the divider feeds the muxes, the partition
+# stood its padding early. Each grain mux is hung from the net up its path
+# that the clock reaches with the core mux, through a buffer of its own,
+# and the padding goes below the mux. The builder also stood the
+# partitions' pins up to 200 ps later than the core's registers less the
+# partitions' insertion, so the padding aims at the core's mean less that
+# insertion instead.
+if {[info exists test_grain_muxes]} {
+    # The phases reach the muxes over nets that no tree buffers, since
+    # they carry a clock only in test, and the core mux can stand 300 um
+    # from the divider. Each phase net gets a root buffer at its driver
+    # and a buffer at each mux.
+    set muxes {}
+    foreach name [concat $test_core_mux $test_grain_muxes $test_port_mux] {
+        lappend muxes {*}[mux_copies $name]
+    }
+    set phase_nets {}
+    foreach mux $muxes {
+        set iterm [phase_input $mux]
+        if {$iterm ne "NULL" && [$iterm getNet] ni $phase_nets} { lappend phase_nets [$iterm getNet] }
+    }
+    foreach net $phase_nets {
+        insert_buffer -buffer_cell $cts_root_buffer -net [get_nets [$net getName]] \
+            -location [location_of [[$net getFirstOutput] getInst]] \
+            -buffer_name test_clock_root -net_name test_clock_root_net
+    }
+    foreach mux $muxes {
+        set iterm [phase_input $mux]
+        if {$iterm eq "NULL"} { continue }
+        insert_buffer -buffer_cell [lindex $cts_buffers end] -load_pins [sta_pin $iterm] \
+            -location [location_of $mux] -buffer_name test_clock_phase -net_name test_clock_phase_net
+    }
+    puts "test clock: [llength $phase_nets] phase nets buffered to [llength $muxes] muxes"
+
+    estimate_parasitics -placement
+    set core_mux [$block findInst $test_core_mux]
+    set core_input [clock_arrival [sta_pin [clock_input $core_mux]]]
+    set core_mean [mean_arrival [clock_sinks $core_mux]]
+    set branch_cell [lindex $cts_buffers end]
+    foreach name $test_grain_muxes {
+        set mux [$block findInst $name]
+        set loads [lmap iterm [[[$mux getFirstOutput] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { continue }
+            sta_pin $iterm
+        }]
+        set target [expr {min([mean_arrival $loads], $core_mean - $test_grain_insertion)}]
+        set input [clock_input $mux]
+        set before [clock_arrival [sta_pin $input]]
+        set branch_net [net_by_arrival $input [expr {$core_input - $test_branch_delay}]]
+        $input disconnect
+        $input connect $branch_net
+        insert_buffer -buffer_cell $branch_cell -load_pins [sta_pin $input] \
+            -location [location_of $mux] -buffer_name test_clock_branch -net_name test_clock_branch_net
+        estimate_parasitics -placement
+        puts [format "test clock: %s input at %.1f ps, was %.1f, core mux at %.1f" \
+            $name [clock_arrival [sta_pin $input]] $before $core_input]
+        delay_below $mux $loads $target
+    }
+    puts "test clock: [remove_idle_clock_buffers] idle clock buffers removed"
+}
+
+# reg_clk is asynchronous in the functional mode, so its tree is balanced
+# alone. In test, scan_clk0 clocks the register port and the core alike,
+# and the port's branch takes the core's depth below its own mux.
+if {[info exists test_port_mux]} {
+    estimate_parasitics -placement
+    set core_mux [$block findInst $test_core_mux]
+    set core_depth [expr {[mean_arrival [clock_sinks $core_mux]]
+                          - [clock_arrival [sta_pin [$core_mux getFirstOutput]]]}]
+    foreach port_mux [mux_copies $test_port_mux] {
+        set port_pins [clock_sinks $port_mux]
+        if {[llength $port_pins] == 0} { continue }
+        set target [expr {[clock_arrival [sta_pin [$port_mux getFirstOutput]]] + $core_depth}]
+        delay_below $port_mux $port_pins $target
+    }
+    detailed_placement
+}
+
+# ---------------------------------------------------------------------------
 # Constraints against the tree
 # ---------------------------------------------------------------------------
 set ::clock_tree_built 1

@@ -86,3 +86,21 @@ set image_resolution         0.25
 # as well, each mode at both corners.
 set stage_modes              {shift capture}
 set hold_margin              5.0
+
+# The test clock muxes split clk into the core and one branch for each
+# partition, and reg_clk's branch for the register port. In test they all
+# start at the divider, so the delay that balances each branch must lie
+# below its mux. The branch buffer's delay is the estimate of one tree
+# level over the distance between the muxes.
+set test_core_mux            u_testclk.u_mux_core.u_mux
+set test_grain_muxes         {
+    u_testclk.u_mux_grain0.u_mux u_testclk.u_mux_grain1.u_mux
+    u_testclk.u_mux_grain2.u_mux u_testclk.u_mux_grain3.u_mux
+}
+set test_port_mux            u_testclk.u_mux_port.u_mux
+set test_branch_delay        45.0
+
+# The routed partition's slow view gives its clock pin 313 to 363 ps of
+# insertion delay.
+set test_grain_insertion     338.0
+set test_delay_buffer        BUFx2_ASAP7_75t_R

@@ -56,8 +56,8 @@ scan_out                  out  68     chain outputs, numbered as scan_in
 A row moves when ``valid`` and ``ready`` are both high at a rising edge of
 ``clk``. The source may raise ``valid`` at any time and must hold the row and
 its sideband until it moves. ``ready`` does not depend on ``valid`` in the
-same cycle. Blocks, stripes and pictures are sent as doc/plan.rst, section
-2.1, describes.
+same cycle. Blocks, stripes and pictures are sent as the specification,
+section 2.1, describes.
 
 With the source always valid and the sink always ready, each pipe passes one
 row per cycle (10,800 Msamples/s), across stripe and picture ends, as long
@@ -137,7 +137,7 @@ then advances by one, wrapping at 255. GAUSS_DATA reads return 0.
 A write of 1 to COMMIT copies the 32 words of NEXT to the partition, in order,
 and to CURRENT. A write with bit 0 clear has no effect and is not refused. The write is acknowledged after the partition's next flag has
 been seen set. The set is then taken by the first picture that reaches the
-lookup with all of the set's used banks built (doc/plan.rst, section 2.10),
+lookup with all of the set's used banks built (specification, section 2.10),
 and it is in force for every picture whose first row moves after the
 acknowledge.
 

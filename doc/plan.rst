@@ -29,7 +29,7 @@ parameter that differs between its four instances. ``fgs_top`` holds the
 register port, the parameter and Gaussian tables shared by the pipes, the
 register slices between the pixel pins and the partitions, the test clock
 divider and the reset synchronizers. Ports, registers and the order of events
-at the ports are given in the interface specification (doc/interface.rst).
+at the ports are given in the interface specification.
 
 The only sizing parameter is ``LANES``, the number of multiply lanes in each
 pattern generator (accepted range 8 to 28). It is built at 28, the value
@@ -398,7 +398,7 @@ parameter table                   fakeram_256x64    1      16.72 x 42.0
 
 The macros have no write mask. Pattern and transpose words are written whole
 from staging registers, Gaussian words through a 96-bit staging register and
-parameter words through a 32-bit one (doc/interface.rst, section 3).
+parameter words through a 32-bit one (interface specification, section 3).
 
 4 Clocks, modes and resets
 ==========================
@@ -431,7 +431,7 @@ the top 4, each of at most 1,200 flops.
 Both assert asynchronously and release through synchronizers. The logic below
 the synchronizers uses synchronous reset. The test clock divider is cleared
 while ``test_mode`` is low. Reset lengths and the effect of each reset are
-given in doc/interface.rst, section 6.
+given in the interface specification, section 6.
 
 5 Floorplan
 ===========
@@ -444,7 +444,7 @@ Partitions start at 63% utilization, counted as standard cells, taps and
 macros over the core. Partitions route on M1 to M6 and the top's signals on
 M7, and M8 and M9 carry power only. SLVT cells are at most 25% of the cells
 of each level. The sizes, macro places, pin order and grid are derived in
-the floorplan description (doc/floorplan.rst).
+the floorplan description.
 
 6 Power grid and IR drop
 ========================
@@ -490,8 +490,8 @@ The reference model (model/) implements section 2 and writes the stimulus
 and expected output of every testbench case into tests/cases/. The
 top-level testbench (tb/fgs_top_tb.sv) and the partition's testbench
 (tb/fgs_grain_tb.sv) check every output row against those files. The cases
-and what each covers are listed in the verification description
-(doc/verification.rst). The workload run is the full-load case and prints
+and what each covers are listed in the verification description. The
+workload run is the full-load case and prints
 ``FIGURE pipe_msps``, the lowest sustained output rate of the four pipes in
 Msamples/s over its steady window, and ``FIGURE block_latency_cycles``, the
 largest latency of the run from a block's first accepted row to its first

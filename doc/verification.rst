@@ -11,7 +11,7 @@ Midzor-FGS verification cases
 
 The reference model (``model/fgs_model.py``) is written in Python 3 with the
 standard library only. It implements the function of the block bit-exactly as
-the specification (doc/plan.rst, section 2) gives it, together with the rules
+the specification (section 2) gives it, together with the rules
 of section 2.10 and of the interface specification that decide which set and
 which patterns a picture uses. Every expected output row of the cases comes
 from it. Its parts are listed below.

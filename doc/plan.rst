@@ -298,6 +298,11 @@ top_reset      reset synchronizers and the reset pipeline to each partition
 SRAMs, clock gates, clock multiplexers and synchronizers are instantiated
 through wrapper modules (``fgs_sram_256x128``, ``fgs_sram_256x64``,
 ``fgs_clock_gate``, ``fgs_clock_mux``, ``fgs_sync``, ``fgs_reset_sync``).
+Registers with an enable stand behind a clock gate, except in the edge
+slices. Every slice register is a port register, which must stand within
+30 ps of the mean clock arrival, and a slice's valid and ready come from the
+far end of a link, too late for a gate's enable. The slices hold their rows
+by multiplexers instead.
 
 3.2 Partition ports
 -------------------

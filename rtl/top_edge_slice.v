@@ -7,7 +7,6 @@ module top_edge_slice (
     input  wire        rst_n,
     input  wire        in_enable,
     input  wire        out_enable,
-    input  wire        scan_en,
     input  wire        admit,
     input  wire        in_valid,
     output wire        in_ready,
@@ -21,12 +20,8 @@ module top_edge_slice (
     reg         skid_valid;
     reg  [1:0]  skid_select;
     reg         ready;
-    wire [84:0] head_row;
-    wire [84:0] skid_row;
-    reg  [4:0]  head_side;
-    reg  [4:0]  skid_side;
-    wire [8:0]  head_clk;
-    wire [8:0]  skid_clk;
+    reg  [84:0] head_row;
+    reg  [84:0] skid_row;
 
     // The enable of a pin side is low from the moment a reset asserts, so
     // that nothing moves there in the cycles before the pipelined reset
@@ -63,60 +58,36 @@ module top_edge_slice (
         end
     end
 
-    // Each pin group (ten data bits, or the five sideband bits) has gates of
-    // its own. The pins of a slice are interleaved with the other pipes'
-    // over 300 um, and one gate for the whole row sat a subtree of four or
-    // five levels above its registers, clocked over 200 ps before them.
-    // The head also opens in reset, which clears its sideband bits, so that
-    // sop, eos and eop are known from reset on and not only from the first
-    // row.
+    // Rows are held by multiplexers, not clock gates. Every register here
+    // is a port register, which must stand within 30 ps of the mean clock
+    // arrival, and in_valid and out_ready come from the far end of a link,
+    // too late for a gate's enable.
     wire [84:0] head_next = {skid_select[1] ? skid_row[84:43] : in_row[84:43],
                              skid_select[0] ? skid_row[42:0]  : in_row[42:0]};
 
-    genvar group;
-    generate
-        for (group = 0; group < 9; group = group + 1) begin : g_group
-            fgs_clock_gate u_head_gate (
-                .clk         (clk),
-                .enable      (head_load | ~rst_n),
-                .test_enable (scan_en),
-                .gclk        (head_clk[group])
-            );
-
-            fgs_clock_gate u_skid_gate (
-                .clk         (clk),
-                .enable      (skid_load),
-                .test_enable (scan_en),
-                .gclk        (skid_clk[group])
-            );
-        end
-
-        for (group = 0; group < 8; group = group + 1) begin : g_data
-            reg [9:0] head_bits;
-            reg [9:0] skid_bits;
-
-            always @(posedge head_clk[group])
-                head_bits <= head_next[10 * group +: 10];
-
-            always @(posedge skid_clk[group])
-                skid_bits <= in_row[10 * group +: 10];
-
-            assign head_row[10 * group +: 10] = head_bits;
-            assign skid_row[10 * group +: 10] = skid_bits;
-        end
-    endgenerate
-
-    always @(posedge head_clk[8]) begin
+    // The sideband bits clear in reset, so that sop, eos and eop are known
+    // from reset on and not only from the first row.
+    always @(posedge clk) begin
         if (!rst_n)
-            head_side <= 5'd0;
-        else
-            head_side <= head_next[84:80];
+            head_row[84:80] <= 5'd0;
+        else if (head_load)
+            head_row[84:80] <= head_next[84:80];
     end
 
-    always @(posedge skid_clk[8])
-        skid_side <= in_row[84:80];
+    always @(posedge clk) begin
+        if (head_load)
+            head_row[79:0] <= head_next[79:0];
+    end
 
-    assign head_row[84:80] = head_side;
-    assign skid_row[84:80] = skid_side;
+    // The skid takes the pins whenever it could take a row, from registered
+    // terms alone. ready is low while the skid holds a row, so a held row is
+    // never overwritten, and a row taken without skid_load is never marked
+    // valid.
+    wire skid_open = ready & head_valid;
+
+    always @(posedge clk) begin
+        if (skid_open)
+            skid_row <= in_row;
+    end
 
 endmodule

@@ -32,6 +32,57 @@ add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacin
     -pitch $pdn_m5_pitch -offset $pdn_m5_offset
 add_pdn_stripe -grid core -layer M6 -width $pdn_m6_width -spacing $pdn_m6_spacing \
     -pitch $pdn_m6_pitch -offset $pdn_m6_offset
+
+# Row segments beside macros start and end between the regular M5 pairs,
+# and the thin rails then feed the clock and port buffers that gather there
+# from one side only. Each segment end without a pair in reach gets a pair
+# of its own, on the M5 tracks just inside the rails.
+if {$pdn_row_end_straps} {
+    set core_x     [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+    set pair_width [expr {2 * $pdn_m5_width + $pdn_m5_spacing}]
+    set row_inset  [expr {2 * $site_width}]
+    set m5_tracks  [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+
+    set starts {}
+    set ends   {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend starts [expr {double([$box xMin]) / $dbu}]
+        lappend ends   [expr {double([$box xMax]) / $dbu}]
+    }
+
+    set end_straps {}
+    foreach x [lsort -real -unique $starts] {
+        set step [expr {ceil(($x + $pdn_m5_width / 2 - $core_x - $pdn_m5_offset) / $pdn_m5_pitch)}]
+        set left [expr {$core_x + $pdn_m5_offset + $step * $pdn_m5_pitch - $pdn_m5_width / 2}]
+        if {$left - $x <= $pdn_row_end_reach} { continue }
+        set wanted [expr {round(($x + $row_inset + $pdn_m5_width / 2) * $dbu)}]
+        foreach track $m5_tracks {
+            if {$track >= $wanted} { break }
+        }
+        lappend end_straps [list start $x [expr {double($track) / $dbu}]]
+    }
+    foreach x [lsort -real -unique $ends] {
+        set step [expr {floor(($x - $pair_width + $pdn_m5_width / 2 - $core_x - $pdn_m5_offset) / $pdn_m5_pitch)}]
+        set right [expr {$core_x + $pdn_m5_offset + $step * $pdn_m5_pitch - $pdn_m5_width / 2 + $pair_width}]
+        if {$x - $right <= $pdn_row_end_reach} { continue }
+        set wanted [expr {round(($x - $row_inset - $pair_width + $pdn_m5_width / 2) * $dbu)}]
+        set chosen [lindex $m5_tracks 0]
+        foreach track $m5_tracks {
+            if {$track > $wanted} { break }
+            set chosen $track
+        }
+        lappend end_straps [list end $x [expr {double($chosen) / $dbu}]]
+    }
+
+    foreach strap $end_straps {
+        lassign $strap side x center
+        add_pdn_stripe -grid core -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing \
+            -pitch $pdn_m5_pitch -offset [expr {$center - $core_x}] -number_of_straps 1
+        puts [format "row end strap: %s of rows at %.3f, pair from %.3f" $side $x [expr {$center - $pdn_m5_width / 2}]]
+    }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -66,6 +66,13 @@ set top_core_margin       2.16
 set partition_core_margin 2.16
 
 # ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# Extra M5 pairs at row segment ends, off unless a level asks for them
+set pdn_row_end_straps    0
+set pdn_row_end_reach     1.08
+
+# ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
 set ocv_derate            0.05
@@ -83,6 +90,7 @@ set cts_root_buffer       BUFx16f_ASAP7_75t_L
 set cts_max_skew          30.0
 set cts_ndr               root_only
 set cts_setup_margin      10.0
+set hold_buffer_percent   20
 
 # The double-clock gates (ICGx4DC and up) ask 75 to 95 ps of enable setup at
 # the slow corner, against 45 for ICGx1 to ICGx3, and their enables come

@@ -58,6 +58,11 @@ set pdn_m6_spacing           0.096
 set pdn_m6_pitch             5.400
 set pdn_m6_offset            0.513
 
+# The rows beside the SRAM columns start 2.8 um short of the first regular
+# pair, and the macros' clock buffers and the table pins' input buffers
+# stand in that gap. A pair at each such row end feeds them directly.
+set pdn_row_end_straps       1
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
@@ -84,3 +89,4 @@ set image_resolution         0.1
 # Hold inside the partition reads a few ps worse in the top's flat timing,
 # so the partition keeps that much in hand.
 set hold_margin              10.0
+

@@ -184,7 +184,9 @@ proc net_by_arrival {iterm time} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} { return $net }
         if {[clock_arrival [sta_pin $driver]] <= $time} { return $net }
-        set net [[[$driver getInst] findITerm A] getNet]
+        set above [[[$driver getInst] findITerm A] getNet]
+        if {[$above getFirstOutput] eq "NULL"} { return $net }
+        set net $above
     }
 }
 
@@ -219,7 +221,7 @@ proc phase_input {mux} {
     foreach iterm [$mux getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
         set net [$iterm getNet]
-        for {set step 0} {$step < 4} {incr step} {
+        for {set step 0} {$step < 12} {incr step} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} { break }
             set source [$driver getInst]
@@ -241,9 +243,9 @@ proc location_of {inst} {
 # Buffers go in after the mux until the mean arrival at the pins reaches the
 # target. The first one inserted ends up driving the old loads, so it is a
 # tree cell.
-proc delay_below {inst pins target} {
-    global test_delay_buffer cts_buffers
-    set location [location_of $inst]
+proc delay_below {inst pins target {direction 1}} {
+    global test_delay_buffer test_delay_spacing cts_buffers
+    lassign [location_of $inst] base_x base_y
     set cell [lindex $cts_buffers 0]
     set step 15.0
     set count 0
@@ -251,6 +253,7 @@ proc delay_below {inst pins target} {
     set now [mean_arrival $pins]
     while {$target - $now > $step / 2 && $count < 80} {
         set net [get_nets [[[$inst getFirstOutput] getNet] getName]]
+        set location [list [expr {$base_x + $direction * $count * $test_delay_spacing}] $base_y]
         insert_buffer -buffer_cell $cell -net $net -location $location \
             -buffer_name test_clock_delay -net_name test_clock_delay_net
         set cell $test_delay_buffer
@@ -261,6 +264,26 @@ proc delay_below {inst pins target} {
         if {$now > $before} { set step [expr {$now - $before}] }
     }
     puts [format "test clock: %d buffers below %s, %.1f ps against %.1f" $count [$inst getName] $now $target]
+}
+
+# Repeaters along the wire from a net's driver to the buffer that drives a
+# pin, every test_repeater_distance, each driving the one after it
+proc repeat_wire {iterm cell} {
+    global test_repeater_distance
+    set head [[[$iterm getNet] getFirstOutput] getInst]
+    set input [$head findITerm A]
+    lassign [location_of [[[$input getNet] getFirstOutput] getInst]] from_x from_y
+    lassign [location_of $head] to_x to_y
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set repeaters [expr {int($length / $test_repeater_distance)}]
+    for {set step 1} {$step <= $repeaters} {incr step} {
+        set share [expr {double($step) / ($repeaters + 1)}]
+        set location [list [expr {$to_x + ($from_x - $to_x) * $share}] [expr {$to_y + ($from_y - $to_y) * $share}]]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [$head getName]/A] \
+            -location $location -buffer_name test_clock_repeater -net_name test_clock_repeater_net
+        set head [[[[$head findITerm A] getNet] getFirstOutput] getInst]
+    }
+    return $repeaters
 }
 
 # The tree builder balances each partition against the core ahead of its
@@ -298,6 +321,43 @@ if {[info exists test_grain_muxes]} {
     }
     puts "test clock: [llength $phase_nets] phase nets buffered to [llength $muxes] muxes"
 
+    # In capture the phases must reach every mux at once, since each branch
+    # below its mux is balanced against the core's in the functional mode.
+    # The long phase wires get repeaters, and the early muxes get delay on
+    # their phase inputs, a path that carries a clock only in test.
+    set phase_pins {}
+    foreach mux $muxes {
+        set iterm [phase_input $mux]
+        if {$iterm ne "NULL"} { lappend phase_pins $iterm }
+    }
+    foreach iterm $phase_pins {
+        repeat_wire $iterm [lindex $cts_buffers end]
+    }
+    estimate_parasitics -placement
+    set latest 0.0
+    foreach iterm $phase_pins {
+        set latest [expr {max($latest, [clock_arrival [sta_pin $iterm]])}]
+    }
+    foreach iterm $phase_pins {
+        lassign [location_of [$iterm getInst]] base_x base_y
+        set now [clock_arrival [sta_pin $iterm]]
+        set before $now
+        set step 15.0
+        set count 0
+        while {$latest - $now > $step / 2 && $count < 40} {
+            incr count
+            insert_buffer -buffer_cell $test_delay_buffer -load_pins [sta_pin $iterm] \
+                -location [list [expr {$base_x - $count * $test_delay_spacing}] $base_y] \
+                -buffer_name test_clock_phase_delay -net_name test_clock_phase_delay_net
+            estimate_parasitics -placement
+            set last $now
+            set now [clock_arrival [sta_pin $iterm]]
+            if {$now > $last} { set step [expr {$now - $last}] }
+        }
+        puts [format "test clock: phase at %s %.1f ps, was %.1f, %d buffers, latest %.1f" \
+            [[$iterm getInst] getName] $now $before $count $latest]
+    }
+
     estimate_parasitics -placement
     set core_mux [$block findInst $test_core_mux]
     set core_input [clock_arrival [sta_pin [clock_input $core_mux]]]
@@ -312,12 +372,24 @@ if {[info exists test_grain_muxes]} {
         set target [expr {min([mean_arrival $loads], $core_mean - $test_grain_insertion)}]
         set input [clock_input $mux]
         set before [clock_arrival [sta_pin $input]]
-        set branch_net [net_by_arrival $input [expr {$core_input - $test_branch_delay}]]
-        $input disconnect
-        $input connect $branch_net
-        insert_buffer -buffer_cell $branch_cell -load_pins [sta_pin $input] \
-            -location [location_of $mux] -buffer_name test_clock_branch -net_name test_clock_branch_net
-        estimate_parasitics -placement
+
+        # The branch net's driver can stand 300 um from the mux, and that
+        # wire alone took 220 ps, so the wire gets repeaters. Where the mux
+        # input still comes late, the branch starts that much higher up the
+        # tree, and the buffers left idle are removed below.
+        set aim [expr {$core_input - $test_branch_delay}]
+        for {set attempt 0} {$attempt < 3} {incr attempt} {
+            set branch_net [net_by_arrival $input $aim]
+            $input disconnect
+            $input connect $branch_net
+            insert_buffer -buffer_cell $branch_cell -load_pins [sta_pin $input] \
+                -location [location_of $mux] -buffer_name test_clock_branch -net_name test_clock_branch_net
+            repeat_wire $input $branch_cell
+            estimate_parasitics -placement
+            set late [expr {[clock_arrival [sta_pin $input]] - $core_input}]
+            if {$late < $test_branch_delay / 2} { break }
+            set aim [expr {$aim - $late}]
+        }
         puts [format "test clock: %s input at %.1f ps, was %.1f, core mux at %.1f" \
             $name [clock_arrival [sta_pin $input]] $before $core_input]
         delay_below $mux $loads $target
@@ -333,11 +405,13 @@ if {[info exists test_port_mux]} {
     set core_mux [$block findInst $test_core_mux]
     set core_depth [expr {[mean_arrival [clock_sinks $core_mux]]
                           - [clock_arrival [sta_pin [$core_mux getFirstOutput]]]}]
+    set direction 1
     foreach port_mux [mux_copies $test_port_mux] {
         set port_pins [clock_sinks $port_mux]
         if {[llength $port_pins] == 0} { continue }
         set target [expr {[clock_arrival [sta_pin [$port_mux getFirstOutput]]] + $core_depth}]
-        delay_below $port_mux $port_pins $target
+        delay_below $port_mux $port_pins $target $direction
+        set direction [expr {-$direction}]
     }
     detailed_placement
 }
@@ -361,7 +435,7 @@ stage_report 7_cts "tree built"
 hook_repair_prices $repair_area_per_period
 repair_timing -setup -setup_margin $cts_setup_margin
 set before_hold [dict get [cell_counts] placed]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set hold_buffers [expr {[dict get [cell_counts] placed] - $before_hold}]
 detailed_placement
 optimize_mirroring

@@ -27,7 +27,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $grt_setup_margin
 set before_hold [dict get [cell_counts] placed]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set hold_buffers [expr {[dict get [cell_counts] placed] - $before_hold}]
 detailed_placement
 file delete $build_dir/8_grt_congestion.rpt

@@ -87,6 +87,10 @@ set image_resolution         0.25
 set stage_modes              {shift capture}
 set hold_margin              5.0
 
+# The pixel inputs' hold budget and the test modes' branches take about
+# 4,000 hold buffers, over the default cap of a fifth of the cells.
+set hold_buffer_percent      50
+
 # The test clock muxes split clk into the core and one branch for each
 # partition, and reg_clk's branch for the register port. In test they all
 # start at the divider, so the delay that balances each branch must lie
@@ -100,7 +104,20 @@ set test_grain_muxes         {
 set test_port_mux            u_testclk.u_mux_port.u_mux
 set test_branch_delay        45.0
 
-# The routed partition's slow view gives its clock pin 313 to 363 ps of
-# insertion delay.
-set test_grain_insertion     338.0
+# The routed partition's registers are clocked 179 to 282 ps after its
+# clock pin at the slow corner, 265 ps on average.
+set test_grain_insertion     265.0
 set test_delay_buffer        BUFx2_ASAP7_75t_R
+
+# Delay buffers stand 2 um apart in a row from their mux, since thirty of
+# them in one spot overflowed the north strip. Branch wires longer than
+# 80 um get repeaters.
+set test_delay_spacing       2.0
+set test_repeater_distance   80.0
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# At 0.25 the north strip overflowed by one track at 13 gcell edges, each
+# with 15 to 27 tracks, around the table buses and chain port buffers.
+set grt_adjustment           0.20

@@ -106,6 +106,10 @@ help:
 	@echo "make formal         bounded proofs of the rebuild control and test clocks"
 	@echo "make check-scan     shift through every chain of the placed netlists"
 	@echo "make check-xreset   four-state reset check of both levels"
+	@echo "make spef           SPEF views of both routed levels"
+	@echo "make flat-timing    flat timing of the routed hierarchy, every mode and corner"
+	@echo "make check-targets  routed levels against the targets sign-off does not measure"
+	@echo "make check-ir-total static IR drop of both levels together, both load cases"
 	@echo "make bench-signoff  sign-off's design, bench and mutant checks"
 	@echo "make early          constraints of each level, on its latest layout or netlist"
 	@echo "make equiv          each level's last netlist against its RTL"
@@ -177,6 +181,9 @@ exit $$status
 endef
 
 include tests/checks/checks.mk
+include tests/checks/flat_timing.mk
+include tests/checks/targets.mk
+include tests/checks/ir_total.mk
 
 .PHONY: sim sim-grain runs-check
 sim:
@@ -377,23 +384,46 @@ formal:
 
 # Router violations, wiring faults and slack of each routed level, against
 # the open-items list
-.PHONY: route-check
-route-check: $(BUILD)/fgs_grain/final.odb
+.PHONY: route-check route-check-grain route-check-top
+route-check-grain: $(BUILD)/fgs_grain/final.odb
 	$(PYTHON) flow/scripts/check_route.py fgs_grain $(BUILD)/fgs_grain/9_drt_report.txt $(PENDING)
 
-# The partition is routed to its final views; the top goes as far as
-# placement, since its tree and global route do not converge yet.
-CI_STEPS := lock runs-check model-test cases-check formal sim-grain sim check-xreset bench-signoff \
-            synth-grain synth-top flow-route-fgs_grain route-check flow-place-fgs_top flow-check \
-            check-scan early equiv
+route-check-top: $(BUILD)/fgs_top/final.odb
+	$(PYTHON) flow/scripts/check_route.py fgs_top $(BUILD)/fgs_top/9_drt_report.txt $(PENDING)
 
-.PHONY: ci
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+route-check: route-check-grain route-check-top
+
+# CI runs two lanes side by side, each step after the other: the function
+# checks, and synthesis with the layout of both levels through routing and
+# the checks that read it. Each lane's log is printed when both have ended.
+CI_FUNCTION := lock runs-check model-test cases-check formal sim-grain sim check-xreset bench-signoff
+CI_LAYOUT   := synth-grain synth-top flow-route-fgs_grain route-check-grain flow-route-fgs_top \
+               route-check-top flow-check check-targets spef flat-timing check-ir-total check-scan early equiv
+
+ci_lane = passed=0; failed=0; \
+	for step in $(2); do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed $$failed" > $(BUILD)/ci/$(1).count
+
+.PHONY: ci
+ci:
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/*.count
+	@( $(call ci_lane,function,$(CI_FUNCTION)) ) > $(BUILD)/ci/function.log 2>&1 & \
+	( $(call ci_lane,layout,$(CI_LAYOUT)) ) > $(BUILD)/ci/layout.log 2>&1 & \
+	wait; \
+	passed=0; failed=0; \
+	for lane in function layout; do \
+	    echo "##### lane $$lane"; cat $(BUILD)/ci/$$lane.log; \
+	    if [ -f $(BUILD)/ci/$$lane.count ]; then \
+	        read lane_passed lane_failed < $(BUILD)/ci/$$lane.count; \
+	    else \
+	        lane_passed=0; lane_failed=1; echo "=== lane $$lane ended without a count"; \
+	    fi; \
+	    passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

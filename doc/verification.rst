@@ -504,7 +504,358 @@ The shift has no cell or wire delays beyond the 10 ps of the flops, so
 hold on the chains is left to timing sign-off. Capture and the partitions' chains inside the top are not
 simulated, and the divider's own flops lie on no chain.
 
-7 Known weaknesses
+7 Flat timing of the hierarchy
+==============================
+
+Sign-off times each level alone, and the top sees each partition through
+its Liberty view. ``make flat-timing`` times the top with the four partition
+instances (``u_grain0`` to ``u_grain3``) expanded to the partition's routed
+netlist, so that paths across a partition's edge are timed through the
+cells and wires on both sides. Every mode (func, shift and capture) is timed
+at the slow and the fast corner, one session each, as at sign-off.
+
+7.1 Inputs
+----------
+
+The inputs of a session are listed below.
+
+======================  =====================================================
+Input                   Source
+======================  =====================================================
+top netlist             the top's final netlist
+top parasitics          the top's SPEF view
+partition netlist       the partition's final netlist, linked in each instance
+partition parasitics    the partition's SPEF view, read once per instance
+                        with the instance as its path
+libraries               the kit's cell libraries of the corner and the SRAM
+                        views, but no view of the partition
+constraints             the top's SDC of the mode, as committed
+======================  =====================================================
+
+``make spef`` writes each level's SPEF view from its final database with
+the kit's extraction rules and via resistances. The views are also handed
+off with the layout. The SDC's derates and clock uncertainty apply to the
+partitions' cells as to the top's, clocks are propagated, and the port
+budgets count from the mean clock arrival of the built tree.
+
+The target reads the levels' files where the layout left them and starts no
+layout run. It fails on a missing netlist, SPEF, SDC or flow report line, on
+a SPEF older than its database, on a partition instance that links to no
+netlist, on a loaded net without parasitics (tie cells aside), and on a
+session that ends without a result or runs over 30 minutes.
+
+7.2 Results and verdicts
+------------------------
+
+Each session writes ``MODE_CORNER.txt`` in ``build/checks/flat_timing``
+with the figures listed below, the 20 worst endpoints of each path group
+and the worst setup and hold paths in full. It also adds one line to
+``summary.txt`` in the same folder.
+
+=========================  ===================================================
+Figure                     Meaning
+=========================  ===================================================
+worst setup slack          worst late check (setup, recovery, clock gating and
+                           maximum delay)
+worst hold slack           worst early check
+TNS                        sum of the negative slacks of each side
+failing endpoints          endpoints with negative slack, counted once each
+flow's worst slack         the same scene in the last section of the top's
+                           final stage report, and the difference to it
+worst path                 start and end of the worst path of each side
+=========================  ===================================================
+
+A mode and corner with negative setup or hold slack fails unless the
+open-items list names it (``flat_setup_func_slow`` or
+``flat_hold_capture_fast``, for example). A listed key whose slack is no
+longer negative fails too, so that its row is removed.
+
+7.3 Trial before routing
+------------------------
+
+The top has no routed layout yet, so the check has not run on sign-off
+inputs. ``FLAT_TOP_STAGE=7_cts`` (or ``8_grt``) takes the top's stage
+database instead, with parasitics estimated from its placement (or its
+global routes), for trials only. The trial on the top's clock tree stage
+and the routed partition gave the slacks listed below, in ps, against the
+top's own report of that stage.
+
+========  ======  ============  ============  ============  ============  ======
+Mode      Corner  Setup flat    Setup flow    Hold flat     Hold flow     Time
+========  ======  ============  ============  ============  ============  ======
+func      slow    -172.8        -173.2        -85.8         -85.1         21 s
+func      fast    53.5          62.1          -56.4         -64.2         21 s
+shift     slow    563.7         563.7         -397.0        -307.9        10 s
+shift     fast    646.9         646.9         -313.8        -283.9        10 s
+capture   slow    563.7         563.7         -397.0        -323.4        10 s
+capture   fast    646.9         646.9         -313.8        -283.9        11 s
+========  ======  ============  ============  ============  ============  ======
+
+Paths inside a partition time exactly as in the partition alone, with
+-9.1 ps of setup and +19.7 ps of hold at the slow corner in each of the
+four copies, which shows that each copy's parasitics are read in place.
+
+In shift and capture the top's input slices read up to 89 ps worse on hold
+than in the top's own report. The SDC counts the pixel ports' budgets from
+the mean arrival of ``scan_clk0``. Flat, that mean includes partition 0's
+11,870 registers (738 ps at the slow corner) beside the top's 2,831
+(1,040 ps) and falls to 796 ps, whereas the top alone averages its own
+registers only. Port figures of the flat run therefore differ from the
+sign-off figures by design.
+
+Each session took 10 to 21 s on four threads and at most 1.4 GB, and the
+six sessions with the estimate took 85 s. The partition's SPEF view is
+extracted in 2 s.
+
+No SDC of either level sets ``set_max_transition``, with ``-clock_path``
+or otherwise, so no clock-path slew limit is checked here.
+
+8 Layout targets
+================
+
+Several targets of the specification (sections 4 and 5) are not measured
+by sign-off. ``make check-targets`` holds the routed layout of each level to
+them. It runs the floorplan check at the stage ``final``, which reads the
+level's ``final.odb`` with the slow and fast views and the functional
+constraints, together with the chain file and the pin order file that the
+layout flow writes in the level's build folder. Every check of the
+floorplan and placed runs is repeated on the routed layout, and the
+measures listed in section 8.1 are added. No layout or synthesis run is
+started. A level without ``final.odb`` fails, and a database of another
+stage, which can be given for a trial, never passes.
+
+The report ``check_floorplan_final.txt`` is written beside the database. It
+holds one line for each measure with its verdict, its figure and its limit.
+The run fails on any failure, and also when a file is missing, a line of
+the chain or pin order file cannot be parsed, the timer reports no latency
+for a clock or the tool stops.
+
+8.1 Measures
+------------
+
+The measures added on the routed layout are listed below, by the group
+that names them in the open items.
+
+==========  ===============================================  ===========================================
+Group       Measure                                          Limit
+==========  ===============================================  ===========================================
+slvt        SLVT cells over the placed cells (taps, end      25%
+            caps and fillers left out)
+layers      highest layer of the signal wires and of the     M6 in the partition, M7 at the top
+            clock wires, vias included
+layers      nets of two or more pins without a wire          none
+chains      chain file: one line for each chain, on its      16 chains (partition) or 4 (top), each
+            own ports, each length equal to the traced one   of at most 1,200 flops
+pin_order   every port at its place in the pin order file    0.002 um, same layer and edge
+pin_order   order of the file along each edge, west to       floorplan description, sections 2.4 and
+            east                                             3.3
+clock       insertion delay and skew of each functional      none given, figures reported
+            clock at SS and FF, from extracted parasitics
+==========  ===============================================  ===========================================
+
+At the top the order of the north edge is judged in three parts. The
+register port, ``test_clk``, ``test_mode``, ``scan_en`` and the top's own
+chain ports must come first, in that order and over the west column.
+``clk`` and ``rst_n`` must stand side by side within 2 um of the centre, and
+each partition's chain ports within 0.05 um of the partition's own pins.
+The order inside the register port and among the partition's status pins
+is not given by the floorplan description and is not judged.
+
+Insertion delay is the earliest and the latest arrival of the rising edge
+at the register clock pins, and skew is their difference. The SDC's
+derates are removed first, so that the figures belong to the tree alone.
+At the top the partitions' own trees count in, as their timing views give
+them. Clocks of the test modes are not measured. A layout without routed
+wires gets placement estimates, and the clock group then fails.
+
+8.2 Open items
+--------------
+
+A failing group is a miss while signoff/pending lists it under the key
+``targets_<group>_<level>`` (for example ``targets_clock_fgs_top``). A
+listed group that passes fails the run, so that the row is removed. A
+missing database fails under the group ``layout``, and the run's other
+groups are ``settings``, ``utilization``, ``macros``, ``srams``,
+``outline``, ``pins``, ``power`` and ``chains``.
+
+8.3 Results
+-----------
+
+The results are listed below.
+
+=========  ======================================================  ========
+Level      Result                                                  Time
+=========  ======================================================  ========
+fgs_grain  pass, 80 measures; SLVT 0.63% (339 of 53,886 cells);    11 s
+           signal and clock wires up to M6, 57,536 nets routed;
+           16 chains of 741 and 742 flops as listed; 444 pins at
+           their places in the description's order; clk at SS
+           162.6 to 268.6 ps, skew 105.9 ps; at FF 104.9 to
+           168.5 ps, skew 63.6 ps
+fgs_top    fail, no routed layout                                  1 s
+=========  ======================================================  ========
+
+Each added measure was seen to fail on a bad input: a chain file with one
+length changed to 1,250 and an extra line that cannot be parsed, a pin
+order file with two pins exchanged, a top pin order file with
+``test_clk`` and ``test_mode`` exchanged and one partition chain pin moved
+by 1 um, scratch copies of the check with the SLVT limit at 0.5%, the
+partition's top layer at M5, the north order changed and a corner without
+views, and the top's clock tree database, which has no routed wires. An
+open-items list that named the failing groups turned them into misses, and
+one that named a passing group failed the run.
+
+9 Static IR drop of both levels
+===============================
+
+``make check-ir-total`` computes the static IR drop of each level at both
+loads of the specification (section 6), scales the heavier load by 1.25 and
+adds the drops of the two levels on each rail. The sign-off judges each
+level alone at one load, with every SRAM at its accessed figure. This check
+takes its loads from the workload runs instead. It reads the partition's
+final database and the top's newest database from placement on, and
+takes about three minutes on four threads. The analyses are run in the
+router by ``tests/checks/ir_total.tcl``, and the verdict is written to
+``build/checks/ir_total/summary.txt``.
+
+9.1 Loads
+---------
+
+The full load comes from the workload run of each level
+(``+test=full +case=grain`` for the partition and ``+test=workload`` for
+the top), simulated on the netlist that is written from the level's
+database. At the top the partitions are simulated from their RTL. A
+monitor bound into the bench marks every cycle in which every pipe accepts
+a row while its generator builds, and the longest run of such cycles is
+the full-load window. A second run dumps the level's own nets and its
+SRAMs' pins from one cycle before the window, and the router reads the dump
+over the window alone. The check fails on a window shorter than 256 cycles
+and on a dump that gives fewer than 95% of the pins an activity of their
+own.
+
+In shift the core and register-port clocks run at the scan clock's 100 MHz
+and every other pin makes 0.5 transitions a scan cycle at a duty of 0.5.
+The test clock keeps its period of 2.5 ns for the divider.
+
+The SRAMs are counted as listed below. The access rate is the share of
+core cycles in which the SRAM's enable is high.
+
+=====  ==================================================================
+Load   SRAM power
+=====  ==================================================================
+full   0.4 mW plus the accessed power less 0.4 mW, times the measured
+       rate (accessed power 4 mW for the 256x128, 2.5 mW for the 256x64)
+shift  the same at a rate of 0.5 x 0.7407 / 10 = 0.037, because an enable
+       switches in half of the scan cycles like any flop's fan-out
+=====  ==================================================================
+
+All other cells take their power from the typical Liberty views at 0.70 V,
+with the extracted wires of the routed partition or the placement estimate
+of the top. Each partition at the top draws the partition's own total for
+the same load, and the solver spreads that current over the nodes of its
+M6 supply pins. The current of a partition is thus taken as uniform over
+its straps, and the four pipes as equally loaded.
+
+9.2 Grid resistance and feed points
+-----------------------------------
+
+The resistances are set on the database before each analysis, as listed
+below. They are the platform's extraction values at each layer's minimum
+width. The platform gives M8 and M9 no value, so they take that of M7, as
+the sign-off does.
+
+=====================  ================  ============  ================
+Layers                 Ohm a square      Vias          Ohm a cut
+=====================  ================  ============  ================
+M1, M2, M3             1.268, 0.832,     V1 to V3      17.2
+                       0.654
+M4, M5                 0.487, 0.463      V4, V5        11.8
+M6                     0.380             V6, V7        8.2
+M7, M8, M9             0.401             V8, V9        6.3
+=====================  ================  ============  ================
+
+The partition is fed at its M6 supply pins, which the sign-off also takes as
+its feed points. A rail without a pin fails the check, because the solver
+would otherwise assume a bump pattern of its own. The top is fed at the
+points of ``power_sources.toml`` that the power stage writes, each a
+1.6 um square on its M9 strap.
+
+9.3 Verdict
+-----------
+
+For each rail and load the check adds the partition's worst drop, from its
+pins inward, to the top's worst drop anywhere on the die. The top's worst
+node bounds its drop at the partitions' pins and also covers the top's own
+cells. The load with the larger sum is the heavier one, and its sum times
+1.25 must not exceed 3% of the supply. The budgets of 0.6% and 1.8% are
+printed beside each level's figures but are not judged here.
+
+A rail over the limit fails unless ``signoff/pending`` lists
+``ir_total_VDD`` or ``ir_total_VSS``, and a listed rail that passes fails
+too. The check also fails on a missing input, a workload run that does not
+pass, an analysis that stops and a figure that its log does not hold.
+
+9.4 Results
+-----------
+
+The results on the partition's final layout and the top's clock tree
+database (``7_cts.odb``) are listed below. The top has no routed layout, so
+its figures rest on placement estimates and are estimates. Drops are at the
+load itself, in percent of 0.70 V.
+
+=========  =====  ==========  ===========  ===========
+Level      Load   Power (mW)  VDD (%)      VSS (%)
+=========  =====  ==========  ===========  ===========
+fgs_grain  full   50.3        1.147        1.139
+fgs_grain  shift  11.5        0.101        0.096
+fgs_top    full   211.0       0.604        0.571
+fgs_top    shift  49.2        0.120        0.102
+=========  =====  ==========  ===========  ===========
+
+The full load is the heavier one on both rails, and the sums are listed
+below.
+
+====  ========  ========  =======  ==============  =======  =======
+Rail  fgs_grain fgs_top   Sum      Sum x 1.25      Limit    Verdict
+====  ========  ========  =======  ==============  =======  =======
+VDD   1.147     0.604     1.751    2.189           3.0      pass
+VSS   1.139     0.571     1.710    2.138           3.0      pass
+====  ========  ========  =======  ==============  =======  =======
+
+The partition's full-load window is 1,442 cycles and the top's 326 cycles,
+the longest of 1,068 full-load cycles in the top's run. In the partition's
+window the eight pattern banks take 1.44 accesses a cycle together, the
+generator's writes included, the transpose buffers 0.54 and 0.48, and at
+the top the Gaussian table 0.025 and the parameter table none. The
+partition's worst node is a clock buffer at (43.3, 269.7) um on the north
+edge beside the transpose buffers, the node that the sign-off also
+reports. The top's worst node is a clock buffer of the south strip at
+(490.1, 7.8) um, so the top's share at the partitions' pins is smaller
+than the figure added here.
+
+The partition alone exceeds its budget of 0.6%, as the sign-off also
+finds, while the top stays well below its 1.8%, so the sum holds the
+limit.
+
+The check was seen to fail on a copy of ``power_sources.toml`` that keeps
+three feed points of each rail. The top's drop then rose to 91.6% (VDD)
+and 73.3% (VSS) and both rails failed. It also failed on a partition
+folder without a final database, on an analysis log without its worst
+drop, and on an open-items list that names both rails while they pass.
+
+9.5 Limits of the check
+-----------------------
+
+The drops of the two levels are added at their worst nodes, which lie
+apart, so the sum bounds the drop of any one cell from above. The
+partitions' current is spread evenly over their supply pins, whereas the
+partition's own analysis shows it gathered at the clock buffers and the
+transpose buffers. Nets that stay unknown through the whole window in the
+four-state simulation (skid registers that the window never loads, 9% of
+the top's nets) are counted as not switching. Only the typical corner is
+analysed, and neither dynamic drop nor current density is judged.
+
+10 Known weaknesses
 ==================
 
 The mutant bars are met at both levels, but the draws left survivors. The

@@ -1,25 +1,98 @@
 # ===========================================================================
-# check_floorplan.tcl - hold a level to its floorplan and scan plan
+# check_floorplan.tcl - hold a level to its floorplan and targets
 # ===========================================================================
 
-# Reads the DEF of one stage (CHECK_STAGE, default 6_place). The start
-# utilization is judged at the floorplan, the chains once they are stitched.
+# Reads the DEF of one stage (CHECK_STAGE, default 6_place), or at the stage
+# final the routed database (CHECK_DB, default final.odb). The start
+# utilization is judged at the floorplan, the chains once they are stitched,
+# and wire layers, chain file, pin order file and clock tree on the routed
+# database alone.
 
 set level       $::env(LEVEL)
 set build_root  [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
 set build_dir   $build_root/$level
 set check_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "6_place"}]
 set stage_def   [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/$check_stage.def"}]
+set stage_db    [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/final.odb"}]
+set pending     [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set final       [expr {$check_stage eq "final"}]
+set stage_number [expr {$final ? 10 : [scan $check_stage %d]}]
 
 source flow/settings/common.tcl
 source flow/settings/$level.tcl
 
-set failures 0
+# Each line belongs to the group named last. On the routed database a
+# failing group is a miss while the open-items list names it as
+# targets_<group>_<level>, and a listed group that passes fails.
+set group settings
 set lines {}
-proc judge {ok item detail} {
-    global failures lines
-    if {!$ok} { incr failures }
-    lappend lines [format "%-4s  %-36s %s" [expr {$ok ? "pass" : "FAIL"}] $item $detail]
+proc judge {ok item figure {limit ""}} {
+    global group lines
+    lappend lines [list $ok $group $item $figure $limit]
+}
+
+proc listed_keys {path} {
+    set keys {}
+    set handle [open $path r]
+    while {[gets $handle line] >= 0} {
+        if {[string trim $line] ne "" && ![string match "#*" $line]} {
+            lappend keys [lindex [split [string trim $line]] 0]
+        }
+    }
+    close $handle
+    return $keys
+}
+
+proc finish {} {
+    global lines level check_stage build_dir final pending stage_db
+    set listed {}
+    if {$final} {
+        if {[catch {listed_keys $pending} listed]} {
+            judge 0 "open-items list" $pending "readable"
+            set listed {}
+        }
+    }
+    set failed_groups {}
+    foreach line $lines {
+        lassign $line ok group
+        if {!$ok && $group ni $failed_groups} { lappend failed_groups $group }
+    }
+
+    set failures 0
+    set text {}
+    foreach line $lines {
+        lassign $line ok group item figure limit
+        set verdict PASS
+        if {!$ok} {
+            set verdict [expr {"targets_${group}_$level" in $listed ? "MISS" : "FAIL"}]
+            if {$verdict eq "FAIL"} { incr failures }
+        }
+        lappend text [string trimright [format "%-4s  %-38s %-44s %s" $verdict $item [string trim $figure] \
+            [expr {$limit eq "" ? "" : "limit $limit"}]]]
+    }
+    foreach key $listed {
+        if {![regexp "^targets_(\\w+)_$level\$" $key -> listed_group]} { continue }
+        if {$listed_group in $failed_groups} {
+            lappend text "MISS  $key: listed in $pending"
+        } else {
+            lappend text "FAIL  $key: listed in $pending, but nothing in it fails"
+            incr failures
+        }
+    }
+
+    set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$build_dir/check_floorplan_$check_stage.txt"}]
+    set report [open $report_file w]
+    puts $report "# $level at $check_stage[expr {$final ? ", $stage_db, open items from $pending" : ""}]"
+    foreach line $text {
+        puts $report $line
+        puts $line
+    }
+    close $report
+    if {$failures > 0} {
+        error "$failures floorplan checks failed at $check_stage"
+    }
+    puts "all [llength $lines] floorplan checks passed or are listed at $check_stage"
+    exit 0
 }
 
 # ---------------------------------------------------------------------------
@@ -50,13 +123,30 @@ judge [expr {[list $scan_chain_count $scan_chain_first] eq $chain_plan}] "settin
 # ---------------------------------------------------------------------------
 # Layout
 # ---------------------------------------------------------------------------
-read_lef $tech_lef
-foreach lef $cell_lefs  { read_lef $lef }
-foreach lef $macro_lefs { read_lef $lef }
-foreach block_name $hardened_blocks {
-    read_lef $build_root/$block_name/$block_name.lef
+# The routed database comes with both corners' views and the functional
+# constraints, for the clock tree figures at the end.
+if {$final} {
+    set group layout
+    if {![file exists $stage_db]} {
+        judge 0 "routed database" "none at $stage_db" "final.odb of the level"
+        finish
+    }
+    set stage_input $stage_db
+    set clock_tree_built 1
+    set defer_test_modes 1
+    source flow/scripts/load_corners.tcl
+
+    # Another database serves for trials only, and never passes.
+    judge [expr {[file tail $stage_db] eq "final.odb"}] "routed database" $stage_db "final.odb of the level"
+} else {
+    read_lef $tech_lef
+    foreach lef $cell_lefs  { read_lef $lef }
+    foreach lef $macro_lefs { read_lef $lef }
+    foreach block_name $hardened_blocks {
+        read_lef $build_root/$block_name/$block_name.lef
+    }
+    read_def $stage_def
 }
-read_def $stage_def
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -78,6 +168,7 @@ proc box_of {inst} {
 # ---------------------------------------------------------------------------
 # Utilization
 # ---------------------------------------------------------------------------
+set group utilization
 set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -89,10 +180,13 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
 if {$level eq "fgs_grain" && $check_stage eq "1_floorplan"} {
     judge [expr {abs($utilization - 63.0) <= 1.0}] "start utilization" [format "%.1f %% (63 +- 1)" $utilization]
+} elseif {$final} {
+    judge 1 "utilization" [format "%.1f %%" $utilization] "none given after the start"
 } else {
     judge [expr {$utilization <= 80.0}] "utilization" [format "%.1f %% (at most 80)" $utilization]
 }
 
+set group slvt
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -102,12 +196,18 @@ foreach inst [$block getInsts] {
     if {[string match {*_ASAP7_75t_SL} $name]} { incr slvt }
 }
 set slvt_share [expr {100.0 * $slvt / max($cells, 1)}]
-judge [expr {$slvt_share <= $slvt_limit}] "SLVT share" [format "%.1f %% of %d cells (at most %.0f)" $slvt_share $cells $slvt_limit]
+if {$final} {
+    judge [expr {$cells > 0 && $slvt_share <= $slvt_limit}] "SLVT share" \
+        [format "%.2f %% (%d of %d placed cells)" $slvt_share $slvt $cells] "[format %g $slvt_limit] %"
+} else {
+    judge [expr {$slvt_share <= $slvt_limit}] "SLVT share" [format "%.1f %% of %d cells (at most %.0f)" $slvt_share $cells $slvt_limit]
+}
 
 # ---------------------------------------------------------------------------
 # Macros and keep-outs
 # ---------------------------------------------------------------------------
 # Pins face their logic: a macro's pin edge never lies on the core's edge.
+set group macros
 foreach inst $macros {
     set name [$inst getName]
     set orient [$inst getOrient]
@@ -141,6 +241,7 @@ proc sorted_by_x {insts} {
 }
 
 if {$level eq "fgs_grain"} {
+    set group srams
     set banks {}
     set tbufs {}
     foreach inst $macros {
@@ -183,6 +284,7 @@ if {$level eq "fgs_grain"} {
         }
     }
 } else {
+    set group outline
     set partitions {}
     set tables {}
     foreach inst $macros {
@@ -217,6 +319,7 @@ if {$level eq "fgs_grain"} {
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
+set group pins
 array set pin_x {}
 array set pin_edge {}
 set wrong_layer {}
@@ -309,6 +412,7 @@ if {$level eq "fgs_grain"} {
 # Power layers
 # ---------------------------------------------------------------------------
 # M8 and M9 carry power only; a partition offers its supply on M6 pins.
+set group power
 set signal_high 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} { continue }
@@ -338,7 +442,7 @@ foreach net_name {VDD VSS} {
     }
 }
 set supply_layers [lsort -unique $supply_layers]
-if {![regexp {^[2-9]_} $check_stage]} {
+if {$stage_number < 2} {
     judge 1 "power grid" "not built at $check_stage"
 } elseif {$level eq "fgs_grain"} {
     set pin_layers {}
@@ -360,7 +464,7 @@ if {![regexp {^[2-9]_} $check_stage]} {
 # ---------------------------------------------------------------------------
 # Supplies and macro legality
 # ---------------------------------------------------------------------------
-if {[regexp {^[2-9]_} $check_stage]} {
+if {$stage_number >= 2} {
     set unconnected 0
     foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {
@@ -373,6 +477,7 @@ if {[regexp {^[2-9]_} $check_stage]} {
     judge [expr {$unconnected == 0}] "supply pins connected" "$unconnected left open"
 }
 
+set group macros
 set core_box [$block getCoreArea]
 set macro_boxes {}
 set illegal {}
@@ -441,7 +546,8 @@ proc scan_predecessor {flop} {
     return NULL
 }
 
-if {[regexp {^[5-9]_} $check_stage]} {
+if {$stage_number >= 5} {
+    set group chains
     set scan_flops 0
     foreach inst [$block getInsts] {
         if {[string match {SDF*} [[$inst getMaster] getName]]} { incr scan_flops }
@@ -496,17 +602,357 @@ if {[regexp {^[5-9]_} $check_stage]} {
 }
 
 # ---------------------------------------------------------------------------
-# Verdict
+# Chain file
 # ---------------------------------------------------------------------------
-set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$build_dir/check_floorplan_$check_stage.txt"}]
-set report [open $report_file w]
-puts $report "# $level at $check_stage"
-foreach line $lines {
-    puts $report $line
-    puts $line
+# The stitch's own list must name every chain once, match the traced
+# length and keep within the limit.
+if {$final} {
+    set group chains
+    set chain_file $build_dir/scan_chains.txt
+    set listed_lengths {}
+    set unparsed {}
+    if {[catch {open $chain_file r} handle]} {
+        judge 0 "chain file" "no $chain_file" "one line a chain"
+    } else {
+        while {[gets $handle line] >= 0} {
+            if {[string trim $line] eq "" || [string match "#*" $line]} { continue }
+            if {[regexp {^\s*(\d+)\s+(scan_in\[\d+\])\s+(scan_out\[\d+\])\s+(\d+)\s*$} $line -> chain port_in port_out length]} {
+                lappend listed_lengths [list $chain $port_in $port_out $length]
+            } else {
+                lappend unparsed $line
+            }
+        }
+        close $handle
+        judge [expr {[llength $unparsed] == 0}] "chain file lines" \
+            "[llength $listed_lengths] read, [llength $unparsed] not understood [lrange $unparsed 0 1]"
+        judge [expr {[llength $listed_lengths] == $scan_chain_count}] "chain file chains" \
+            [llength $listed_lengths] "exactly $scan_chain_count"
+        set longest 0
+        set differing {}
+        set misnamed {}
+        foreach entry $listed_lengths {
+            lassign $entry chain port_in port_out length
+            set longest [expr {max($longest, $length)}]
+            set index [expr {$scan_chain_first + $chain}]
+            if {$port_in ne "scan_in\[$index\]" || $port_out ne "scan_out\[$index\]"} {
+                lappend misnamed $chain
+            }
+            if {$chain >= [llength $lengths] || [lindex $lengths $chain] != $length} {
+                lappend differing "$chain: $length listed, [lindex $lengths $chain] traced"
+            }
+        }
+        judge [expr {[llength $listed_lengths] > 0 && $longest <= $scan_max_length}] "chain file lengths" \
+            "longest $longest flops" "$scan_max_length flops"
+        judge [expr {[llength $misnamed] == 0}] "chain file ports" "[llength $misnamed] chains on other ports $misnamed"
+        judge [expr {[llength $differing] == 0}] "chain file against the layout" \
+            "[llength $differing] differ [lrange $differing 0 1]"
+    }
 }
-close $report
-if {$failures > 0} {
-    error "$failures floorplan checks failed at $check_stage"
+
+# ---------------------------------------------------------------------------
+# Pin order file
+# ---------------------------------------------------------------------------
+# Every pin stands where the floorplan's pin order file puts it, and the
+# file's order along each edge, west to east, is that of the floorplan
+# description. The file is read by position, not by line.
+proc bit_of {name} {
+    if {[regexp {\[(\d+)\]$} $name -> index]} { return $index }
+    return -1
 }
-puts "all [llength $lines] floorplan checks passed at $check_stage"
+
+# Walk one edge against groups of the description's order. A group is
+# "exact NAME", "bits PATTERN" (least significant first) or "any PATTERN"
+# (any order inside the group). Returns the first fault, or the position
+# where the groups end.
+proc walk_order {sequence groups} {
+    global port_names taken_ports
+    set position 0
+    foreach entry $groups {
+        lassign $entry kind pattern
+        set members {}
+        foreach name $port_names {
+            if {[dict exists $taken_ports $name]} { continue }
+            if {($kind eq "exact" && $name eq $pattern) || ($kind ne "exact" && [string match $pattern $name])} {
+                lappend members [list [bit_of $name] $name]
+            }
+        }
+        set members [lmap member [lsort -integer -index 0 $members] {lindex $member 1}]
+        if {[llength $members] == 0} {
+            return [list "no port for $pattern" $position]
+        }
+        foreach name $members { dict set taken_ports $name 1 }
+        foreach name $members {
+            set found [lindex $sequence $position]
+            if {$kind eq "any" ? $found ni $members : $found ne $name} {
+                return [list "pin [expr {$position + 1}] is $found, $name of $pattern expected" $position]
+            }
+            incr position
+        }
+    }
+    return [list "" $position]
+}
+
+if {$final} {
+    set group pin_order
+    set order_file $build_dir/pin_order.txt
+    set port_names {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} { lappend port_names [$bterm getName] }
+    }
+    set file_pins [dict create]
+    set unparsed {}
+    if {[catch {open $order_file r} handle]} {
+        judge 0 "pin order file" "no $order_file" "one line a pin"
+    } else {
+        while {[gets $handle line] >= 0} {
+            if {[string trim $line] eq "" || [string match "#*" $line]} { continue }
+            if {[regexp {^(north|south|east|west)\s+(M\d+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(\S+)\s*$} $line -> edge layer x y name]
+                && ![dict exists $file_pins $name]} {
+                dict set file_pins $name [list $edge $layer $x $y]
+            } else {
+                lappend unparsed $line
+            }
+        }
+        close $handle
+        judge [expr {[llength $unparsed] == 0}] "pin order file lines" \
+            "[dict size $file_pins] read, [llength $unparsed] not understood or repeated [lrange $unparsed 0 1]"
+
+        # Layout against the file
+        set unlisted [lmap name $port_names {if {[dict exists $file_pins $name]} continue; set name}]
+        set misplaced {}
+        dict for {name place} $file_pins {
+            lassign $place edge layer x y
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+                lappend misplaced "$name absent"
+                continue
+            }
+            set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            set pin_layer_name [[$box getTechLayer] getName]
+            set centre_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+            set centre_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+            if {$pin_layer_name ne $layer || abs($centre_x - $x) > 0.002 || abs($centre_y - $y) > 0.002
+                || $pin_edge($name) ne $edge} {
+                lappend misplaced [format "%s at %.3f %.3f %s, listed %s %s %s" $name $centre_x $centre_y $pin_layer_name $x $y $layer]
+            }
+        }
+        judge [expr {[llength $unlisted] == 0}] "ports in the pin order file" \
+            "[llength $unlisted] missing of [llength $port_names] [lrange $unlisted 0 2]"
+        judge [expr {[llength $misplaced] == 0}] "pins at their listed places" \
+            "[llength $misplaced] off of [dict size $file_pins] [lrange $misplaced 0 1]" "0.002 um"
+
+        # The file against the description's order
+        set edges [dict create]
+        dict for {name place} $file_pins {
+            dict lappend edges [lindex $place 0] [list [lindex $place 2] $name]
+        }
+        set south_names [lmap entry [lsort -real -index 0 [expr {[dict exists $edges south] ? [dict get $edges south] : {}}]] {lindex $entry 1}]
+        set north_entries [lsort -real -index 0 [expr {[dict exists $edges north] ? [dict get $edges north] : {}}]]
+        set north_names [lmap entry $north_entries {lindex $entry 1}]
+        judge [expr {[dict size $edges] <= 2 && [llength $south_names] + [llength $north_names] == [dict size $file_pins]}] \
+            "pin order file edges" "[dict keys $edges]" "north and south"
+
+        set taken_ports [dict create]
+        if {$level eq "fgs_grain"} {
+            set south_groups {
+                {exact pix_in_valid} {exact pix_in_ready} {exact pix_in_sop} {exact pix_in_eos} {exact pix_in_eop}
+                {bits pix_in_comp*} {exact stat_pic_ready} {bits pix_in_data*} {exact rst_n} {bits pix_out_data*}
+                {exact pix_out_valid} {exact pix_out_ready} {exact pix_out_sop} {exact pix_out_eos} {exact pix_out_eop}
+                {bits pix_out_comp*}
+            }
+            set north_groups {
+                {exact gauss_req} {bits gauss_addr*} {exact gauss_rvalid} {bits gauss_rdata*} {exact param_valid}
+                {bits param_addr*} {bits param_data*} {exact clk} {exact scan_en} {bits scan_in*} {bits scan_out*}
+                {any stat_*}
+            }
+        } else {
+            set south_groups [lmap name [concat $inputs $outputs] {list exact $name}]
+            set north_groups {{any reg_*} {exact test_clk} {exact test_mode} {exact scan_en}}
+            for {set chain $scan_chain_first} {$chain < $scan_chain_first + $scan_chain_count} {incr chain} {
+                lappend north_groups [list exact "scan_in\[$chain\]"]
+            }
+            for {set chain $scan_chain_first} {$chain < $scan_chain_first + $scan_chain_count} {incr chain} {
+                lappend north_groups [list exact "scan_out\[$chain\]"]
+            }
+        }
+        lassign [walk_order $south_names $south_groups] fault position
+        if {$fault eq "" && $position != [llength $south_names]} {
+            set fault "[lindex $south_names $position] beyond the order"
+        }
+        judge [expr {$fault eq ""}] "south order in the file" \
+            [expr {$fault eq "" ? "[llength $south_names] pins" : $fault}] "floorplan description"
+
+        lassign [walk_order $north_names $north_groups] fault position
+        if {$level eq "fgs_grain"} {
+            if {$fault eq "" && $position != [llength $north_names]} {
+                set fault "[lindex $north_names $position] beyond the order"
+            }
+            judge [expr {$fault eq ""}] "north order in the file" \
+                [expr {$fault eq "" ? "[llength $north_names] pins" : $fault}] "floorplan description"
+        } else {
+            set west_end [lindex [box_of [lindex $partitions 0]] 0]
+            set west_last [lindex $north_entries [expr {$position - 1}] 0]
+            judge [expr {$fault eq "" && $west_last < $west_end}] "north order in the file, west column" \
+                [expr {$fault eq "" ? [format "%d pins up to x %.3f" $position $west_last] : $fault}] \
+                [format "floorplan description, west of x %.3f" $west_end]
+
+            # The rest: clk then rst_n at the centre, and each partition's
+            # chain ports straight above its own.
+            set rest {}
+            foreach name $north_names {
+                if {$name in {clk rst_n} || ([regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction index]
+                                             && $index < $scan_chain_first)} {
+                    lappend rest $name
+                }
+            }
+            set west_count [expr {[llength [lsearch -all -glob $port_names reg_*]] + 3 + 2 * $scan_chain_count}]
+            set clock_index [lsearch -exact $rest clk]
+            set centre_fault ""
+            if {$clock_index < 0 || [lindex $rest $clock_index+1] ne "rst_n"} {
+                set centre_fault "clk and rst_n not side by side"
+            } else {
+                foreach name {clk rst_n} {
+                    set offset [expr {abs([lindex [dict get $file_pins $name] 2] - $die_width / 2)}]
+                    if {$offset > 2.0} { set centre_fault [format "%s %.2f um off centre" $name $offset] }
+                }
+            }
+            judge [expr {$centre_fault eq ""}] "north clk and rst_n in the file" \
+                [expr {$centre_fault eq "" ? "side by side" : $centre_fault}] "at the centre, within 2 um"
+
+            set above 0
+            set astray {}
+            foreach inst $partitions {
+                set pipe [regexp -inline {\d+} [$inst getName]]
+                set origin [expr {double([lindex [$inst getLocation] 0]) / $dbu}]
+                foreach direction {in out} {
+                    for {set bit 0} {$bit < 16} {incr bit} {
+                        set port "scan_${direction}\[[expr {16 * $pipe + $bit}]\]"
+                        set mterm [[$inst getMaster] findMTerm "scan_${direction}\[$bit\]"]
+                        if {$mterm eq "NULL" || ![dict exists $file_pins $port] || $port ni $rest} {
+                            lappend astray $port
+                            continue
+                        }
+                        set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+                        set want [expr {$origin + double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+                        if {abs([lindex [dict get $file_pins $port] 2] - $want) > 0.05} {
+                            lappend astray $port
+                        } else {
+                            incr above
+                        }
+                    }
+                }
+            }
+            set others [expr {[llength $north_names] - $west_count - [llength $rest]}]
+            judge [expr {[llength $astray] == 0 && $others == 0}] "north partition chain ports in the file" \
+                "$above above their partition's pins, [llength $astray] astray, $others others [lrange $astray 0 2]" \
+                "within 0.05 um"
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Wire layers
+# ---------------------------------------------------------------------------
+# Signal and clock wires, vias included, stay at or under the level's top
+# layer. A net of two or more pins without a wire leaves the measure
+# incomplete, so it fails too.
+if {$final} {
+    set group layers
+    set tech [ord::get_db_tech]
+    set spec_layer [dict get {fgs_grain M6 fgs_top M7} $level]
+    set spec_level [[$tech findLayer $spec_layer] getRoutingLevel]
+    set layer_use [dict create signal {} clock {}]
+    set routed_nets 0
+    set open_nets {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} { continue }
+        set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
+        set layers {}
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia]} {
+                    set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+                    lappend layers [[$via getTopLayer] getName]
+                } else {
+                    lappend layers [[$wire getTechLayer] getName]
+                }
+            }
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            incr routed_nets
+            $decoder begin $wire
+            while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+                    lappend layers [[[$decoder getTechVia] getTopLayer] getName]
+                } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+                    lappend layers [[[$decoder getVia] getTopLayer] getName]
+                } elseif {[$decoder getLayer] ne "NULL"} {
+                    lappend layers [[$decoder getLayer] getName]
+                }
+            }
+        } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            lappend open_nets [$net getName]
+        }
+        dict lappend layer_use $kind {*}[lsort -unique $layers]
+    }
+    judge [expr {$routed_nets > 0 && [llength $open_nets] == 0}] "nets with wires" \
+        "$routed_nets routed, [llength $open_nets] of two pins or more without [lrange $open_nets 0 1]" "every net"
+    foreach kind {signal clock} {
+        set used [lsort -unique [dict get $layer_use $kind]]
+        set highest {}
+        set highest_level 0
+        foreach name $used {
+            set routing_level [[$tech findLayer $name] getRoutingLevel]
+            if {$routing_level > $highest_level} {
+                set highest $name
+                set highest_level $routing_level
+            }
+        }
+        judge [expr {[llength $used] > 0 && $highest_level <= $spec_level}] "$kind wires, top layer" \
+            [expr {[llength $used] ? "$highest ([join $used])" : "no wire"}] "$spec_layer"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# Insertion delay and skew of each functional clock at its register pins,
+# rising edge, from the extracted wires at both corners. The SDC's derates
+# are taken off, so that the figures are the tree's own. At the top the
+# partitions' own trees count in, as their timing views give them. Neither
+# document sets a limit, so the figures are reported only.
+if {$final} {
+    set group clock
+    set extracted [expr {$routed_nets > 0 && [llength $open_nets] == 0}]
+    if {$extracted} {
+        set_extraction_rules_file $rc_rules
+        hook_extract
+        judge 1 "clock: parasitics" "extracted from the routed wires"
+    } else {
+        estimate_parasitics -placement
+        judge 0 "clock: parasitics" "placement estimate, the layout is not routed" "extracted"
+    }
+    unset_timing_derate
+    set clock_names [lsort [lmap clock [all_clocks] {get_name $clock}]]
+    judge [expr {[llength $clock_names] > 0}] "clock: functional clocks" [join $clock_names]
+    foreach clock_name $clock_names {
+        foreach corner {slow fast} {
+            set text ""
+            catch {with_output_to_variable text [list report_clock_latency -clock $clock_name -scenes $corner \
+                -include_internal_latency -digits 1]}
+            set rise [lindex [regexp -inline {rise -> rise.*?(?=fall -> fall|$)} $text] 0]
+            if {[regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $rise -> earliest latest]
+                && [regexp -line {^\s*(-?[0-9.]+)\s+skew\s*$} $rise -> skew]} {
+                judge 1 "clock $clock_name $corner: insertion delay" "$earliest to $latest ps" "none given"
+                judge 1 "clock $clock_name $corner: skew" "$skew ps" "none given"
+            } else {
+                judge 0 "clock $clock_name $corner" "no latency report [string range [string trim $text] 0 60]" \
+                    "insertion delay and skew"
+            }
+        }
+    }
+}
+
+finish

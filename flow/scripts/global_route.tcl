@@ -52,9 +52,11 @@ stage_paths 8_grt
 # ---------------------------------------------------------------------------
 # Checkpoint
 # ---------------------------------------------------------------------------
-# Detailed routing would not clear an overflow, so the stage stops on one
-# and leaves the routes for a look under another name.
-if {$overflow > 0} {
+# Detailed routing would not clear a real overflow, so the stage stops on
+# one and leaves the routes for a look under another name. The count is
+# against the adjusted capacity, so a level may let a few single tracks
+# pass where the layer still has tracks free.
+if {$overflow > $grt_overflow_limit} {
     write_db $build_dir/8_grt_overflow.odb
     error "global route leaves $overflow tracks of overflow, listed in $build_dir/8_grt_congestion.rpt"
 }

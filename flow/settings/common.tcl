@@ -109,6 +109,7 @@ set macro_buffer_offset   3.0
 # ---------------------------------------------------------------------------
 set grt_adjustment        0.25
 set grt_setup_margin      5.0
+set grt_overflow_limit    0
 
 # ---------------------------------------------------------------------------
 # Detailed route and final

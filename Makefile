@@ -116,7 +116,8 @@ help:
 	@echo "make power-sources  the top's bump feed points from its layout"
 	@echo "make lock           configurations and locked limits"
 	@echo "make ci             all that CI runs, in order"
-	@echo "make signoff        whole sign-off of fgs_grain, then fgs_top"
+	@echo "make signoff        every level to GDS, its whole sign-off and the own checks"
+	@echo "make handoff        hand-off views of both levels in build/handoff"
 
 # ---------------------------------------------------------------------------
 # Model
@@ -348,10 +349,41 @@ signoff-grain:
 signoff-top: power-sources-check
 	$(call signoff_run,signoff/fgs_top.toml)
 
-# The top's levels check needs the partition's whole run first.
+# Every level from its RTL to GDS, the whole sign-off of each (the top's
+# levels check needs the partition's run first), then the project's own
+# checks. Every step runs, and any that fails fails the target.
+SIGNOFF_STEPS := flow-route-fgs_grain signoff-grain flow-route-fgs_top signoff-top \
+                 check-scan check-xreset spef flat-timing check-targets check-ir-total handoff
+
 signoff:
-	$(MAKE) signoff-grain
-	$(MAKE) signoff-top
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "=== $$step failed"; }; \
+	done; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# GDS, abstract, timing views, netlist, SPEF, SDC, scan definition and pin
+# order of each level, gathered from the routed builds
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: flow-route-fgs_grain flow-route-fgs_top spef
+	@rm -rf $(HANDOFF)
+	@for level in $(LEVELS); do \
+	    mkdir -p $(HANDOFF)/$$level; \
+	    for file in final.gds final.v final.spef scan_chains.txt pin_order.txt; do \
+	        cp $(BUILD)/$$level/$$file $(HANDOFF)/$$level/$$level.$${file#final.} || exit 1; \
+	    done; \
+	    cp constraints/$${level}_*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	@cp $(BUILD)/fgs_grain/fgs_grain.lef $(BUILD)/fgs_grain/fgs_grain_*.lib $(HANDOFF)/fgs_grain/
+	@echo "hand-off views in $(HANDOFF)"
 
 # ---------------------------------------------------------------------------
 # CI

@@ -250,6 +250,14 @@ Each SRAM's M4 supply bars meet every M5 strap that crosses it. M5 and M6
 straps take 4.4% and 10.7% of their layers, and the rest of M5 and M6
 carries signals, among them the outer SRAM columns' wires.
 
+The rows between the SRAM columns start and end off the 5.4 um pitch, and
+the SRAMs' clock buffers and the table pins' input buffers stand at those
+row ends. Their current ran up to 2.8 um along the 18 nm rails to the
+nearest pair, and that corner dropped 1.11%. The grid script therefore
+reads the rows and gives each row segment end without a pair within
+1.08 um an M5 pair of its own, just inside the rails. In the partition this
+adds pairs at x = 42.912 and 85.968 um. The top does not use this step.
+
 4.2 Top
 -------
 
@@ -297,8 +305,9 @@ more than 2.7 um from an M6 strap, and each M6 strap is fed from M7 every
 5.376 um along its length, so the partition's share is spent almost
 wholly in the vias down to the rails. At the top, no point is more than 50 um
 from a bump of either net, and the M8 and M9 straps that carry the current
-there cover 59% of those layers. The drop itself is judged at sign-off from the workload's
-power, and this grid has not yet been through that check.
+there cover 59% of those layers. Sign-off judges each level's drop from
+the workload's power, and ``make check-ir-total`` adds the two levels' drops
+at both load cases (Midzor-FGS verification cases, section 9).
 
 5 Scan chains
 =============

@@ -160,7 +160,8 @@ The transform runs vertically first, then horizontally. With
 rs(x, n) = (x + 2^(n-1)) >> n (arithmetic shift):
 
 * Vertical pass: Q[y][h] = rs(sum over v < V of C[v][h] T[v][y], 9), for
-  y = 0 to 63 and h < H. |Q| <= 23,296, so Q fits 16 bits unclipped.
+  y = 0 to 63 and h < H. The magnitude of Q is at most 23,296, so Q fits
+  16 bits unclipped.
 * Horizontal pass: P[y][x] = clip(rs(sum over h < H of Q[y][h] T[h][x], 9),
   -128, 127), for y and x = 0 to 63.
 
@@ -392,14 +393,14 @@ All 42 macros are the kit's fakeram views, listed below. Their Liberty is a
 single typical view, so sign-off derates them by 10% and timing figures that
 rest on them are estimates.
 
-================================  ================  =====  ==============
-Use                               Macro             Count  Size (um)
-================================  ================  =====  ==============
-pattern banks, 8 per partition    fakeram_256x128   32     16.72 x 84.0
-transpose buffer, 2 per partition fakeram_256x128   8      16.72 x 84.0
-Gaussian table                    fakeram_256x128   1      16.72 x 84.0
-parameter table                   fakeram_256x64    1      16.72 x 42.0
-================================  ================  =====  ==============
+=================================  ================  =====  ==============
+Use                                Macro             Count  Size (um)
+=================================  ================  =====  ==============
+pattern banks, 8 per partition     fakeram_256x128   32     16.72 x 84.0
+transpose buffer, 2 per partition  fakeram_256x128   8      16.72 x 84.0
+Gaussian table                     fakeram_256x128   1      16.72 x 84.0
+parameter table                    fakeram_256x64    1      16.72 x 42.0
+=================================  ================  =====  ==============
 
 The macros have no write mask. Pattern and transpose words are written whole
 from staging registers, Gaussian words through a 96-bit staging register and

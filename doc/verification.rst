@@ -570,42 +570,44 @@ open-items list names it (``flat_setup_func_slow`` or
 ``flat_hold_capture_fast``, for example). A listed key whose slack is no
 longer negative fails too, so that its row is removed.
 
-7.3 Trial before routing
-------------------------
+7.3 Results
+-----------
 
-The top has no routed layout yet, so the check has not run on sign-off
-inputs. ``FLAT_TOP_STAGE=7_cts`` (or ``8_grt``) takes the top's stage
-database instead, with parasitics estimated from its placement (or its
-global routes), for trials only. The trial on the top's clock tree stage
-and the routed partition gave the slacks listed below, in ps, against the
-top's own report of that stage.
+The routed layouts of runs 008 (partition) and 009 (top) gave the slacks
+listed below, in ps, against the top's own final report. Every negative
+figure is listed in the open-items list.
 
 ========  ======  ============  ============  ============  ============  ======
 Mode      Corner  Setup flat    Setup flow    Hold flat     Hold flow     Time
 ========  ======  ============  ============  ============  ============  ======
-func      slow    -172.8        -173.2        -85.8         -85.1         21 s
-func      fast    53.5          62.1          -56.4         -64.2         21 s
-shift     slow    563.7         563.7         -397.0        -307.9        10 s
-shift     fast    646.9         646.9         -313.8        -283.9        10 s
-capture   slow    563.7         563.7         -397.0        -323.4        10 s
-capture   fast    646.9         646.9         -313.8        -283.9        11 s
+func      slow    -108.9        -149.3        +26.8         +27.4         20 s
+func      fast    +129.6        +82.1         -3.1          +9.0          21 s
+shift     slow    +707.5        +707.5        -164.7        -9.2          10 s
+shift     fast    +725.2        +725.2        -57.1         +6.9          10 s
+capture   slow    +707.5        +707.5        -164.7        -9.2          10 s
+capture   fast    +725.2        +725.2        -57.1         +6.9          10 s
 ========  ======  ============  ============  ============  ============  ======
+
+The functional setup misses are the edge slices' port paths that the top's
+own reports show (runs/ record of run 009). The hold misses in shift and
+capture are at the pixel output ports. ``FLAT_TOP_STAGE=7_cts`` (or
+``8_grt``) takes a top's stage database instead of the routed one, with
+parasitics estimated from its placement or its global routes, for trials
+only.
 
 Paths inside a partition time exactly as in the partition alone, with
 -9.1 ps of setup and +19.7 ps of hold at the slow corner in each of the
 four copies, which shows that each copy's parasitics are read in place.
 
-In shift and capture the top's input slices read up to 89 ps worse on hold
-than in the top's own report. The SDC counts the pixel ports' budgets from
+In shift and capture the pixel ports read up to 155 ps worse on hold than
+in the top's own report. The SDC counts the pixel ports' budgets from
 the mean arrival of ``scan_clk0``. Flat, that mean includes partition 0's
 11,870 registers (738 ps at the slow corner) beside the top's 2,831
 (1,040 ps) and falls to 796 ps, whereas the top alone averages its own
 registers only. Port figures of the flat run therefore differ from the
 sign-off figures by design.
 
-Each session took 10 to 21 s on four threads and at most 1.4 GB, and the
-six sessions with the estimate took 85 s. The partition's SPEF view is
-extracted in 2 s.
+Each session took 10 to 21 s on four threads and at most 1.4 GB.
 
 No SDC of either level sets ``set_max_transition``, with ``-clock_path``
 or otherwise, so no clock-path slew limit is checked here.
@@ -683,17 +685,20 @@ groups are ``settings``, ``utilization``, ``macros``, ``srams``,
 
 The results are listed below.
 
-=========  ======================================================  ========
-Level      Result                                                  Time
-=========  ======================================================  ========
-fgs_grain  pass, 80 measures; SLVT 0.63% (339 of 53,886 cells);    11 s
-           signal and clock wires up to M6, 57,536 nets routed;
-           16 chains of 741 and 742 flops as listed; 444 pins at
-           their places in the description's order; clk at SS
-           162.6 to 268.6 ps, skew 105.9 ps; at FF 104.9 to
-           168.5 ps, skew 63.6 ps
-fgs_top    fail, no routed layout                                  1 s
-=========  ======================================================  ========
+=========  ========================================================  ========
+Level      Result                                                    Time
+=========  ========================================================  ========
+fgs_grain  pass, 80 measures (run 008); SLVT 0.42% (226 of           11 s
+           53,799 cells); signal and clock wires up to M6; 16
+           chains as listed; 444 pins at their places in the
+           description's order; clk at SS 194.2 to 290.6 ps, skew
+           96.4 ps; at FF 129.3 to 185.5 ps, skew 56.2 ps
+fgs_top    pass, 72 measures (run 009); SLVT 0.00% (1 of 23,586      n/a
+           cells); signal and clock wires up to M7; 4 chains of
+           715 and 716 flops; 696 fabric pins in order; clk at SS
+           494.4 to 648.6 ps, skew 154.3 ps, with the partitions'
+           registers; at FF 302.1 to 407.4 ps, skew 105.2 ps
+=========  ========================================================  ========
 
 Each added measure was seen to fail on a bad input: a chain file with one
 length changed to 1,250 and an extra line that cannot be parsed, a pin
@@ -798,44 +803,40 @@ pass, an analysis that stops and a figure that its log does not hold.
 9.4 Results
 -----------
 
-The results on the partition's final layout and the top's clock tree
-database (``7_cts.odb``) are listed below. The top has no routed layout, so
-its figures rest on placement estimates and are estimates. Drops are at the
-load itself, in percent of 0.70 V.
+The results on the routed layouts of runs 008 (partition) and 009 (top) are
+listed below. Drops are at the load itself, in percent of 0.70 V.
 
 =========  =====  ==========  ===========  ===========
 Level      Load   Power (mW)  VDD (%)      VSS (%)
 =========  =====  ==========  ===========  ===========
-fgs_grain  full   50.3        1.147        1.139
-fgs_grain  shift  11.5        0.101        0.096
-fgs_top    full   211.0       0.604        0.571
-fgs_top    shift  49.2        0.120        0.102
+fgs_grain  full   49.6        0.534        0.554
+fgs_grain  shift  11.5        0.063        0.082
+fgs_top    full   212.0       0.667        0.651
+fgs_top    shift  49.9        0.153        0.133
 =========  =====  ==========  ===========  ===========
 
 The full load is the heavier one on both rails, and the sums are listed
 below.
 
-====  ========  ========  =======  ==============  =======  =======
-Rail  fgs_grain fgs_top   Sum      Sum x 1.25      Limit    Verdict
-====  ========  ========  =======  ==============  =======  =======
-VDD   1.147     0.604     1.751    2.189           3.0      pass
-VSS   1.139     0.571     1.710    2.138           3.0      pass
-====  ========  ========  =======  ==============  =======  =======
+====  =========  ========  =======  ==============  =======  =======
+Rail  fgs_grain  fgs_top   Sum      Sum x 1.25      Limit    Verdict
+====  =========  ========  =======  ==============  =======  =======
+VDD   0.534      0.667     1.201    1.502           3.0      pass
+VSS   0.554      0.651     1.206    1.507           3.0      pass
+====  =========  ========  =======  ==============  =======  =======
 
 The partition's full-load window is 1,442 cycles and the top's 326 cycles,
-the longest of 1,068 full-load cycles in the top's run. In the partition's
-window the eight pattern banks take 1.44 accesses a cycle together, the
+the longest of the top run's full-load cycles. In the partition's window
+the eight pattern banks take 1.44 accesses a cycle together, the
 generator's writes included, the transpose buffers 0.54 and 0.48, and at
 the top the Gaussian table 0.025 and the parameter table none. The
-partition's worst node is a clock buffer at (43.3, 269.7) um on the north
-edge beside the transpose buffers, the node that the sign-off also
-reports. The top's worst node is a clock buffer of the south strip at
-(490.1, 7.8) um, so the top's share at the partitions' pins is smaller
-than the figure added here.
+partition's worst node is a clock buffer at (64.9, 75.3) um, and the
+top's a clock buffer of the south strip at (627.2, 39.2) um, so the top's
+share at the partitions' pins is smaller than the figure added here. Each
+level stays within its own share of the limit, 0.6% and 1.8%.
 
-The partition alone exceeds its budget of 0.6%, as the sign-off also
-finds, while the top stays well below its 1.8%, so the sum holds the
-limit.
+On the partition of run 005, before the row-end straps, the same check gave
+1.147% (VDD) and 1.139% (VSS) for the partition, as the sign-off found.
 
 The check was seen to fail on a copy of ``power_sources.toml`` that keeps
 three feed points of each rail. The top's drop then rose to 91.6% (VDD)
@@ -856,7 +857,7 @@ the top's nets) are counted as not switching. Only the typical corner is
 analysed, and neither dynamic drop nor current density is judged.
 
 10 Known weaknesses
-==================
+===================
 
 The mutant bars are met at both levels, but the draws left survivors. The
 ones listed below change behaviour that no run observes, and each is open

@@ -31,7 +31,8 @@ utilization                     66.7%        62.8%
 SLVT share                      0.5%         0.0%
 global route overflow           0            0
 scan chains                     16 of 724    4 of 712
-                                to 725 flops flops
+                                to 725       flops
+                                flops
 ==============================  ===========  ============
 
 The partition's worst path is a lane multiply of the generator::

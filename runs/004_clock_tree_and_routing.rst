@@ -125,18 +125,18 @@ minutes on 4 threads.
 The flow variants that were measured are compared below, at the slow
 corner, in ps.
 
-==============================  ==============  ==============  ==============  ==============
-Variant                         after tree      after repair    after detailed  hold buffers
-                                (WNS / TNS)     (WNS / TNS)     route (WNS)     (all stages)
-==============================  ==============  ==============  ==============  ==============
-first tree                      -97.5 / -4,783  -69.2 / -1,279  not run         1,774 (tree)
-gate copies                     -107.3 / -8,864 -80.5 / -11,310 not run         1,103 (tree)
-area price, reachable ends      -97.5 / -4,783  -68.8 / -560    not run         3,862
-DC gates barred                 -72.8 / -3,127  -9.8 / -17.9    +3.6            2,565
-same, a buffer on every port    n/a             -42.4 / -374    -17.7           2,728 (tree)
-same, SRAM leaf buffers         -72.9 / -2,575  -20.0 / -78.1   -8.3            2,679
+==============================  =================  =================  ================  ==============
+Variant                         after tree         after repair       after detailed    hold buffers
+                                (WNS / TNS)        (WNS / TNS)        route (WNS)       (all stages)
+==============================  =================  =================  ================  ==============
+first tree                      -97.5 / -4,783     -69.2 / -1,279     not run           1,774 (tree)
+gate copies                     -107.3 / -8,864    -80.5 / -11,310    not run           1,103 (tree)
+area price, reachable ends      -97.5 / -4,783     -68.8 / -560       not run           3,862
+DC gates barred                 -72.8 / -3,127     -9.8 / -17.9       +3.6              2,565
+same, a buffer on every port    n/a                -42.4 / -374       -17.7             2,728 (tree)
+same, SRAM leaf buffers         -72.9 / -2,575     -20.0 / -78.1      -8.3              2,679
 (adopted)
-==============================  ==============  ==============  ==============  ==============
+==============================  =================  =================  ================  ==============
 
 2.3 Open items
 --------------

@@ -29,6 +29,10 @@ Run    Level       Stage        WNS (ps)   TNS (ps)  Hold      Overflow    DRC  
 006    fgs_top     placement    +39.6      0         n/a       n/a         n/a       n/a           n/a
 006    fgs_top     clock tree   -173.2     -5,804    -323.4    n/a         n/a       n/a           15,332
 006    fgs_top     global rt.   -77.9      -9,099    -119.9    7           n/a       n/a           20,183
+008    fgs_grain   route        -7.3       -7.3      +9.3      0           0         n/a           53,799
+009    fgs_top     clock tree   -144.0     -61,306   +1.3      n/a         n/a       n/a           17,488
+009    fgs_top     global rt.   -133.3     -51,934   +1.3      4           n/a       n/a           23,586
+009    fgs_top     route        -149.3     -52,810   -9.2      0           0         n/a           23,586
 =====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
 
 Hold is the worst over modes and corners. Areas of placed runs are

@@ -92,296 +92,297 @@ macro_mw.fakeram_256x64  = 2.5
 # Feed points of the bumps, as the power stage writes them to
 # build/fgs_top/power_sources.toml (make power-sources)
 sources.VDD = [
-    ["M9", 23.760, 20.640],
-    ["M9", 18.360, 20.640],
-    ["M9", 12.960, 20.640],
-    ["M9", 120.960, 20.640],
-    ["M9", 115.560, 20.640],
-    ["M9", 110.160, 20.640],
-    ["M9", 223.560, 20.640],
-    ["M9", 218.160, 20.640],
-    ["M9", 212.760, 20.640],
-    ["M9", 320.760, 20.640],
-    ["M9", 315.360, 20.640],
-    ["M9", 309.960, 20.640],
-    ["M9", 423.360, 20.640],
-    ["M9", 417.960, 20.640],
-    ["M9", 412.560, 20.640],
-    ["M9", 520.560, 20.640],
-    ["M9", 515.160, 20.640],
-    ["M9", 509.760, 20.640],
-    ["M9", 623.160, 20.640],
-    ["M9", 617.760, 20.640],
-    ["M9", 612.360, 20.640],
-    ["M9", 72.360, 70.640],
-    ["M9", 66.960, 70.640],
-    ["M9", 61.560, 70.640],
-    ["M9", 169.560, 70.640],
-    ["M9", 164.160, 70.640],
-    ["M9", 158.760, 70.640],
-    ["M9", 272.160, 70.640],
-    ["M9", 266.760, 70.640],
-    ["M9", 261.360, 70.640],
-    ["M9", 369.360, 70.640],
-    ["M9", 363.960, 70.640],
-    ["M9", 358.560, 70.640],
-    ["M9", 471.960, 70.640],
-    ["M9", 466.560, 70.640],
-    ["M9", 461.160, 70.640],
-    ["M9", 569.160, 70.640],
-    ["M9", 563.760, 70.640],
-    ["M9", 558.360, 70.640],
-    ["M9", 671.760, 70.640],
-    ["M9", 666.360, 70.640],
-    ["M9", 660.960, 70.640],
-    ["M9", 23.760, 120.640],
-    ["M9", 18.360, 120.640],
-    ["M9", 12.960, 120.640],
-    ["M9", 120.960, 120.640],
-    ["M9", 115.560, 120.640],
-    ["M9", 110.160, 120.640],
-    ["M9", 223.560, 120.640],
-    ["M9", 218.160, 120.640],
-    ["M9", 212.760, 120.640],
-    ["M9", 320.760, 120.640],
-    ["M9", 315.360, 120.640],
-    ["M9", 309.960, 120.640],
-    ["M9", 423.360, 120.640],
-    ["M9", 417.960, 120.640],
-    ["M9", 412.560, 120.640],
-    ["M9", 520.560, 120.640],
-    ["M9", 515.160, 120.640],
-    ["M9", 509.760, 120.640],
-    ["M9", 623.160, 120.640],
-    ["M9", 617.760, 120.640],
-    ["M9", 612.360, 120.640],
-    ["M9", 72.360, 170.640],
-    ["M9", 66.960, 170.640],
-    ["M9", 61.560, 170.640],
-    ["M9", 169.560, 170.640],
-    ["M9", 164.160, 170.640],
-    ["M9", 158.760, 170.640],
-    ["M9", 272.160, 170.640],
-    ["M9", 266.760, 170.640],
-    ["M9", 261.360, 170.640],
-    ["M9", 369.360, 170.640],
-    ["M9", 363.960, 170.640],
-    ["M9", 358.560, 170.640],
-    ["M9", 471.960, 170.640],
-    ["M9", 466.560, 170.640],
-    ["M9", 461.160, 170.640],
-    ["M9", 569.160, 170.640],
-    ["M9", 563.760, 170.640],
-    ["M9", 558.360, 170.640],
-    ["M9", 671.760, 170.640],
-    ["M9", 666.360, 170.640],
-    ["M9", 660.960, 170.640],
-    ["M9", 23.760, 220.640],
-    ["M9", 18.360, 220.640],
-    ["M9", 12.960, 220.640],
-    ["M9", 120.960, 220.640],
-    ["M9", 115.560, 220.640],
-    ["M9", 110.160, 220.640],
-    ["M9", 223.560, 220.640],
-    ["M9", 218.160, 220.640],
-    ["M9", 212.760, 220.640],
-    ["M9", 320.760, 220.640],
-    ["M9", 315.360, 220.640],
-    ["M9", 309.960, 220.640],
-    ["M9", 423.360, 220.640],
-    ["M9", 417.960, 220.640],
-    ["M9", 412.560, 220.640],
-    ["M9", 520.560, 220.640],
-    ["M9", 515.160, 220.640],
-    ["M9", 509.760, 220.640],
-    ["M9", 623.160, 220.640],
-    ["M9", 617.760, 220.640],
-    ["M9", 612.360, 220.640],
-    ["M9", 72.360, 270.640],
-    ["M9", 66.960, 270.640],
-    ["M9", 61.560, 270.640],
-    ["M9", 169.560, 270.640],
-    ["M9", 164.160, 270.640],
-    ["M9", 158.760, 270.640],
-    ["M9", 272.160, 270.640],
-    ["M9", 266.760, 270.640],
-    ["M9", 261.360, 270.640],
-    ["M9", 369.360, 270.640],
-    ["M9", 363.960, 270.640],
-    ["M9", 358.560, 270.640],
-    ["M9", 471.960, 270.640],
-    ["M9", 466.560, 270.640],
-    ["M9", 461.160, 270.640],
-    ["M9", 569.160, 270.640],
-    ["M9", 563.760, 270.640],
-    ["M9", 558.360, 270.640],
-    ["M9", 671.760, 270.640],
-    ["M9", 666.360, 270.640],
-    ["M9", 660.960, 270.640],
-    ["M9", 23.760, 320.640],
-    ["M9", 18.360, 320.640],
-    ["M9", 12.960, 320.640],
-    ["M9", 120.960, 320.640],
-    ["M9", 115.560, 320.640],
-    ["M9", 110.160, 320.640],
-    ["M9", 223.560, 320.640],
-    ["M9", 218.160, 320.640],
-    ["M9", 212.760, 320.640],
-    ["M9", 320.760, 320.640],
-    ["M9", 315.360, 320.640],
-    ["M9", 309.960, 320.640],
-    ["M9", 423.360, 320.640],
-    ["M9", 417.960, 320.640],
-    ["M9", 412.560, 320.640],
-    ["M9", 520.560, 320.640],
-    ["M9", 515.160, 320.640],
-    ["M9", 509.760, 320.640],
-    ["M9", 623.160, 320.640],
-    ["M9", 617.760, 320.640],
-    ["M9", 612.360, 320.640],
+    ["M9", 23.760, 21.720],
+    ["M9", 18.360, 21.720],
+    ["M9", 12.960, 21.720],
+    ["M9", 126.360, 21.720],
+    ["M9", 120.960, 21.720],
+    ["M9", 115.560, 21.720],
+    ["M9", 223.560, 21.720],
+    ["M9", 218.160, 21.720],
+    ["M9", 212.760, 21.720],
+    ["M9", 326.160, 21.720],
+    ["M9", 320.760, 21.720],
+    ["M9", 315.360, 21.720],
+    ["M9", 423.360, 21.720],
+    ["M9", 417.960, 21.720],
+    ["M9", 412.560, 21.720],
+    ["M9", 525.960, 21.720],
+    ["M9", 520.560, 21.720],
+    ["M9", 515.160, 21.720],
+    ["M9", 623.160, 21.720],
+    ["M9", 617.760, 21.720],
+    ["M9", 612.360, 21.720],
+    ["M9", 72.360, 71.720],
+    ["M9", 66.960, 71.720],
+    ["M9", 61.560, 71.720],
+    ["M9", 174.960, 71.720],
+    ["M9", 169.560, 71.720],
+    ["M9", 164.160, 71.720],
+    ["M9", 272.160, 71.720],
+    ["M9", 266.760, 71.720],
+    ["M9", 261.360, 71.720],
+    ["M9", 374.760, 71.720],
+    ["M9", 369.360, 71.720],
+    ["M9", 363.960, 71.720],
+    ["M9", 471.960, 71.720],
+    ["M9", 466.560, 71.720],
+    ["M9", 461.160, 71.720],
+    ["M9", 574.560, 71.720],
+    ["M9", 569.160, 71.720],
+    ["M9", 563.760, 71.720],
+    ["M9", 671.760, 71.720],
+    ["M9", 666.360, 71.720],
+    ["M9", 660.960, 71.720],
+    ["M9", 23.760, 121.720],
+    ["M9", 18.360, 121.720],
+    ["M9", 12.960, 121.720],
+    ["M9", 126.360, 121.720],
+    ["M9", 120.960, 121.720],
+    ["M9", 115.560, 121.720],
+    ["M9", 223.560, 121.720],
+    ["M9", 218.160, 121.720],
+    ["M9", 212.760, 121.720],
+    ["M9", 326.160, 121.720],
+    ["M9", 320.760, 121.720],
+    ["M9", 315.360, 121.720],
+    ["M9", 423.360, 121.720],
+    ["M9", 417.960, 121.720],
+    ["M9", 412.560, 121.720],
+    ["M9", 525.960, 121.720],
+    ["M9", 520.560, 121.720],
+    ["M9", 515.160, 121.720],
+    ["M9", 623.160, 121.720],
+    ["M9", 617.760, 121.720],
+    ["M9", 612.360, 121.720],
+    ["M9", 72.360, 171.720],
+    ["M9", 66.960, 171.720],
+    ["M9", 61.560, 171.720],
+    ["M9", 174.960, 171.720],
+    ["M9", 169.560, 171.720],
+    ["M9", 164.160, 171.720],
+    ["M9", 272.160, 171.720],
+    ["M9", 266.760, 171.720],
+    ["M9", 261.360, 171.720],
+    ["M9", 374.760, 171.720],
+    ["M9", 369.360, 171.720],
+    ["M9", 363.960, 171.720],
+    ["M9", 471.960, 171.720],
+    ["M9", 466.560, 171.720],
+    ["M9", 461.160, 171.720],
+    ["M9", 574.560, 171.720],
+    ["M9", 569.160, 171.720],
+    ["M9", 563.760, 171.720],
+    ["M9", 671.760, 171.720],
+    ["M9", 666.360, 171.720],
+    ["M9", 660.960, 171.720],
+    ["M9", 23.760, 221.720],
+    ["M9", 18.360, 221.720],
+    ["M9", 12.960, 221.720],
+    ["M9", 126.360, 221.720],
+    ["M9", 120.960, 221.720],
+    ["M9", 115.560, 221.720],
+    ["M9", 223.560, 221.720],
+    ["M9", 218.160, 221.720],
+    ["M9", 212.760, 221.720],
+    ["M9", 326.160, 221.720],
+    ["M9", 320.760, 221.720],
+    ["M9", 315.360, 221.720],
+    ["M9", 423.360, 221.720],
+    ["M9", 417.960, 221.720],
+    ["M9", 412.560, 221.720],
+    ["M9", 525.960, 221.720],
+    ["M9", 520.560, 221.720],
+    ["M9", 515.160, 221.720],
+    ["M9", 623.160, 221.720],
+    ["M9", 617.760, 221.720],
+    ["M9", 612.360, 221.720],
+    ["M9", 72.360, 271.720],
+    ["M9", 66.960, 271.720],
+    ["M9", 61.560, 271.720],
+    ["M9", 174.960, 271.720],
+    ["M9", 169.560, 271.720],
+    ["M9", 164.160, 271.720],
+    ["M9", 272.160, 271.720],
+    ["M9", 266.760, 271.720],
+    ["M9", 261.360, 271.720],
+    ["M9", 374.760, 271.720],
+    ["M9", 369.360, 271.720],
+    ["M9", 363.960, 271.720],
+    ["M9", 471.960, 271.720],
+    ["M9", 466.560, 271.720],
+    ["M9", 461.160, 271.720],
+    ["M9", 574.560, 271.720],
+    ["M9", 569.160, 271.720],
+    ["M9", 563.760, 271.720],
+    ["M9", 671.760, 271.720],
+    ["M9", 666.360, 271.720],
+    ["M9", 660.960, 271.720],
+    ["M9", 23.760, 321.720],
+    ["M9", 18.360, 321.720],
+    ["M9", 12.960, 321.720],
+    ["M9", 126.360, 321.720],
+    ["M9", 120.960, 321.720],
+    ["M9", 115.560, 321.720],
+    ["M9", 223.560, 321.720],
+    ["M9", 218.160, 321.720],
+    ["M9", 212.760, 321.720],
+    ["M9", 326.160, 321.720],
+    ["M9", 320.760, 321.720],
+    ["M9", 315.360, 321.720],
+    ["M9", 423.360, 321.720],
+    ["M9", 417.960, 321.720],
+    ["M9", 412.560, 321.720],
+    ["M9", 525.960, 321.720],
+    ["M9", 520.560, 321.720],
+    ["M9", 515.160, 321.720],
+    ["M9", 623.160, 321.720],
+    ["M9", 617.760, 321.720],
+    ["M9", 612.360, 321.720],
 ]
 sources.VSS = [
-    ["M9", 69.660, 20.640],
-    ["M9", 64.260, 20.640],
-    ["M9", 58.860, 20.640],
-    ["M9", 172.260, 20.640],
-    ["M9", 166.860, 20.640],
-    ["M9", 161.460, 20.640],
-    ["M9", 269.460, 20.640],
-    ["M9", 264.060, 20.640],
-    ["M9", 258.660, 20.640],
-    ["M9", 372.060, 20.640],
-    ["M9", 366.660, 20.640],
-    ["M9", 361.260, 20.640],
-    ["M9", 469.260, 20.640],
-    ["M9", 463.860, 20.640],
-    ["M9", 458.460, 20.640],
-    ["M9", 571.860, 20.640],
-    ["M9", 566.460, 20.640],
-    ["M9", 561.060, 20.640],
-    ["M9", 669.060, 20.640],
-    ["M9", 663.660, 20.640],
-    ["M9", 21.060, 70.640],
-    ["M9", 15.660, 70.640],
-    ["M9", 10.260, 70.640],
-    ["M9", 123.660, 70.640],
-    ["M9", 118.260, 70.640],
-    ["M9", 112.860, 70.640],
-    ["M9", 220.860, 70.640],
-    ["M9", 215.460, 70.640],
-    ["M9", 210.060, 70.640],
-    ["M9", 323.460, 70.640],
-    ["M9", 318.060, 70.640],
-    ["M9", 312.660, 70.640],
-    ["M9", 420.660, 70.640],
-    ["M9", 415.260, 70.640],
-    ["M9", 409.860, 70.640],
-    ["M9", 523.260, 70.640],
-    ["M9", 517.860, 70.640],
-    ["M9", 512.460, 70.640],
-    ["M9", 620.460, 70.640],
-    ["M9", 615.060, 70.640],
-    ["M9", 609.660, 70.640],
-    ["M9", 69.660, 120.640],
-    ["M9", 64.260, 120.640],
-    ["M9", 58.860, 120.640],
-    ["M9", 172.260, 120.640],
-    ["M9", 166.860, 120.640],
-    ["M9", 161.460, 120.640],
-    ["M9", 269.460, 120.640],
-    ["M9", 264.060, 120.640],
-    ["M9", 258.660, 120.640],
-    ["M9", 372.060, 120.640],
-    ["M9", 366.660, 120.640],
-    ["M9", 361.260, 120.640],
-    ["M9", 469.260, 120.640],
-    ["M9", 463.860, 120.640],
-    ["M9", 458.460, 120.640],
-    ["M9", 571.860, 120.640],
-    ["M9", 566.460, 120.640],
-    ["M9", 561.060, 120.640],
-    ["M9", 669.060, 120.640],
-    ["M9", 663.660, 120.640],
-    ["M9", 21.060, 170.640],
-    ["M9", 15.660, 170.640],
-    ["M9", 10.260, 170.640],
-    ["M9", 123.660, 170.640],
-    ["M9", 118.260, 170.640],
-    ["M9", 112.860, 170.640],
-    ["M9", 220.860, 170.640],
-    ["M9", 215.460, 170.640],
-    ["M9", 210.060, 170.640],
-    ["M9", 323.460, 170.640],
-    ["M9", 318.060, 170.640],
-    ["M9", 312.660, 170.640],
-    ["M9", 420.660, 170.640],
-    ["M9", 415.260, 170.640],
-    ["M9", 409.860, 170.640],
-    ["M9", 523.260, 170.640],
-    ["M9", 517.860, 170.640],
-    ["M9", 512.460, 170.640],
-    ["M9", 620.460, 170.640],
-    ["M9", 615.060, 170.640],
-    ["M9", 609.660, 170.640],
-    ["M9", 69.660, 220.640],
-    ["M9", 64.260, 220.640],
-    ["M9", 58.860, 220.640],
-    ["M9", 172.260, 220.640],
-    ["M9", 166.860, 220.640],
-    ["M9", 161.460, 220.640],
-    ["M9", 269.460, 220.640],
-    ["M9", 264.060, 220.640],
-    ["M9", 258.660, 220.640],
-    ["M9", 372.060, 220.640],
-    ["M9", 366.660, 220.640],
-    ["M9", 361.260, 220.640],
-    ["M9", 469.260, 220.640],
-    ["M9", 463.860, 220.640],
-    ["M9", 458.460, 220.640],
-    ["M9", 571.860, 220.640],
-    ["M9", 566.460, 220.640],
-    ["M9", 561.060, 220.640],
-    ["M9", 669.060, 220.640],
-    ["M9", 663.660, 220.640],
-    ["M9", 21.060, 270.640],
-    ["M9", 15.660, 270.640],
-    ["M9", 10.260, 270.640],
-    ["M9", 123.660, 270.640],
-    ["M9", 118.260, 270.640],
-    ["M9", 112.860, 270.640],
-    ["M9", 220.860, 270.640],
-    ["M9", 215.460, 270.640],
-    ["M9", 210.060, 270.640],
-    ["M9", 323.460, 270.640],
-    ["M9", 318.060, 270.640],
-    ["M9", 312.660, 270.640],
-    ["M9", 420.660, 270.640],
-    ["M9", 415.260, 270.640],
-    ["M9", 409.860, 270.640],
-    ["M9", 523.260, 270.640],
-    ["M9", 517.860, 270.640],
-    ["M9", 512.460, 270.640],
-    ["M9", 620.460, 270.640],
-    ["M9", 615.060, 270.640],
-    ["M9", 609.660, 270.640],
-    ["M9", 69.660, 320.640],
-    ["M9", 64.260, 320.640],
-    ["M9", 58.860, 320.640],
-    ["M9", 172.260, 320.640],
-    ["M9", 166.860, 320.640],
-    ["M9", 161.460, 320.640],
-    ["M9", 269.460, 320.640],
-    ["M9", 264.060, 320.640],
-    ["M9", 258.660, 320.640],
-    ["M9", 372.060, 320.640],
-    ["M9", 366.660, 320.640],
-    ["M9", 361.260, 320.640],
-    ["M9", 469.260, 320.640],
-    ["M9", 463.860, 320.640],
-    ["M9", 458.460, 320.640],
-    ["M9", 571.860, 320.640],
-    ["M9", 566.460, 320.640],
-    ["M9", 561.060, 320.640],
-    ["M9", 669.060, 320.640],
-    ["M9", 663.660, 320.640],
+    ["M9", 75.060, 21.720],
+    ["M9", 69.660, 21.720],
+    ["M9", 64.260, 21.720],
+    ["M9", 172.260, 21.720],
+    ["M9", 166.860, 21.720],
+    ["M9", 161.460, 21.720],
+    ["M9", 274.860, 21.720],
+    ["M9", 269.460, 21.720],
+    ["M9", 264.060, 21.720],
+    ["M9", 372.060, 21.720],
+    ["M9", 366.660, 21.720],
+    ["M9", 361.260, 21.720],
+    ["M9", 474.660, 21.720],
+    ["M9", 469.260, 21.720],
+    ["M9", 463.860, 21.720],
+    ["M9", 571.860, 21.720],
+    ["M9", 566.460, 21.720],
+    ["M9", 561.060, 21.720],
+    ["M9", 674.460, 21.720],
+    ["M9", 669.060, 21.720],
+    ["M9", 663.660, 21.720],
+    ["M9", 21.060, 71.720],
+    ["M9", 15.660, 71.720],
+    ["M9", 123.660, 71.720],
+    ["M9", 118.260, 71.720],
+    ["M9", 112.860, 71.720],
+    ["M9", 226.260, 71.720],
+    ["M9", 220.860, 71.720],
+    ["M9", 215.460, 71.720],
+    ["M9", 323.460, 71.720],
+    ["M9", 318.060, 71.720],
+    ["M9", 312.660, 71.720],
+    ["M9", 426.060, 71.720],
+    ["M9", 420.660, 71.720],
+    ["M9", 415.260, 71.720],
+    ["M9", 523.260, 71.720],
+    ["M9", 517.860, 71.720],
+    ["M9", 512.460, 71.720],
+    ["M9", 625.860, 71.720],
+    ["M9", 620.460, 71.720],
+    ["M9", 615.060, 71.720],
+    ["M9", 75.060, 121.720],
+    ["M9", 69.660, 121.720],
+    ["M9", 64.260, 121.720],
+    ["M9", 172.260, 121.720],
+    ["M9", 166.860, 121.720],
+    ["M9", 161.460, 121.720],
+    ["M9", 274.860, 121.720],
+    ["M9", 269.460, 121.720],
+    ["M9", 264.060, 121.720],
+    ["M9", 372.060, 121.720],
+    ["M9", 366.660, 121.720],
+    ["M9", 361.260, 121.720],
+    ["M9", 474.660, 121.720],
+    ["M9", 469.260, 121.720],
+    ["M9", 463.860, 121.720],
+    ["M9", 571.860, 121.720],
+    ["M9", 566.460, 121.720],
+    ["M9", 561.060, 121.720],
+    ["M9", 674.460, 121.720],
+    ["M9", 669.060, 121.720],
+    ["M9", 663.660, 121.720],
+    ["M9", 21.060, 171.720],
+    ["M9", 15.660, 171.720],
+    ["M9", 123.660, 171.720],
+    ["M9", 118.260, 171.720],
+    ["M9", 112.860, 171.720],
+    ["M9", 226.260, 171.720],
+    ["M9", 220.860, 171.720],
+    ["M9", 215.460, 171.720],
+    ["M9", 323.460, 171.720],
+    ["M9", 318.060, 171.720],
+    ["M9", 312.660, 171.720],
+    ["M9", 426.060, 171.720],
+    ["M9", 420.660, 171.720],
+    ["M9", 415.260, 171.720],
+    ["M9", 523.260, 171.720],
+    ["M9", 517.860, 171.720],
+    ["M9", 512.460, 171.720],
+    ["M9", 625.860, 171.720],
+    ["M9", 620.460, 171.720],
+    ["M9", 615.060, 171.720],
+    ["M9", 75.060, 221.720],
+    ["M9", 69.660, 221.720],
+    ["M9", 64.260, 221.720],
+    ["M9", 172.260, 221.720],
+    ["M9", 166.860, 221.720],
+    ["M9", 161.460, 221.720],
+    ["M9", 274.860, 221.720],
+    ["M9", 269.460, 221.720],
+    ["M9", 264.060, 221.720],
+    ["M9", 372.060, 221.720],
+    ["M9", 366.660, 221.720],
+    ["M9", 361.260, 221.720],
+    ["M9", 474.660, 221.720],
+    ["M9", 469.260, 221.720],
+    ["M9", 463.860, 221.720],
+    ["M9", 571.860, 221.720],
+    ["M9", 566.460, 221.720],
+    ["M9", 561.060, 221.720],
+    ["M9", 674.460, 221.720],
+    ["M9", 669.060, 221.720],
+    ["M9", 663.660, 221.720],
+    ["M9", 21.060, 271.720],
+    ["M9", 15.660, 271.720],
+    ["M9", 123.660, 271.720],
+    ["M9", 118.260, 271.720],
+    ["M9", 112.860, 271.720],
+    ["M9", 226.260, 271.720],
+    ["M9", 220.860, 271.720],
+    ["M9", 215.460, 271.720],
+    ["M9", 323.460, 271.720],
+    ["M9", 318.060, 271.720],
+    ["M9", 312.660, 271.720],
+    ["M9", 426.060, 271.720],
+    ["M9", 420.660, 271.720],
+    ["M9", 415.260, 271.720],
+    ["M9", 523.260, 271.720],
+    ["M9", 517.860, 271.720],
+    ["M9", 512.460, 271.720],
+    ["M9", 625.860, 271.720],
+    ["M9", 620.460, 271.720],
+    ["M9", 615.060, 271.720],
+    ["M9", 75.060, 321.720],
+    ["M9", 69.660, 321.720],
+    ["M9", 64.260, 321.720],
+    ["M9", 172.260, 321.720],
+    ["M9", 166.860, 321.720],
+    ["M9", 161.460, 321.720],
+    ["M9", 274.860, 321.720],
+    ["M9", 269.460, 321.720],
+    ["M9", 264.060, 321.720],
+    ["M9", 372.060, 321.720],
+    ["M9", 366.660, 321.720],
+    ["M9", 361.260, 321.720],
+    ["M9", 474.660, 321.720],
+    ["M9", 469.260, 321.720],
+    ["M9", 463.860, 321.720],
+    ["M9", 571.860, 321.720],
+    ["M9", 566.460, 321.720],
+    ["M9", 561.060, 321.720],
+    ["M9", 674.460, 321.720],
+    ["M9", 669.060, 321.720],
+    ["M9", 663.660, 321.720],
 ]

@@ -286,6 +286,28 @@ proc repeat_wire {iterm cell} {
     return $repeaters
 }
 
+# The tree builder copies a mux with many loads, but the test modes' clocks
+# stand on the mux that the SDC names, and a copy's registers had no clock
+# in capture. The copies' loads go back to the mux.
+if {[info exists test_core_mux]} {
+    foreach name [concat $test_core_mux $test_grain_muxes $test_port_mux] {
+        set original [$block findInst $name]
+        set mux_net [[$original getFirstOutput] getNet]
+        foreach copy [mux_copies $name] {
+            if {$copy eq $original} { continue }
+            set copy_net [[$copy getFirstOutput] getNet]
+            foreach iterm [$copy_net getITerms] {
+                if {[$iterm getInst] eq $copy} { continue }
+                $iterm disconnect
+                $iterm connect $mux_net
+            }
+            puts "test clock: copy [$copy getName] merged into $name"
+            odb::dbInst_destroy $copy
+            odb::dbNet_destroy $copy_net
+        }
+    }
+}
+
 # The tree builder balances each partition against the core ahead of its
 # mux, so that in test, where the divider feeds the muxes, the partition
 # stood its padding early. Each grain mux is hung from the net up its path

@@ -29,6 +29,12 @@ repair_timing -setup -setup_margin $grt_setup_margin
 set before_hold [dict get [cell_counts] placed]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set hold_buffers [expr {[dict get [cell_counts] placed] - $before_hold}]
+
+# Hold buffers can land on a branch that a setup path shares (a 40 ps
+# buffer on the partition's pix_in_valid left -10.7 ps at sign-off). A
+# second setup pass mends such paths by sizing and moving cells, and keeps
+# the hold buffers.
+repair_timing -setup -setup_margin $grt_setup_margin -skip_buffer_removal
 detailed_placement
 file delete $build_dir/8_grt_congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/8_grt_congestion.rpt

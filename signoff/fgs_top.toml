@@ -75,6 +75,13 @@ modes  = ["func"]
 reason = "held by the master from reg_req until reg_ack, and taken through a clock gate that the synchronized request opens, with no reg_clk register on the way"
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_grain*.scan_in"]
+modes  = ["func"]
+reason = "the chain inputs carry no value in the functional mode: scan_en is held at 0, so no flop takes its scan input, as the equivalence proof of the layout with scan_en at 0 shows"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_regs.access_rdata*"]
 reason = "held from done until the next access, and taken through a clock gate that the synchronized done opens"

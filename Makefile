@@ -102,7 +102,7 @@ help:
 	@echo "make flow-place     layout stages to placement (flow/flow.mk)"
 	@echo "make flow-views     the partition's abstract and corner timing views"
 	@echo "make flow-check     floorplan and scan targets of the placed levels"
-	@echo "make doc-picture    the README's picture of the placed top"
+	@echo "make doc-picture    the README's picture of the routed top"
 	@echo "make formal         bounded proofs of the rebuild control and test clocks"
 	@echo "make check-scan     shift through every chain of the placed netlists"
 	@echo "make check-xreset   four-state reset check of both levels"

@@ -120,10 +120,31 @@ RTL of both levels and uses the latency margin, and is the next work.
 5 Sign-off
 ==========
 
-To be completed from the whole run.
+The whole run on this layout was stopped after 28 minutes, once the
+following had shown, so that run 010 could take the fixes::
+
+    FAIL  gatesim      23 of 24 items passed
+        fail final/test=testclk: fails from seed1, seed2, seed3, ones: BENCH FAIL testclk:
+             test mode, 8 test_clk cycles after scan_en change 17: reg_ack 1 pix_out valid 0011 ...
+    FAIL  crossings    6 of 8 items passed
+        fail unlisted/func: 64 crossings with no [[crossing]] entry: scan_in[63] (asynchronous)
+             to u_grain3.scan_in[15] (clk)
+        fail clocked/capture: 32 registers whose clock pin can switch and takes no clock of the SDC:
+             u_regport.rdata[0] ...
+
+Lock, size, structure, design, rtl, equiv, coverage, bench, placement, lvs
+and grid had passed. The 32 registers sat below a copy of the register
+port's clock mux that the tree builder had made, which no generated clock
+of the test modes reaches. The chain inputs had become asynchronous to the
+crossings check when their functional setup check was removed. The
+``testclk`` run of the gate-level simulation expects every pixel and
+register output to stay quiet in test mode, which the RTL without chains
+gives, but the routed netlist shifts its chains there.
 
 6 Not run or not checked
 ========================
 
 The partition was not taken through the changed tree stage, whose new
-steps run only where the level's settings name the test clock muxes.
+steps run only where the level's settings name the test clock muxes. The
+rest of the whole run (drc, ir, slack, clocks and the others) was not
+reached on this layout.

@@ -33,6 +33,10 @@ Run    Level       Stage        WNS (ps)   TNS (ps)  Hold      Overflow    DRC  
 009    fgs_top     clock tree   -144.0     -61,306   +1.3      n/a         n/a       n/a           17,488
 009    fgs_top     global rt.   -133.3     -51,934   +1.3      4           n/a       n/a           23,586
 009    fgs_top     route        -149.3     -52,810   -9.2      0           0         n/a           23,586
+010    fgs_grain   route        +0.9       0         +7.8      0           0         n/a           53,892
+010    fgs_top     clock tree   -142.9     -56,825   +1.0      n/a         n/a       n/a           19,843
+010    fgs_top     global rt.   -189.3     -78,528   +1.0      2           n/a       n/a           28,609
+010    fgs_top     route        -176.5     -56,715   -9.4      0           0         n/a           28,609
 =====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
 
 Hold is the worst over modes and corners. Areas of placed runs are

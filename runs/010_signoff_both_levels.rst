@@ -100,8 +100,8 @@ overflow (tracks)        n/a           2             n/a
 Setup fails on the edge slices' port paths alone, as in run 009, and the
 fix lies in the link's handshake (record of run 009, section 4). The second
 setup pass after hold repair gained nothing there, since those paths have
-no slack to trade, and the top took 31% more hold buffers on the views of
-the new partition than in run 009. After
+no slack to trade. On the new partition's views the tree stage added 5,759
+hold buffers, against 4,752 in run 009. After
 detailed routing one functional hold end misses by 0.8 ps at the fast
 corner, the scan input of ``u_bounds.g_link[2].data[32]``.
 

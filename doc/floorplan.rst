@@ -413,6 +413,49 @@ from repair buffers. On four threads the partition's six stages take
 about 30 s and its three timing views about 20 s, and the top's stages
 about 15 s.
 
+6.3 Clock tree and routing
+--------------------------
+
+After placement each level runs four more stages, listed below.
+
+=====================  ============================================================
+Stage                  Work
+=====================  ============================================================
+7_cts                  clock tree, test clock branches, setup and hold repair
+8_grt                  global route, repair on the routes, a second setup pass
+9_drt                  detailed route, router check
+10_final               netlist, fillers, final database, DEF and GDS
+=====================  ============================================================
+
+The tree is built with BUFx8 to BUFx12f cells and a BUFx16f root, clock
+wires estimated on M5, and a bound of 30 ps on skew. The SRAMs' clock pins
+are taken off the net before the tree is built and hung on the register
+tree afterwards, each behind a buffer of its own beside the pin, since the
+tree builder would give them a tree that reaches them well before the
+registers.
+
+At the top the tree builder balances every branch in the functional mode,
+where all branches start at ``clk``. The stage then fixes the test clock
+branches, since in test the phases enter at the muxes. Each partition's
+mux is hung from the tree net that ``clk`` reaches about when it reaches
+the core's mux, the long branch wires get repeaters every 80 um, and delay
+goes below the mux until the partition's pin stands at the core's mean
+arrival less 265 ps, the mean insertion delay of the routed partition at
+the slow corner. The phase nets from the divider get repeaters too, and
+every mux but the latest gets delay buffers ahead of its phase input, so
+that in capture the phase reaches all seven muxes within 10 ps. The
+register port's branch gets the core's depth below its own mux, for
+``scan_clk0`` clocks both in test. Copies of a mux that the tree builder
+makes are merged back, because the test modes' clocks stand on the mux
+that the SDC names.
+
+Hold is repaired in every mode at both corners, with 10 ps of margin in
+the partition, which reads a few ps worse in flat timing, and 5 ps at the
+top, where the repair may add buffers up to half the cells. Global route
+keeps 20% of each layer (25% in the partition) for detailed routing, and
+the top lets up to four single tracks over that pass where the layer still
+has free tracks.
+
 7 Checks
 ========
 

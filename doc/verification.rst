@@ -884,3 +884,15 @@ miss: in shift mode the unstitched RTL loads the never-reset next set into
 the current set through the open clock gates, and ``pix_in<p>_ready``
 turns unknown. Silicon shifts known scan data there, and the run passes in
 the two-state simulator.
+
+The gate-level ``testclk`` run of the top fails at sign-off and is listed
+as a miss. It expects every pixel and register output to stay low in test
+mode, which the RTL without chains gives, while the routed netlist shifts
+its chains there and its outputs follow the scan data. The specification
+promises no quiet outputs in test mode.
+
+The flat timing counts the port budgets from a mean arrival that includes
+the partitions' registers, so its port figures differ from those of the
+top's own sign-off by design. The two-level IR check takes the top's
+full-load window from 326 cycles of its workload and spreads each
+partition's current evenly over its supply pins.

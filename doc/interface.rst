@@ -47,6 +47,11 @@ scan_in                   in   68     chain inputs: 16k to 16k+15 partition k, 6
 scan_out                  out  68     chain outputs, numbered as scan_in
 ========================  ===  =====  ===========================================
 
+While ``test_mode`` is high the registers take the scan clocks, and the
+pixel and register outputs follow the data that the chains shift and
+capture. They carry no meaning in test mode, and the fabric must ignore
+them until ``test_mode`` is low and both resets have been applied.
+
 2 Pixel links
 =============
 

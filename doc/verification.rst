@@ -888,8 +888,8 @@ the two-state simulator.
 The gate-level ``testclk`` run of the top fails at sign-off and is listed
 as a miss. It expects every pixel and register output to stay low in test
 mode, which the RTL without chains gives, while the routed netlist shifts
-its chains there and its outputs follow the scan data. The specification
-promises no quiet outputs in test mode.
+its chains there and its outputs follow the scan data. The interface
+specification (section 1) gives the outputs no meaning in test mode.
 
 The flat timing counts the port budgets from a mean arrival that includes
 the partitions' registers, so its port figures differ from those of the

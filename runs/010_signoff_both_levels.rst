@@ -134,4 +134,45 @@ four-state reset        pass, both levels
 6 Sign-off of the top
 =====================
 
-To be completed from the whole run.
+The top's first complete whole run (4 cores, ``--record``) took the
+partition's passing run for its levels check. Every check passes but
+three, each now listed in the open-items list::
+
+    OPEN  gatesim      23 of 24 items passed
+        fail final/test=testclk: ... BENCH FAIL testclk: test mode, 8 test_clk cycles after
+             scan_en change 17: reg_ack 1 pix_out valid 0110 pix_in ready 1111
+    FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 2.2574 % (at most 1.8), 15.8 mV at u_grain1 (341.928, 178.557)
+        fail drop/VSS: 2.2559 % (at most 1.8), 15.8 mV at u_grain1 (341.928, 178.173)
+    FAIL  slack        66 of 72 items passed
+        fail setup/func/SS: -0.166 ns (at least 0), pix_in0_valid to u_edge0.u_in.head_row[78]$_DFFE_PP_/D;
+             1001 of 6958 endpoints miss, by 51.42 ns in all
+        fail setup/func/TT: -0.012656 ns, 3 of 6958 endpoints miss
+        fail hold/func/FF: -0.00181 ns, u_gauss.g_link[2].data[24]$_DFF_P_/QN to u_regs.sets_taken[47]$_DFF_P_/SI
+        fail hold/capture/SS: -0.004416 ns, u_edge3.u_in.head_row[69]$_DFFE_PP_/QN to u_grain3/pix_in_data[69]
+
+The setup miss is that of the flow (section 4). The hold misses are under
+5 ps on four scan and boundary ends, which an ECO on the routed database
+can take. The ``testclk`` run expects quiet outputs in test mode, which
+the routed netlist, which shifts its chains there, does not give (record of
+run 009, section 5).
+
+The static drop is judged at the top with each partition's whole power
+from its own run, 101.5 mW with every SRAM at its accessed figure, entering
+on the line through the partition's centre, so that 145 mA a partition
+spreads from there along the M6 pin straps and up the M7 to M9 mesh. The
+heaviest segments are the partition's M6 straps next to that line (1.3 mA
+each) and the M9 straps at the nearest bumps (9.5 mA). The project's own
+two-level check, which spreads each partition's full-load power (50 mW,
+SRAMs at their measured access rates) over its pins, reads 0.73% for the
+top. A denser M7 mesh over the partitions, where the top routes few
+signals, is the next step to try.
+
+Lock, size, structure, design, rtl, equiv, bench, coverage, grid,
+placement, crossings, mutants, lvs, power, macros, electrical, parasitics,
+corners, constrained, clocks, exceptions, sdc, routing, drc (on 483 of the
+die's 2,415 windows, which it draws), levels and goals pass. The run took
+91 minutes::
+
+    SIGNOFF FAIL fgs_top (not signed off): 26 passed; failed: ir, slack; open: gatesim;
+        not applicable: frozen, antenna, rebuilt, faults, record

@@ -122,7 +122,9 @@ pdngen
 # Bumps
 # ---------------------------------------------------------------------------
 # VDD and VSS bumps alternate on a checkerboard centred on the die. Each
-# bump feeds its net at every M9 strap of that net under its pad.
+# bump feeds its net along every M9 strap of that net under its pad, at
+# bump_points points a strap spread over the pad's length, since one point
+# a strap made the pad a point source on the thin M9.
 if {$level eq "fgs_top"} {
     set die [$block getDieArea]
     set die_width  [expr {double([$die xMax]) / $dbu}]
@@ -156,10 +158,13 @@ if {$level eq "fgs_top"} {
             set fed 0
             foreach strap $straps($net_name) {
                 lassign $strap strap_x strap_y0 strap_y1
-                if {abs($strap_x - $x) <= $bump_size / 2 && $strap_y0 <= $y && $y <= $strap_y1} {
-                    lappend sources($net_name) [format {["M9", %.3f, %.3f]} $strap_x $y]
-                    incr fed
+                if {abs($strap_x - $x) > $bump_size / 2 || $y < $strap_y0 || $y > $strap_y1} { continue }
+                for {set step 0} {$step < $bump_points} {incr step} {
+                    set point_y [expr {$y - $bump_size / 2 + ($step + 0.5) * $bump_size / $bump_points}]
+                    if {$point_y < $strap_y0 || $point_y > $strap_y1} { continue }
+                    lappend sources($net_name) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
                 }
+                incr fed
             }
             if {$fed == 0} {
                 error "bump at $x $y has no $net_name strap under its pad"

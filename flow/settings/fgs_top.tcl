@@ -43,6 +43,7 @@ set pdn_m9_spacing           1.100
 set pdn_m9_pitch             5.400
 set bump_pitch               50.0
 set bump_size                16.0
+set bump_points              8
 
 # ---------------------------------------------------------------------------
 # Scan

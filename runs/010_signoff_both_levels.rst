@@ -165,8 +165,9 @@ heaviest segments are the partition's M6 straps next to that line (1.3 mA
 each) and the M9 straps at the nearest bumps (9.5 mA). The project's own
 two-level check, which spreads each partition's full-load power (50 mW,
 SRAMs at their measured access rates) over its pins, reads 0.73% for the
-top. A denser M7 mesh over the partitions, where the top routes few
-signals, is the next step to try.
+top. Run 011 found the larger part of the drop in the model of the bumps,
+each of which fed the M9 straps at one point, and took the drop to 0.71%
+and 0.88%.
 
 Lock, size, structure, design, rtl, equiv, bench, coverage, grid,
 placement, crossings, mutants, lvs, power, macros, electrical, parasitics,

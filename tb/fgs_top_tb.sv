@@ -1591,9 +1591,18 @@ module fgs_top_tb;
             if (with_access)
                 begin
                     logic [31:0] value;
+                    // With the port's own reset, the read waits for that pulse
+                    // to end, since a read started with it is cut whatever the
+                    // design does.
+                    if (with_reg_reset) begin
+                        wait (reg_rst_n === 1'b0);
+                        wait (reg_rst_n === 1'b1);
+                        @(posedge reg_clk);
+                    end
                     reg_rd(A_ID, value);
                     if (value !== ID_VALUE)
-                        fail($sformatf("ID read across rst_n returned 0x%08h", value));
+                        fail($sformatf("ID read %s returned 0x%08h",
+                                       with_reg_reset ? "after rst_n and reg_rst_n" : "across rst_n", value));
                 end
         join
         begin

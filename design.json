@@ -27,6 +27,7 @@
     "rtl/top_bounds.v",
     "rtl/top_gauss.v",
     "rtl/top_edge_slice.v",
+    "rtl/top_edge_stage.v",
     "rtl/top_edge.v",
     "rtl/fgs_top.v"
   ],

@@ -90,8 +90,9 @@ unless another bench is named.
      - At the slow corner an 8x9 multiply takes about 600 ps and the 3-tap
        filter about 200 ps more, against about 560 ps of logic per cycle.
      - serious
-     - The filter gets one cycle and the multiply two. The budget is 27
-       cycles with one spare.
+     - The filter gets one cycle and the multiply two. The budget was 27
+       cycles with one spare, which the top's row register by each
+       partition now takes.
      - Placed timing at the slow corner of each level; the latency goal
        (``workload``).
    * - R8

@@ -303,7 +303,14 @@ Registers with an enable stand behind a clock gate, except in the edge
 slices. Every slice register is a port register, which must stand within
 30 ps of the mean clock arrival, and a slice's valid and ready come from the
 far end of a link, too late for a gate's enable. The slices hold their rows
-by multiplexers instead.
+by multiplexers instead. Each slice is a two-entry queue with a registered
+ready. An empty entry takes the pins in every cycle, so valid and ready move
+only the pointers and the entry flags, and the rows load under enables that
+are registers of their own. Each group of ten bits has its own copy of the
+read select. The input slice stands by the pins and hands its rows to a
+register by the partition (``top_edge_stage``), so that neither a late pin
+valid nor the long wire to the partition shares a cycle with the read
+multiplexers.
 
 3.2 Partition ports
 -------------------
@@ -368,6 +375,7 @@ Stage                                         Cycles
 ============================================  ======
 rows 1-7 of block n and 0-7 of block n+1       15
 top input slice                                 1
+top row register by the partition               1
 partition input register                        1
 row sum and block accumulate                    2
 interval compare                                1
@@ -377,10 +385,10 @@ scale (grain times scale)                       2
 add, round, clip                                1
 partition output register                       1
 top output slice                                1
-total                                          27
+total                                          28
 ============================================  ======
 
-One cycle of margin remains. The last block of a stripe does not wait for a
+No cycle of margin remains. The last block of a stripe does not wait for a
 neighbour. The partition stalls as a whole when its output slice is full.
 A bank's output is undefined after a cycle without a read, so each stage
 behind an SRAM keeps a second entry that takes the output in the first stall

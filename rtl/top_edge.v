@@ -67,6 +67,13 @@ module top_edge (
     // Slices
     // -----------------------------------------------------------------------
 
+    // The input slice stands by the pins, and a row register by the
+    // partition, so that neither crosses the die in the cycle of a late
+    // valid or ready.
+    wire        staged_valid;
+    wire        staged_ready;
+    wire [84:0] staged_row;
+
     top_edge_slice u_in (
         .clk        (clk),
         .rst_n      (rst_n),
@@ -76,6 +83,17 @@ module top_edge (
         .in_valid  (pin_in_valid),
         .in_ready  (pin_in_ready),
         .in_row    ({pin_in_sop, pin_in_eos, pin_in_eop, pin_in_comp, pin_in_data}),
+        .out_valid (staged_valid),
+        .out_ready (staged_ready),
+        .out_row   (staged_row)
+    );
+
+    top_edge_stage u_in_stage (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .in_valid  (staged_valid),
+        .in_ready  (staged_ready),
+        .in_row    (staged_row),
         .out_valid (grain_in_valid),
         .out_ready (grain_in_ready),
         .out_row   ({grain_in_sop, grain_in_eos, grain_in_eop, grain_in_comp, grain_in_data})

@@ -258,6 +258,7 @@ proc delay_below {inst pins target {direction 1}} {
             -buffer_name test_clock_delay -net_name test_clock_delay_net
         set cell $test_delay_buffer
         incr count
+        detailed_placement
         estimate_parasitics -placement
         set before $now
         set now [mean_arrival $pins]
@@ -352,9 +353,14 @@ if {[info exists test_grain_muxes]} {
         set iterm [phase_input $mux]
         if {$iterm ne "NULL"} { lappend phase_pins $iterm }
     }
+    # Each new buffer is legalized before the arrivals are read. Where
+    # insert_buffer left a repeater over a partition, the estimate read a
+    # phase 380 ps later than the placed design, and every other phase was
+    # padded to match.
     foreach iterm $phase_pins {
         repeat_wire $iterm [lindex $cts_buffers end]
     }
+    detailed_placement
     estimate_parasitics -placement
     set latest 0.0
     foreach iterm $phase_pins {
@@ -371,6 +377,7 @@ if {[info exists test_grain_muxes]} {
             insert_buffer -buffer_cell $test_delay_buffer -load_pins [sta_pin $iterm] \
                 -location [list [expr {$base_x - $count * $test_delay_spacing}] $base_y] \
                 -buffer_name test_clock_phase_delay -net_name test_clock_phase_delay_net
+            detailed_placement
             estimate_parasitics -placement
             set last $now
             set now [clock_arrival [sta_pin $iterm]]
@@ -407,6 +414,7 @@ if {[info exists test_grain_muxes]} {
             insert_buffer -buffer_cell $branch_cell -load_pins [sta_pin $input] \
                 -location [location_of $mux] -buffer_name test_clock_branch -net_name test_clock_branch_net
             repeat_wire $input $branch_cell
+            detailed_placement
             estimate_parasitics -placement
             set late [expr {[clock_arrival [sta_pin $input]] - $core_input}]
             if {$late < $test_branch_delay / 2} { break }

@@ -52,6 +52,34 @@ if {[info exists control_regions]} {
     }
 }
 
+# A stage region keeps registers that feed a macro in a band of the given
+# depth right under that macro.
+if {[info exists stage_regions]} {
+    foreach {region_name macro_name inst_patterns depth} $stage_regions {
+        set macro [$block findInst $macro_name]
+        if {$macro eq "NULL"} { error "region $region_name: no instance $macro_name" }
+        set box [$macro getBBox]
+        set core [$block getCoreArea]
+        set region [odb::dbRegion_create $block $region_name]
+        $region setRegionType INCLUSIVE
+        set y0 [expr {max([$core yMin], [$box yMin] - int($depth * $dbu))}]
+        odb::dbBox_create $region [$box xMin] $y0 [$box xMax] [$box yMin]
+        set group [odb::dbGroup_create $region $region_name]
+        set members 0
+        foreach inst [$block getInsts] {
+            foreach pattern $inst_patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    $group addInst $inst
+                    incr members
+                    break
+                }
+            }
+        }
+        if {$members == 0} { error "region $region_name: no instance matches $inst_patterns" }
+        puts "region $region_name: $members registers under $macro_name"
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------

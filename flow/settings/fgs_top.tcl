@@ -59,19 +59,35 @@ set scan_exclude_instances   {}
 # ---------------------------------------------------------------------------
 set place_density            0.60
 
-# The slices' admission, ready and valid registers and the reset copies
-# that gate them answer the control pins within one cycle of a 333 ps input
-# or 296 ps output budget. They are kept in the south strip beside those
-# pins, at the west end for the inputs and at the east end for the outputs.
+# The slices' admission, ready, valid, pointer and enable registers, the
+# input slices' sideband bits and the reset copies that gate them answer
+# the control pins within one cycle of a 333 ps input or 296 ps output
+# budget. They are kept in the south strip beside those pins, at the west
+# end for the inputs and at the east end for the outputs.
 set control_regions {
     input_control pix_in*_[vrse]* {
-        u_edge*.u_in.ready* u_edge*.u_in.head_valid* u_edge*.u_in.skid_valid*
-        u_edge*.between* u_edge*.row* u_reset.u_pin_in_sync.*
+        u_edge*.u_in.ready* u_edge*.u_in.head_valid* u_edge*.u_in.entry_valid*
+        u_edge*.u_in.write_pointer* u_edge*.u_in.read_pointer*
+        u_edge*.u_in.entry?_open* u_edge*.u_in.full* u_edge*.u_in.single*
+        {u_edge*.u_in.entry?_row*\[8[0-4]*}
+        u_edge?.between* u_edge?.row* u_reset.u_pin_in_sync.*
     } 20.0 36.0
     output_control pix_out*_[vrse]* {
-        u_edge*.u_out.ready* u_edge*.u_out.head_valid* u_edge*.u_out.skid_valid*
+        u_edge*.u_out.ready* u_edge*.u_out.head_valid* u_edge*.u_out.entry_valid*
+        u_edge*.u_out.write_pointer* u_edge*.u_out.read_pointer*
+        u_edge*.u_out.entry?_open* u_edge*.u_out.full* u_edge*.u_out.single*
         u_reset.u_pin_out_sync.*
     } 20.0 36.0
+}
+
+# The row registers in front of each partition stand in a band right under
+# it, above the control regions, so that the slice by the pins takes the
+# long wire in one cycle and the partition's input in the next.
+set stage_regions {
+    stage0 u_grain0 {u_edge0.u_in_stage.*} 5.0
+    stage1 u_grain1 {u_edge1.u_in_stage.*} 5.0
+    stage2 u_grain2 {u_edge2.u_in_stage.*} 5.0
+    stage3 u_grain3 {u_edge3.u_in_stage.*} 5.0
 }
 set setup_margin             0.0
 

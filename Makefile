@@ -418,10 +418,10 @@ formal:
 # the open-items list
 .PHONY: route-check route-check-grain route-check-top
 route-check-grain: $(BUILD)/fgs_grain/final.odb
-	$(PYTHON) flow/scripts/check_route.py fgs_grain $(BUILD)/fgs_grain/9_drt_report.txt $(PENDING)
+	$(PYTHON) flow/scripts/check_route.py fgs_grain $(BUILD)/fgs_grain/9_eco_report.txt $(PENDING)
 
 route-check-top: $(BUILD)/fgs_top/final.odb
-	$(PYTHON) flow/scripts/check_route.py fgs_top $(BUILD)/fgs_top/9_drt_report.txt $(PENDING)
+	$(PYTHON) flow/scripts/check_route.py fgs_top $(BUILD)/fgs_top/9_eco_report.txt $(PENDING)
 
 route-check: route-check-grain route-check-top
 

@@ -133,7 +133,7 @@ flow-check: $(foreach level,$(FLOW_LEVELS),$(foreach stage,1_floorplan 6_place,$
 # ===========================================================================
 
 # These stages time the slow and fast corners in one session.
-FLOW_ROUTE_STAGES := 7_cts 8_grt 9_drt 10_final
+FLOW_ROUTE_STAGES := 7_cts 8_grt 9_drt 9_eco 10_final
 FLOW_ROUTE_COMMON := flow/scripts/load_corners.tcl flow/scripts/report_stage.tcl flow/settings/common.tcl \
                      $(TOOLS_DIR)/layout_hooks.tcl
 FLOW_GDS_MERGE    := flow/scripts/gds_merge.py
@@ -142,6 +142,7 @@ KLAYOUT           ?= klayout
 flow_inputs_7_cts    = flow/scripts/cts.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
 flow_inputs_8_grt    = flow/scripts/global_route.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
 flow_inputs_9_drt    = flow/scripts/detail_route.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
+flow_inputs_9_eco    = flow/scripts/eco.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
 flow_inputs_10_final = flow/scripts/final.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
 
 define flow_route_stamp_rule
@@ -161,13 +162,18 @@ $(FLOW_BUILD)/%/8_grt.odb: $(FLOW_BUILD)/%/7_cts.odb $(FLOW_BUILD)/%/8_grt.input
 $(FLOW_BUILD)/%/9_drt.odb: $(FLOW_BUILD)/%/8_grt.odb $(FLOW_BUILD)/%/9_drt.inputs
 	$(call flow_run,$*,detail_route,9_drt)
 
+# The ECO stage repairs what routing left, and passes the routed database
+# on unchanged where nothing is below its margins.
+$(FLOW_BUILD)/%/9_eco.odb: $(FLOW_BUILD)/%/9_drt.odb $(FLOW_BUILD)/%/9_eco.inputs
+	$(call flow_run,$*,eco,9_eco)
+
 $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v: \
-	$(FLOW_BUILD)/%/9_drt.odb $(FLOW_BUILD)/%/10_final.inputs
+	$(FLOW_BUILD)/%/9_eco.odb $(FLOW_BUILD)/%/10_final.inputs
 	$(call flow_run,$*,final,10_final)
 
 # The top's tree balances against the routed partition's own tree, whose
 # insertion delay its timing views carry.
-$(foreach stage,7_cts 8_grt 9_drt,$(FLOW_BUILD)/fgs_top/$(stage).odb) $(FLOW_BUILD)/fgs_top/final.odb: \
+$(foreach stage,7_cts 8_grt 9_drt 9_eco,$(FLOW_BUILD)/fgs_top/$(stage).odb) $(FLOW_BUILD)/fgs_top/final.odb: \
 	$(foreach corner,slow fast,$(FLOW_BUILD)/fgs_grain/fgs_grain_$(corner).lib)
 
 # ---------------------------------------------------------------------------
@@ -199,5 +205,5 @@ flow-route-fgs_grain: $(call flow_route_files,fgs_grain) $(FLOW_BUILD)/fgs_grain
 flow-route-fgs_top: $(call flow_route_files,fgs_top)
 flow-route: flow-route-fgs_grain flow-route-fgs_top
 
-.PRECIOUS: $(FLOW_BUILD)/%/7_cts.odb $(FLOW_BUILD)/%/8_grt.odb $(FLOW_BUILD)/%/9_drt.odb \
+.PRECIOUS: $(FLOW_BUILD)/%/7_cts.odb $(FLOW_BUILD)/%/8_grt.odb $(FLOW_BUILD)/%/9_drt.odb $(FLOW_BUILD)/%/9_eco.odb \
 	$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v

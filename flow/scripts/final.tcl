@@ -4,7 +4,7 @@
 
 set level $::env(LEVEL)
 set build_root [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
-set stage_input $build_root/$level/9_drt.odb
+set stage_input $build_root/$level/9_eco.odb
 set clock_tree_built 1
 source flow/scripts/load_corners.tcl
 source flow/scripts/report_stage.tcl

@@ -112,8 +112,13 @@ set grt_setup_margin      5.0
 set grt_overflow_limit    0
 
 # ---------------------------------------------------------------------------
-# Detailed route and final
+# Detailed route, ECO and final
 # ---------------------------------------------------------------------------
 set drt_time_limit        3600
+
+# The ECO stage repairs a routed level only where its extracted slack lies
+# below these margins.
+set eco_setup_margin      0.0
+set eco_hold_margin       0.0
 set rc_rules              $platform_dir/rcx_patterns.rules
 set fill_cells            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -104,6 +104,11 @@ set image_resolution         0.25
 set stage_modes              {shift capture}
 set hold_margin              5.0
 
+# After routing, sign-off read hold up to 5 ps worse than the routed
+# stage's own extraction (run 010), so the ECO stage repairs hold to that
+# margin.
+set eco_hold_margin          5.0
+
 # The pixel inputs' hold budget and the test modes' branches take about
 # 4,000 hold buffers, over the default cap of a fifth of the cells.
 set hold_buffer_percent      50

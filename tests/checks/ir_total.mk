@@ -17,7 +17,7 @@ IR_TOP_BUILD   ?= $(BUILD)/fgs_top
 IR_GRAIN_ODB   ?= $(IR_GRAIN_BUILD)/final.odb
 IR_GRAIN_LIB   ?= $(IR_GRAIN_BUILD)/fgs_grain_typical.lib
 IR_GRAIN_VIEWS := IR_BLOCK_LIBS=$(IR_GRAIN_LIB)
-IR_TOP_STAGES  := 6_place 7_cts 8_grt 9_drt final
+IR_TOP_STAGES  := 6_place 7_cts 8_grt 9_drt 9_eco final
 ifndef IR_TOP_ODB
 IR_TOP_FOUND   := $(foreach stage,$(IR_TOP_STAGES),$(wildcard $(IR_TOP_BUILD)/$(stage).odb))
 IR_TOP_ODB     := $(if $(IR_TOP_FOUND),$(firstword $(shell ls -t $(IR_TOP_FOUND))))

@@ -49,5 +49,8 @@ if missing:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
-layout.write(gds_out)
+# Without timestamps the same layout always streams to the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_out, save_options)
 print("wrote %s: top %s, %d cells" % (gds_out, top.name, layout.cells()))

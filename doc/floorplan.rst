@@ -370,6 +370,18 @@ ideal clocks. New cells come from RVT and LVT only, since synthesis uses
 most of the SLVT allowance (25% of the cells) and repair may not add to
 it. The target density is 0.70 in the partition and 0.60 in the top.
 
+At the top, global placement keeps two kinds of registers in regions. The
+edge slices' control registers (ready, valid, fill flags, pointers, row
+enables, row count and the pin-side reset copies) and the input slices'
+sideband bits answer the valid, ready and sideband pins within one cycle, so they stand in the south strip within 20 um
+of those pins' extent and 36 um of the core's south edge, at the west end
+for the input links and at the east end for the output links. The row
+register in front of each partition (``u_edgeN.u_in_stage``) stands in a
+band 5 um deep right under that partition, above the control regions. A
+pipe's input pins spread over the west half of the south edge, up to
+530 um from its partition, and the two registers split that wire between
+two cycles.
+
 For the partition, the abstract LEF (``fgs_grain.lef``) closes every layer
 up to M6 over the die, and the Liberty views (``fgs_grain_slow.lib``,
 ``_typical`` and ``_fast``) are written from the routed design with its
@@ -416,7 +428,7 @@ about 15 s.
 6.3 Clock tree and routing
 --------------------------
 
-After placement each level runs four more stages, listed below.
+After placement each level runs five more stages, listed below.
 
 =====================  ============================================================
 Stage                  Work
@@ -424,6 +436,7 @@ Stage                  Work
 7_cts                  clock tree, test clock branches, setup and hold repair
 8_grt                  global route, repair on the routes, a second setup pass
 9_drt                  detailed route, router check
+9_eco                  repair of the routed design on extracted wires, where needed
 10_final               netlist, fillers, final database, DEF and GDS
 =====================  ============================================================
 
@@ -443,11 +456,22 @@ goes below the mux until the partition's pin stands at the core's mean
 arrival less 265 ps, the mean insertion delay of the routed partition at
 the slow corner. The phase nets from the divider get repeaters too, and
 every mux but the latest gets delay buffers ahead of its phase input, so
-that in capture the phase reaches all seven muxes within 10 ps. The
+that in capture the phase reaches all seven muxes within 10 ps. Each new
+buffer is legalized before the arrivals are read again, since a repeater
+left over a partition read 380 ps late, and the phases padded to match it
+reached the partitions up to 430 ps after the core in the placed design. The
 register port's branch gets the core's depth below its own mux, for
 ``scan_clk0`` clocks both in test. Copies of a mux that the tree builder
 makes are merged back, because the test modes' clocks stand on the mux
 that the SDC names.
+
+The ECO stage reads the routed design, extracts its wires and repairs
+setup and hold only where the worst slack over all modes and corners lies
+below the level's ECO margins. Cells that the repair leaves alone keep
+their places and wires. New and resized cells are legalized, their nets'
+wires are removed and routed again, and the stage writes its changes to
+``9_eco_changes.txt``. Where nothing lies below the margins it passes the
+routed design on unchanged.
 
 Hold is repaired in every mode at both corners, with 10 ps of margin in
 the partition, which reads a few ps worse in flat timing, and 5 ps at the

@@ -344,10 +344,10 @@ early-top: $(BUILD)/fgs_top/synth.v
 early: early-grain early-top
 
 signoff-grain:
-	$(call signoff_run,signoff/fgs_grain.toml)
+	$(call signoff_run,--record signoff/fgs_grain.toml)
 
 signoff-top: power-sources-check
-	$(call signoff_run,signoff/fgs_top.toml)
+	$(call signoff_run,--record signoff/fgs_top.toml)
 
 # Every level from its RTL to GDS, the whole sign-off of each (the top's
 # levels check needs the partition's run first), then the project's own
@@ -389,17 +389,17 @@ handoff: flow-route-fgs_grain flow-route-fgs_top spef
 # CI
 # ---------------------------------------------------------------------------
 
-# Sign-off's function checks, each level in a folder of its own so that a
-# later whole run keeps its report
+# Sign-off's function checks and, since RTL freeze, coverage, each level in
+# a folder of its own so that a later whole run keeps its report
 .PHONY: bench-signoff bench-signoff-grain bench-signoff-top formal
 
 bench-signoff-grain:
 	$(SIGNOFF) run -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci_fgs_grain \
-	    --only lock,design,bench,mutants signoff/fgs_grain.toml
+	    --only lock,design,bench,mutants,coverage signoff/fgs_grain.toml
 
 bench-signoff-top:
 	$(SIGNOFF) run -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ci_fgs_top \
-	    --only lock,design,bench,mutants signoff/fgs_top.toml
+	    --only lock,design,bench,mutants,coverage signoff/fgs_top.toml
 
 bench-signoff: bench-signoff-grain bench-signoff-top
 

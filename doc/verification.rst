@@ -483,8 +483,8 @@ Check   Level      Result                                        Time
 ======  =========  ============================================  ========
 scan    fgs_grain  pass, 16 chains of 736 and 737 flops,         2 s
                    11,791 in all, every chain as listed
-scan    fgs_top    pass, 4 chains of 715 and 716 flops,          7 s
-                   2,861 in all, every chain as listed
+scan    fgs_top    pass, 4 chains of 833 and 834 flops,          5 s
+                   3,333 in all, every chain as listed
 xreset  fgs_grain  pass, all 30 output bits known                1 s
 xreset  fgs_top    pass, 21 controls known for 200 cycles,       1 s
                    ID read 0x46475331
@@ -493,8 +493,9 @@ xreset  fgs_top    pass, 21 controls known for 200 cycles,       1 s
 The first run of the reset check failed at the top: ``pix_out<p>_sop``,
 ``_eos`` and ``_eop`` of every pipe stayed unknown after reset until a row
 left, because the output slice's row register was loaded only by rows. The
-slices now clear the sideband bits of that register in reset, and the
-check passes.
+slices then cleared the sideband bits of that register in reset. Since run
+012 an empty entry takes the pins in every cycle, and the slices drive
+their sideband low while they hold no row, so the check passes.
 
 Each check was seen to fail on a scratch input: a chain file with one flop
 removed from chain 5, a netlist copy with one scan input left open, and an
@@ -573,34 +574,36 @@ longer negative fails too, so that its row is removed.
 7.3 Results
 -----------
 
-The routed layouts of runs 008 (partition) and 009 (top) gave the slacks
-listed below, in ps, against the top's own final report. Every negative
-figure is listed in the open-items list.
+The routed layouts of run 012 gave the slacks listed below, in ps, against
+the top's own final report. Every negative figure is listed in the
+open-items list.
 
 ========  ======  ============  ============  ============  ============  ======
 Mode      Corner  Setup flat    Setup flow    Hold flat     Hold flow     Time
 ========  ======  ============  ============  ============  ============  ======
-func      slow    -108.9        -149.3        +26.8         +27.4         20 s
-func      fast    +129.6        +82.1         -3.1          +9.0          21 s
-shift     slow    +707.5        +707.5        -164.7        -9.2          10 s
-shift     fast    +725.2        +725.2        -57.1         +6.9          10 s
-capture   slow    +707.5        +707.5        -164.7        -9.2          10 s
-capture   fast    +725.2        +725.2        -57.1         +6.9          10 s
+func      slow    -22.1         -27.9         +26.8         +28.6         20 s
+func      fast    +177.4        +152.2        +8.9          +11.0         20 s
+shift     slow    +708.7        +708.7        -95.2         +7.3          10 s
+shift     fast    +725.3        +725.3        -24.0         +4.2          10 s
+capture   slow    +708.7        +708.7        -95.2         +7.3          10 s
+capture   fast    +725.3        +725.3        -24.0         +4.2          10 s
 ========  ======  ============  ============  ============  ============  ======
 
-The functional setup misses are the edge slices' port paths that the top's
-own reports show (runs/ record of run 009). The hold misses in shift and
-capture are at the pixel output ports. ``FLAT_TOP_STAGE=7_cts`` (or
+The functional setup misses are the edge slices' control registers behind
+the valid and ready pins that the top's own reports show (runs/ record of
+run 012). The hold misses in shift and capture are at the pixel output
+ports. ``FLAT_TOP_STAGE=7_cts`` (or
 ``8_grt``) takes a top's stage database instead of the routed one, with
 parasitics estimated from its placement or its global routes, for trials
 only.
 
-Paths inside a partition time exactly as in the partition alone, with
--9.1 ps of setup and +19.7 ps of hold at the slow corner in each of the
-four copies, which shows that each copy's parasitics are read in place.
+In run 009, paths inside a partition timed exactly as in the partition
+alone, with -9.1 ps of setup and +19.7 ps of hold at the slow corner in
+each of the four copies, which showed that each copy's parasitics are read
+in place. That comparison was not repeated for run 012.
 
-In shift and capture the pixel ports read up to 155 ps worse on hold than
-in the top's own report. The SDC counts the pixel ports' budgets from
+In shift and capture the pixel ports read up to 103 ps worse on hold than
+in the top's own report (155 ps in run 009). The SDC counts the pixel ports' budgets from
 the mean arrival of ``scan_clk0``. Flat, that mean includes partition 0's
 11,870 registers (738 ps at the slow corner) beside the top's 2,831
 (1,040 ps) and falls to 796 ps, whereas the top alone averages its own
@@ -693,11 +696,11 @@ fgs_grain  pass, 80 measures (run 008); SLVT 0.42% (226 of           11 s
            chains as listed; 444 pins at their places in the
            description's order; clk at SS 194.2 to 290.6 ps, skew
            96.4 ps; at FF 129.3 to 185.5 ps, skew 56.2 ps
-fgs_top    pass, 72 measures (run 009); SLVT 0.00% (1 of 23,586      n/a
+fgs_top    pass, 72 measures (run 012); SLVT 0.00% (0 of 22,411      12 s
            cells); signal and clock wires up to M7; 4 chains of
-           715 and 716 flops; 696 fabric pins in order; clk at SS
-           494.4 to 648.6 ps, skew 154.3 ps, with the partitions'
-           registers; at FF 302.1 to 407.4 ps, skew 105.2 ps
+           833 and 834 flops; 696 fabric pins in order; clk at SS
+           547.7 to 679.6 ps, skew 131.9 ps, with the partitions'
+           registers; at FF 324.1 to 414.5 ps, skew 90.4 ps
 =========  ========================================================  ========
 
 Each added measure was seen to fail on a bad input: a chain file with one
@@ -803,16 +806,16 @@ pass, an analysis that stops and a figure that its log does not hold.
 9.4 Results
 -----------
 
-The results on the routed layouts of runs 008 (partition) and 009 (top) are
-listed below. Drops are at the load itself, in percent of 0.70 V.
+The results on the routed layouts of run 012 are listed below. Drops are
+at the load itself, in percent of 0.70 V.
 
 =========  =====  ==========  ===========  ===========
 Level      Load   Power (mW)  VDD (%)      VSS (%)
 =========  =====  ==========  ===========  ===========
-fgs_grain  full   49.6        0.534        0.554
+fgs_grain  full   49.6        0.537        0.556
 fgs_grain  shift  11.5        0.063        0.082
-fgs_top    full   212.0       0.667        0.651
-fgs_top    shift  49.9        0.153        0.133
+fgs_top    full   215.0       0.666        0.610
+fgs_top    shift  49.9        0.127        0.105
 =========  =====  ==========  ===========  ===========
 
 The full load is the heavier one on both rails, and the sums are listed
@@ -821,12 +824,13 @@ below.
 ====  =========  ========  =======  ==============  =======  =======
 Rail  fgs_grain  fgs_top   Sum      Sum x 1.25      Limit    Verdict
 ====  =========  ========  =======  ==============  =======  =======
-VDD   0.534      0.667     1.201    1.502           3.0      pass
-VSS   0.554      0.651     1.206    1.507           3.0      pass
+VDD   0.537      0.666     1.203    1.504           3.0      pass
+VSS   0.556      0.610     1.166    1.457           3.0      pass
 ====  =========  ========  =======  ==============  =======  =======
 
-The partition's full-load window is 1,442 cycles and the top's 326 cycles,
-the longest of the top run's full-load cycles. In the partition's window
+On the layouts of run 009, the partition's full-load window was 1,442
+cycles and the top's 326 cycles, the longest of the top run's full-load
+cycles. In the partition's window
 the eight pattern banks take 1.44 accesses a cycle together, the
 generator's writes included, the transpose buffers 0.54 and 0.48, and at
 the top the Gaussian table 0.025 and the parameter table none. The
@@ -852,8 +856,7 @@ apart, so the sum bounds the drop of any one cell from above. The
 partitions' current is spread evenly over their supply pins, whereas the
 partition's own analysis shows it gathered at the clock buffers and the
 transpose buffers. Nets that stay unknown through the whole window in the
-four-state simulation (skid registers that the window never loads, 9% of
-the top's nets) are counted as not switching. Only the typical corner is
+four-state simulation are counted as not switching. Only the typical corner is
 analysed, and neither dynamic drop nor current density is judged.
 
 10 Known weaknesses
@@ -890,6 +893,15 @@ as a miss. It expects every pixel and register output to stay low in test
 mode, which the RTL without chains gives, while the routed netlist shifts
 its chains there and its outputs follow the scan data. The interface
 specification (section 1) gives the outputs no meaning in test mode.
+
+The top's edge slices' control registers behind ``pix_out<p>_ready`` and
+``pix_in<p>_valid`` miss setup at the slow corner by up to 28 ps after the
+ECO stage. Their paths must fit between the 333 ps input budget and hold
+in the test modes, where the budget's reference and the capture clock
+share the long test clock path without pessimism removal, and the hold
+repair leaves about 90 ps of buffers on each. A later ECO that trades hold
+delay between these ends, or a shorter test clock path to the core, may
+close them.
 
 The flat timing counts the port budgets from a mean arrival that includes
 the partitions' registers, so its port figures differ from those of the

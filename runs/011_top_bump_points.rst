@@ -50,3 +50,11 @@ Only ``ir`` was run on this layout. The whole run of run 010 stands for the
 other checks, since the layout is unchanged. The project's two-level IR
 check was not run again, since it reads the bumps from the same file and
 its figures of run 010 came from the same grid.
+
+5 Correction
+============
+
+The analysis of this run drew 20 mW, the top's own cells only, since a run
+of the ``ir`` item alone leaves out the partitions' power. The whole run of
+run 012, with 427 mW, reads 1.87% (VDD) and 1.82% (VSS) on the same bump
+points, and the ``ir`` row is back in the open-items list.

@@ -37,6 +37,12 @@ Run    Level       Stage        WNS (ps)   TNS (ps)  Hold      Overflow    DRC  
 010    fgs_top     clock tree   -142.9     -56,825   +1.0      n/a         n/a       n/a           19,843
 010    fgs_top     global rt.   -189.3     -78,528   +1.0      2           n/a       n/a           28,609
 010    fgs_top     route        -176.5     -56,715   -9.4      0           0         n/a           28,609
+012    fgs_grain   route        +0.9       0         +7.8      0           0         n/a           53,892
+012    fgs_top     placement    +22.8      0         n/a       n/a         n/a       2,075.9       13,538
+012    fgs_top     clock tree   -24.4      -755      -29.5     n/a         n/a       n/a           18,720
+012    fgs_top     global rt.   -55.7      -4,115    +0.9      0           n/a       n/a           21,786
+012    fgs_top     route        -57.1      -3,672    -10.4     0           0         n/a           21,786
+012    fgs_top     ECO          -28.1      -994      +4.4      0           0         n/a           22,411
 =====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
 
 Hold is the worst over modes and corners. Areas of placed runs are

@@ -14,20 +14,20 @@ fgs_grain,setup_slack_ns,0.00299
 fgs_grain,synth_cells,44346
 fgs_grain,timed_endpoints,76077
 fgs_grain,wire_length_um,373037
-fgs_top,bench_block_latency_cycles,27
+fgs_top,bench_block_latency_cycles,28
 fgs_top,bench_build_cycles,18894
 fgs_top,bench_cycles,81059
 fgs_top,bench_pipe_msps,10800.6
-fgs_top,cell_area_um2,3536.76
+fgs_top,cell_area_um2,3021.25
 fgs_top,core_area_um2,231470
 fgs_top,die_area_um2,235902
-fgs_top,excepted_endpoints,525
+fgs_top,excepted_endpoints,527
 fgs_top,exceptions,24
-fgs_top,hold_slack_ns,-0.004416
+fgs_top,hold_slack_ns,0.010961
 fgs_top,max_delays_ns,7.2221
 fgs_top,period_ns,0.7407
-fgs_top,power_mw,425.956
-fgs_top,setup_slack_ns,-0.166003
-fgs_top,synth_cells,8387
-fgs_top,timed_endpoints,22406
-fgs_top,wire_length_um,475027
+fgs_top,power_mw,426.805
+fgs_top,setup_slack_ns,-0.022751
+fgs_top,synth_cells,9775
+fgs_top,timed_endpoints,25238
+fgs_top,wire_length_um,476785

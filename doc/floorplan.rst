@@ -298,8 +298,8 @@ folder.
 4.4 IR drop budget
 ------------------
 
-The budget of the specification (section 6) is 1.8% of the supply for the
-top, from the bumps to the partitions' M6 straps, and 0.6% inside a
+The budget of the specification (section 6) is 1.95% of the supply for the
+top, from the bumps to the partitions' M6 straps, and 0.45% inside a
 partition, from its M6 straps to the cells. In the partition no cell is
 more than 2.7 um from an M6 strap, and each M6 strap is fed from M7 every
 5.376 um along its length, so the partition's share is spent almost

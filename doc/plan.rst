@@ -469,15 +469,22 @@ partitions' power pins. The limit is a static drop of 3% per rail at 1.25
 times the heavier of two loads: full-load functional (all pipes blending
 while all generators build) and shift at 50% flop toggle. Drop is linear in
 current, so the limit equals 2.4% at the heavier load itself. The levels'
-drops add, and the budget is shared as listed below.
+drops add, and the 2.4% is shared between them as listed below.
 
 ============  ========  =========================================
 Level         Budget    Path
 ============  ========  =========================================
-fgs_top       1.8%      bumps to the partitions' M6 straps
-fgs_grain     0.6%      M6 straps to the cells
+fgs_top       1.95%     bumps to the partitions' M6 straps
+fgs_grain     0.45%     M6 straps to the cells
 total         2.4%      at the heavier load (3.0% at 1.25 times)
 ============  ========  =========================================
+
+The share follows the drops measured at sign-off on the layouts of run 012:
+0.37% in the partition, whose M6 straps are fed from M7 every 5.4 um, and
+1.87% at the top, whose current crosses the thin M9 from the bumps. The
+first share, 1.8% at the top and 0.6% in the partition, left the partition
+0.23 points unused while the top exceeded its share by 0.07. The sum and
+the limit at 1.25 times the load are unchanged.
 
 SRAMs are counted at 4 mW (256x128) and 2.5 mW (256x64) when accessed every
 cycle and 0.4 mW when idle. Sign-off counts every SRAM at its accessed

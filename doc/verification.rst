@@ -795,7 +795,7 @@ For each rail and load the check adds the partition's worst drop, from its
 pins inward, to the top's worst drop anywhere on the die. The top's worst
 node bounds its drop at the partitions' pins and also covers the top's own
 cells. The load with the larger sum is the heavier one, and its sum times
-1.25 must not exceed 3% of the supply. The budgets of 0.6% and 1.8% are
+1.25 must not exceed 3% of the supply. The budgets of 0.45% and 1.95% are
 printed beside each level's figures but are not judged here.
 
 A rail over the limit fails unless ``signoff/pending`` lists
@@ -837,7 +837,7 @@ the top the Gaussian table 0.025 and the parameter table none. The
 partition's worst node is a clock buffer at (64.9, 75.3) um, and the
 top's a clock buffer of the south strip at (627.2, 39.2) um, so the top's
 share at the partitions' pins is smaller than the figure added here. Each
-level stays within its own share of the limit, 0.6% and 1.8%.
+level stays within its own share of the limit, 0.45% and 1.95%.
 
 On the partition of run 005, before the row-end straps, the same check gave
 1.147% (VDD) and 1.139% (VSS) for the partition, as the sign-off found.

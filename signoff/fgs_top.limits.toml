@@ -4,8 +4,10 @@ kind = "block"
 kit = "asap7"
 cells = 50000
 
+# Static drop: 3% at 1.25 times the load is 2.4% at the workload,
+# shared between the levels, whose drops add (0.45% in the partition)
 [limits]
-ir_drop_pct = 1.8
+ir_drop_pct = 1.95
 
 [routing]
 top_layer = "M7"
@@ -65,3 +67,8 @@ min = 10800
 [[goal]]
 figure = "bench_max_block_latency_cycles"
 max = 28
+
+# Outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 235910

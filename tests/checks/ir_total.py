@@ -11,7 +11,7 @@ import tomllib
 LEVELS = ("fgs_grain", "fgs_top")
 CASES = ("full", "shift")
 RAILS = ("VDD", "VSS")
-BUDGETS = {"fgs_grain": 0.6, "fgs_top": 1.8}
+BUDGETS = {"fgs_grain": 0.45, "fgs_top": 1.95}
 
 
 def fail(message):

@@ -882,17 +882,20 @@ stuck at 0 (partition 3)                        clocks a partition in test mode
                                                 read while the generator owns it
 ==============================================  ==========================================
 
-The four-state ``testclk`` run of the top bench fails and is listed as a
-miss: in shift mode the unstitched RTL loads the never-reset next set into
-the current set through the open clock gates, and ``pix_in<p>_ready``
-turns unknown. Silicon shifts known scan data there, and the run passes in
-the two-state simulator.
-
-The gate-level ``testclk`` run of the top fails at sign-off and is listed
-as a miss. It expects every pixel and register output to stay low in test
-mode, which the RTL without chains gives, while the routed netlist shifts
-its chains there and its outputs follow the scan data. The interface
-specification (section 1) gives the outputs no meaning in test mode.
+The top bench's ``testclk`` run drives test mode with the functional
+clocks stopped, changes ``scan_en`` after every count of ``test_clk``
+cycles from 0 to 13 and after 64, leaves test mode, applies both resets and
+then checks the register port and a stream. Up to run 012 it also expected
+every pixel and register output to stay low and known inside test mode.
+The interface specification (section 1) does not ask that: there the
+outputs follow the data that the chains shift and capture and carry no
+meaning. That expectation failed in the four-state simulator (the RTL,
+which has no chains, loads the never-reset next set into the current set
+through the open clock gates, and ``pix_in<p>_ready`` turns unknown) and on
+the routed netlist at sign-off (the chains shift there, and ``reg_ack`` and
+``pix_out<p>_valid`` follow the scan data). The run now checks the outputs
+only after test mode and both resets, as the specification asks, and
+passes in the four-state simulator.
 
 The top's edge slices' control registers behind ``pix_out<p>_ready`` and
 ``pix_in<p>_valid`` miss setup at the slow corner by up to 28 ps after the

@@ -1849,7 +1849,11 @@ module fgs_top_tb;
 
     // Test mode with the functional clocks stopped. scan_en changes only while
     // test_clk is stopped, after every count of test_clk cycles from 0 to 13,
-    // so each divider state meets a change in both directions.
+    // so each divider state meets a change in both directions. The interface
+    // specification (section 1) gives the pixel and register outputs no
+    // meaning in test mode, where they follow the data that the chains shift
+    // and capture, so they are checked only once test mode has ended and
+    // both resets have been applied.
     task automatic test_testclk();
         logic [31:0] value;
         int changes;
@@ -1873,7 +1877,6 @@ module fgs_top_tb;
                 #1.3;
                 test_clk_burst(n);
                 #1.1;
-                check_quiet($sformatf("test mode, %0d test_clk cycles after scan_en change %0d", n, changes));
             end
         for (int dir = 0; dir < 2; dir++) begin
             scan_en = ~scan_en;
@@ -1881,7 +1884,6 @@ module fgs_top_tb;
             #1.7;
             test_clk_burst(64);
             #1.2;
-            check_quiet($sformatf("test mode, 64 test_clk cycles with scan_en %b", scan_en));
         end
         note($sformatf("%0d scan_en changes done", changes));
 

@@ -473,6 +473,24 @@ wires are removed and routed again, and the stage writes its changes to
 ``9_eco_changes.txt``. Where nothing lies below the margins it passes the
 routed design on unchanged.
 
+The ports' budgets count from a reference register's clock pin. On a hold
+path between such a port and a register, sign-off's timer removes the clock
+reconvergence pessimism of a generated clock's source latency: the late
+less the early arrival at the pin that defines the clock, where the
+reference register and the path's register both lie below it (50.9 ps in
+shift at FF, at the core's test clock mux; nothing in the functional mode,
+whose clocks come from ports). The layout tool's timer removes none on
+these paths, so at the top, whose test clocks reach the core's mux through
+some 350 to 620 ps of divider and repeaters, hold repair padded the pixel
+ports' paths with about 40 ps that sign-off did not ask for, and setup then
+missed by 23 ps (run 012). Each stage of the top from the tree on
+therefore raises the early delay of such a port by that spread, the least
+over the mode's corners, once its parasitics are set
+(``flow/scripts/port_hold_credit.tcl``). Ports with a register that is not
+traced to the same defining pin keep their delays, and the constraints'
+files are unchanged. The partition closed without the credit and leaves it
+off. The flat timing check gives its port delays the same credit.
+
 Hold is repaired in every mode at both corners, with 10 ps of margin in
 the partition, which reads a few ps worse in flat timing, and 5 ps at the
 top, where the repair may add buffers up to half the cells. Global route

@@ -134,7 +134,8 @@ flow-check: $(foreach level,$(FLOW_LEVELS),$(foreach stage,1_floorplan 6_place,$
 
 # These stages time the slow and fast corners in one session.
 FLOW_ROUTE_STAGES := 7_cts 8_grt 9_drt 9_eco 10_final
-FLOW_ROUTE_COMMON := flow/scripts/load_corners.tcl flow/scripts/report_stage.tcl flow/settings/common.tcl \
+FLOW_ROUTE_COMMON := flow/scripts/load_corners.tcl flow/scripts/report_stage.tcl flow/scripts/port_hold_credit.tcl \
+                     flow/settings/common.tcl \
                      $(TOOLS_DIR)/layout_hooks.tcl
 FLOW_GDS_MERGE    := flow/scripts/gds_merge.py
 KLAYOUT           ?= klayout

@@ -11,6 +11,7 @@ set stage_input $build_root/$level/6_place.odb
 set defer_test_modes 1
 source flow/scripts/load_corners.tcl
 source flow/scripts/report_stage.tcl
+source flow/scripts/port_hold_credit.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -454,6 +455,7 @@ set stage_modes $test_modes
 read_constraints
 
 estimate_parasitics -placement
+stage_port_hold_credit
 report_cts -out_file $build_dir/7_cts_tree.txt
 report_clock_skew -digits 1 > $build_dir/7_cts_skew.txt
 set tree_counts [cell_counts]

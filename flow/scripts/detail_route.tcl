@@ -8,6 +8,7 @@ set stage_input $build_root/$level/8_grt.odb
 set clock_tree_built 1
 source flow/scripts/load_corners.tcl
 source flow/scripts/report_stage.tcl
+source flow/scripts/port_hold_credit.tcl
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $routing_layers -] $grt_adjustment
@@ -45,5 +46,6 @@ write_def $build_dir/9_drt.def
 # ---------------------------------------------------------------------------
 set faults [hook_wiring_faults]
 hook_extract
+stage_port_hold_credit
 stage_report 9_drt "routed" [dict create "router violations" $violations "wire faults" $faults]
 stage_paths 9_drt

@@ -8,6 +8,7 @@ set stage_input $build_root/$level/9_drt.odb
 set clock_tree_built 1
 source flow/scripts/load_corners.tcl
 source flow/scripts/report_stage.tcl
+source flow/scripts/port_hold_credit.tcl
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $routing_layers -] $grt_adjustment
@@ -19,6 +20,7 @@ file delete $build_dir/9_eco_report.txt $build_dir/9_eco_paths.txt $build_dir/9_
 # ---------------------------------------------------------------------------
 global_route
 hook_extract
+stage_port_hold_credit
 stage_report 9_eco "routed"
 
 proc worst_over_scenes {kind} {

@@ -8,6 +8,7 @@ set stage_input $build_root/$level/9_eco.odb
 set clock_tree_built 1
 source flow/scripts/load_corners.tcl
 source flow/scripts/report_stage.tcl
+source flow/scripts/port_hold_credit.tcl
 
 set_extraction_rules_file $rc_rules
 file delete $build_dir/10_final_report.txt $build_dir/10_final_paths.txt
@@ -42,6 +43,7 @@ write_def     $build_dir/final.def
 # Report
 # ---------------------------------------------------------------------------
 hook_extract
+stage_port_hold_credit
 stage_report 10_final "final"
 stage_paths 10_final
 report_clock_skew -digits 1 > $build_dir/10_final_skew.txt

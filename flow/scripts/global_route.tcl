@@ -8,6 +8,7 @@ set stage_input $build_root/$level/7_cts.odb
 set clock_tree_built 1
 source flow/scripts/load_corners.tcl
 source flow/scripts/report_stage.tcl
+source flow/scripts/port_hold_credit.tcl
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $routing_layers -] $grt_adjustment
@@ -18,6 +19,7 @@ file delete $build_dir/8_grt_report.txt $build_dir/8_grt_paths.txt $build_dir/8_
 # ---------------------------------------------------------------------------
 global_route -verbose -congestion_report_file $build_dir/8_grt_congestion.rpt
 estimate_parasitics -global_routing
+stage_port_hold_credit
 stage_report 8_grt "routed"
 
 # ---------------------------------------------------------------------------

@@ -113,6 +113,13 @@ set eco_hold_margin          5.0
 # 4,000 hold buffers, over the default cap of a fifth of the cells.
 set hold_buffer_percent      50
 
+# The ports' hold paths get the clock reconvergence credit that sign-off's
+# timer gives them and the layout tool's does not (port_hold_credit.tcl).
+# Without it, hold repair in the test modes padded the pixel ports' paths
+# with about 40 ps that sign-off did not need, and setup missed (run 012).
+# The partition closed without it and leaves it off.
+set port_hold_credit         1
+
 # The test clock muxes split clk into the core and one branch for each
 # partition, and reg_clk's branch for the register port. In test they all
 # start at the divider, so the delay that balances each branch must lie

@@ -537,13 +537,30 @@ constraints             the top's SDC of the mode, as committed
 the kit's extraction rules and via resistances. The views are also handed
 off with the layout. The SDC's derates and clock uncertainty apply to the
 partitions' cells as to the top's, clocks are propagated, and the port
-budgets count from the mean clock arrival of the built tree.
+budgets count from the mean clock arrival of the built tree, measured as
+the top's own timing measures it: a first session of each mode and
+corner (``tests/checks/flat_reference.tcl``) reads the top with the
+partitions as their Liberty views, as sign-off does, and writes the port
+delays that the SDC sets there, and the flat session replaces its own with
+them. Read with the partitions expanded, the SDC would count from a mean
+that the partitions' registers join. In run 012, before both changes
+described here, the flat check missed hold at the pixel outputs in the
+test modes by up to 95 ps, from that other reference and from the
+pessimism that its timer does not remove. The timer
+removes no clock reconvergence pessimism on hold paths from and to ports
+with a reference register, which sign-off's timer does, so each port's
+early delay gets the credit that the top's layout stages give it
+(floorplan description, section 6.3), and the session prints how many
+port delays took it.
 
 The target reads the levels' files where the layout left them and starts no
-layout run. It fails on a missing netlist, SPEF, SDC or flow report line, on
+layout run. It fails on a missing netlist, SPEF, SDC, partition view or
+flow report line, on a first session without port delays, on
 a SPEF older than its database, on a partition instance that links to no
 netlist, on a loaded net without parasitics (tie cells aside), and on a
-session that ends without a result or runs over 30 minutes.
+session that ends without a result or runs over 30 minutes. It was seen to
+fail on a port delay file with one added line that names no port, which
+the flat session reports as a line it does not understand.
 
 7.2 Results and verdicts
 ------------------------
@@ -906,8 +923,6 @@ repair leaves about 90 ps of buffers on each. A later ECO that trades hold
 delay between these ends, or a shorter test clock path to the core, may
 close them.
 
-The flat timing counts the port budgets from a mean arrival that includes
-the partitions' registers, so its port figures differ from those of the
-top's own sign-off by design. The two-level IR check takes the top's
+The two-level IR check takes the top's
 full-load window from 326 cycles of its workload and spreads each
 partition's current evenly over its supply pins.

@@ -57,24 +57,32 @@ FLAT_SUMMARY := $(FLAT_DIR)/summary.txt
 
 # $(call flat_run,MODE,CORNER) runs one session, which writes MODE_CORNER.txt
 # and prints its summary line and verdicts to its log
+# The top's own port delays at that mode and corner come first, from a
+# session with the partitions as their views (flat_reference.tcl).
 define flat_run
+rm -f $(FLAT_DIR)/$(1)_$(2).log; \
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+FLAT_GRAIN_LIB=$(FLAT_GRAIN_DIR)/fgs_grain_$(2).lib FLAT_PORTS=$(FLAT_DIR)/$(1)_$(2)_ports.sdc \
+    timeout $(FLAT_TIMEOUT) $(call pnr_run,tests/checks/flat_reference.tcl,$(FLAT_DIR)/$(1)_$(2)_ports.log) \
+    || { cp $(FLAT_DIR)/$(1)_$(2)_ports.log $(FLAT_DIR)/$(1)_$(2).log; false; } && \
 FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 FLAT_TOP_ORIGIN='$(FLAT_TOP_ORIGIN)' FLAT_GRAIN_NETLIST=$(FLAT_GRAIN_DIR)/final.v \
 FLAT_GRAIN_SPEF=$(FLAT_GRAIN_SPEF) FLAT_FLOW_REPORT=$(FLAT_TOP_REPORT) FLAT_PENDING=$(FLAT_PENDING) \
-FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).txt \
+FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).txt FLAT_PORTS=$(FLAT_DIR)/$(1)_$(2)_ports.sdc \
     timeout $(FLAT_TIMEOUT) $(call pnr_run,tests/checks/flat_timing.tcl,$(FLAT_DIR)/$(1)_$(2).log)
 endef
 
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
-	@rm -f $(FLAT_DIR)/*_*.txt $(FLAT_SUMMARY)
+	@rm -f $(FLAT_DIR)/*_*.txt $(FLAT_DIR)/*_ports.sdc $(FLAT_SUMMARY)
 	@{ echo "# Flat timing of fgs_top with fgs_grain expanded (tests/checks/flat_timing.mk)"; \
 	   echo "# top $(FLAT_TOP_NETLIST), parasitics $(FLAT_TOP_SPEF) ($(FLAT_TOP_ORIGIN))"; \
 	   echo "# partition $(FLAT_GRAIN_DIR)/final.v, parasitics $(FLAT_GRAIN_SPEF)"; \
 	   echo "# slacks in ps against $(FLAT_TOP_REPORT), ends are failing endpoints"; } > $(FLAT_SUMMARY)
 	@missing=""; \
 	for file in $(FLAT_GRAIN_DIR)/final.odb $(FLAT_GRAIN_DIR)/final.v $(FLAT_GRAIN_SPEF) $(FLAT_TOP_REPORT) \
+	            $(foreach corner,$(FLAT_CORNERS),$(FLAT_GRAIN_DIR)/fgs_grain_$(corner).lib) \
 	            $(if $(filter final,$(FLAT_TOP_STAGE)),$(FLAT_TOP_DIR)/final.odb $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF),$(FLAT_TOP_DIR)/$(FLAT_TOP_STAGE).odb); do \
 	    [ -f $$file ] || missing="$$missing $$file"; \
 	done; \

@@ -15,6 +15,7 @@ set grain_spef    $::env(FLAT_GRAIN_SPEF)
 set flow_report   $::env(FLAT_FLOW_REPORT)
 set pending_file  $::env(FLAT_PENDING)
 set report_file   $::env(FLAT_REPORT)
+set ports_file    $::env(FLAT_PORTS)
 set sdc_file      constraints/fgs_top_$mode.sdc
 
 set top_level     fgs_top
@@ -30,7 +31,7 @@ proc fail {message} {
 # Inputs
 # ---------------------------------------------------------------------------
 if {$corner ni {slow fast}} { fail "corner $corner is neither slow nor fast" }
-foreach file [list $top_netlist $top_spef $grain_netlist $grain_spef $sdc_file $flow_report $pending_file] {
+foreach file [list $top_netlist $top_spef $grain_netlist $grain_spef $sdc_file $flow_report $pending_file $ports_file] {
     if {![file isfile $file]} { fail "no $file" }
 }
 
@@ -130,6 +131,44 @@ foreach line [split $unannotated \n] {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# The port budgets count from the registers that the top's own timing
+# takes as reference, with the partitions as their views, as at sign-off
+# (flat_reference.tcl): the SDC read here would count them from a mean
+# arrival that the partitions' registers join.
+set handle [open $ports_file r]
+set port_lines {}
+while {[gets $handle line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {![regexp {^set_(input|output)_delay\s.*-clock \[get_clocks \{([^\}]+)\}\].*\[get_ports \{([^\}]+)\}\]\s*$} \
+              $line -> direction clock port]} {
+        fail "line not understood in $ports_file: $line"
+    }
+    lappend port_lines [list $direction $clock $port $line]
+}
+close $handle
+if {![llength $port_lines]} { fail "no port delay in $ports_file" }
+set cleared {}
+foreach entry $port_lines {
+    lassign $entry direction clock port line
+    set fall [expr {[string match {*-clock_fall*} $line] ? "-clock_fall" : ""}]
+    set key [list $direction $clock $port $fall]
+    if {[dict exists $cleared $key]} continue
+    dict set cleared $key 1
+    unset_${direction}_delay -clock [get_clocks $clock] {*}$fall [get_ports $port]
+}
+foreach entry $port_lines {
+    eval [lindex $entry 3]
+}
+puts "flat timing $mode $corner: [llength $port_lines] port delays from $ports_file"
+
+# The timer removes no clock reconvergence pessimism on hold paths from and
+# to ports that count from a reference register, where sign-off's does. The
+# port delays get the credit that the layout stages give them.
+source flow/scripts/port_hold_credit.tcl
+set credit_dir [file join [file dirname $report_file] ${mode}_$corner]
+set credited [credit_port_hold $credit_dir [list [list "" [lmap scene [sta::scenes] {$scene name}]]]]
+puts "flat timing $mode $corner: clock reconvergence credit on $credited port delays"
 
 # ---------------------------------------------------------------------------
 # Figures

@@ -47,10 +47,9 @@ scan_in                   in   68     chain inputs: 16k to 16k+15 partition k, 6
 scan_out                  out  68     chain outputs, numbered as scan_in
 ========================  ===  =====  ===========================================
 
-While ``test_mode`` is high the registers take the scan clocks, and the
-pixel and register outputs follow the data that the chains shift and
-capture. They carry no meaning in test mode, and the fabric must ignore
-them until ``test_mode`` is low and both resets have been applied.
+While ``test_mode`` is high the registers take the scan phases, and every
+output follows the data of the scan chains. Section 7 gives the clocks,
+resets, outputs and sequences of test mode.
 
 2 Pixel links
 =============
@@ -205,3 +204,182 @@ the reset state, and then acknowledged. An access cut by ``reg_rst_n`` may or
 may not take effect; after ``reg_rst_n`` is released the port accepts a new
 request once the core has finished the old one. A reset of one domain alone
 leaves the other domain's state as it is.
+
+7 Test mode
+===========
+
+``test_mode`` is static. It is low in functional operation, where
+``scan_en`` must also be low, and high for the whole of a scan test. It
+changes only while ``test_clk`` is stopped and ``clk`` and ``reg_clk`` are
+stopped low.
+The scan chains are inserted in layout, so this section describes the
+routed netlist. The RTL has no chains, and its ``scan_out`` stays 0.
+
+7.1 Clocks
+----------
+
+While ``test_mode`` is high the clock multiplexers give every register a
+phase divided from ``test_clk``, and ``clk`` and ``reg_clk`` reach no
+register. The phases and the logic that each one clocks are listed below.
+
+=========  ==========================================================  ============
+Clock      Registers and SRAMs                                         Chains
+=========  ==========================================================  ============
+scan_clk0  partition 0, and the top's core and register port domains:  0-15, 64-67
+           register port, register file, both tables, pixel slices,
+           reset synchronizers and reset pipelines
+scan_clk1  partition 1                                                 16-31
+scan_clk2  partition 2                                                 32-47
+scan_clk3  partition 3                                                 48-63
+test_clk   the test clock divider alone, which lies on no chain        none
+=========  ==========================================================  ============
+
+Each phase has a period of four ``test_clk`` cycles (10 ns) and is high for
+two of them. In shift (``scan_en`` high) phase k rises k ``test_clk`` cycles
+after phase 0. In capture (``scan_en`` low) the four phases rise together.
+``scan_en`` holds every clock gate open in shift, and in capture the gates
+follow their enables.
+
+The clock pins must be driven as listed below.
+
+==========  ==============================  ===================  ===================
+Pin         Shift and capture               Change of scan_en    Change of test_mode
+==========  ==============================  ===================  ===================
+test_clk    runs at 400 MHz                 stopped              stopped
+clk         may run or stop, reaches no     may run or stop      stopped low
+            register
+reg_clk     may run or stop, reaches no     may run or stop      stopped low
+            register
+==========  ==============================  ===================  ===================
+
+Each clock multiplexer is a plain AND-OR gate that relies on a static
+select. ``clk`` and ``reg_clk`` must therefore be low while ``test_mode``
+changes, because a change while the selected clock is high would cut its
+pulse short.
+
+7.2 Shift and capture
+---------------------
+
+``scan_en`` changes only while ``test_clk`` is stopped. When ``test_clk``
+starts again, a phase that rose on the last edge before the stop stays high
+for one more cycle, so that no pulse is shorter than 5 ns, and every other
+phase falls or stays low. The divider then holds all phases low, and the new
+pattern's first rising edge comes with the eighth rising edge of
+``test_clk`` after the change. The phase edges are listed below, counted in
+rising edges of ``test_clk`` after a change of ``scan_en``, with n = 0, 1,
+2 and so on.
+
+=============  ==========================  ===================================
+scan_en        Phase k rises on edge       Effect
+=============  ==========================  ===================================
+1 (shift)      8 + k + 4n                  shift n + 1 of the chains of phase k
+0 (capture)    8 + 4n, all phases          capture pulse n + 1
+=============  ==========================  ===================================
+
+A single capture pulse therefore needs 8 to 11 rising edges of ``test_clk``
+after ``scan_en`` falls, and ``test_clk`` must stop before the twelfth. A
+load of L shifts ends with the last shift of phase 3 on edge 4L + 7. No chain
+crosses a level or a phase. A chain takes ``scan_in`` at the rising edges
+of its phase, and its ``scan_out`` changes after them. The ports' budgets
+are given in the Midzor-FGS integration notes, section 8.
+
+7.3 Resets
+----------
+
+The clear of every reset synchronizer is the reset pin ORed with
+``test_mode``. While ``test_mode`` is high, ``rst_n`` and ``reg_rst_n``
+therefore reach no register and their level has no effect. Both stages of
+each synchronizer and the registers of the reset pipelines into the
+partitions lie on the top's chains. In capture the first stage of a
+synchronizer takes 1, the second stage takes the first, and each pipeline
+register takes the one before it, so the reset state of a domain during a
+capture is the one that the chains loaded.
+
+The divider has a clear of its own. It holds the divider and all four
+phases low while ``test_mode`` is low, asserts at once when ``test_mode``
+falls, and releases on the second rising edge of ``test_clk`` after
+``test_mode`` rises.
+
+7.4 Inputs
+----------
+
+In shift the chains take ``scan_in`` and no register takes another data
+pin. In capture the registers of ``scan_clk0`` take the pixel inputs
+(``pix_in<p>_valid``, ``_sop``, ``_eos``, ``_eop``, ``_comp``, ``_data`` and
+``pix_out<p>_ready``) and the register port inputs (``reg_req``,
+``reg_write``, ``reg_addr`` and ``reg_wdata``). These pins must carry the
+values that the test patterns assume.
+
+7.5 Outputs
+-----------
+
+Every output of ``fgs_top`` is a function of registers alone, with no path
+from an input, and every output can toggle while ``test_mode`` is high. The
+outputs and what drives them are listed below.
+
+=================================  ===========================================  ==============
+Output                             Driven by                                    Changes after
+=================================  ===========================================  ==============
+pix_in<p>_ready                    slice ready register AND the pin-side        scan_clk0
+                                   reset copy
+pix_out<p>_valid                   slice head flag AND the pin-side reset copy  scan_clk0
+pix_out<p>_sop, _eos, _eop, _comp  sideband of the head entry AND the head      scan_clk0
+                                   flag
+pix_out<p>_data                    the slice's two entries through its read     scan_clk0
+                                   select
+reg_ack                            acknowledge register AND the register port   scan_clk0
+                                   reset synchronizer
+reg_rdata                          read data register, whose clock gate         scan_clk0
+                                   ``scan_en`` holds open
+scan_out[c]                        last flop of chain c, through a buffer       phase of c
+=================================  ===========================================  ==============
+
+In shift the pixel and register outputs follow the data that moves through
+their registers, and ``scan_out`` carries the chains. In capture every
+output shows the state that the capture edge loaded. The pixel and register
+outputs carry no meaning in test mode, and the fabric must ignore them
+until ``test_mode`` is low and both resets have been applied. In
+functional mode ``scan_out`` follows the functional state of each chain's
+last flop, so it must not be sampled outside test mode either.
+
+7.6 State after test mode
+-------------------------
+
+After test mode every register holds scan data. The SRAMs' enables come
+from that data in shift as in capture, so all 42 SRAMs may have been
+written: the Gaussian table, the parameter table with the NEXT and CURRENT
+windows of every pipe, the pattern banks and the transpose buffers. Both
+resets bring the registers to the state of section 6, which keeps the SRAM
+contents. After test mode, software must therefore write all 256 words of
+the Gaussian table and all 64 NEXT halves of a pipe before the pipe's first
+commit. CURRENT reads undefined data until that commit. The built flags are
+clear after ``rst_n``, so a bank is built again before a picture uses it.
+
+7.7 Entry and exit
+------------------
+
+The state of the block is lost at entry, together with any row or register
+access in flight. Test mode is entered in the steps listed below.
+
+#. Stop ``clk`` and ``reg_clk`` low, with ``test_clk`` stopped.
+#. Set ``scan_en`` for the first operation (1 to load the chains).
+#. Raise ``test_mode``.
+#. Start ``test_clk``. The divider's clear releases on its second rising
+   edge, and the first phase edge comes on the tenth rising edge with
+   ``scan_en`` high or on the ninth with it low.
+
+Test mode is left in the steps listed below.
+
+#. Stop ``test_clk`` and set ``scan_en`` low.
+#. Assert ``rst_n`` and ``reg_rst_n``.
+#. With ``clk`` and ``reg_clk`` stopped low, lower ``test_mode``. The
+   divider is cleared and its phases fall at once, the multiplexers select
+   ``clk`` and ``reg_clk``, and the synchronizers' clears take effect, so
+   ``pix_in<p>_ready``, ``pix_out<p>_valid`` and ``reg_ack`` fall at once.
+#. Start ``clk`` and ``reg_clk`` and hold both resets for at least the
+   minimum lengths of section 6, counted in cycles of the running clocks.
+#. Release the resets. The block is then in the reset state of section 6,
+   with the SRAM contents of section 7.6.
+
+The resets may also be asserted after ``test_mode`` falls. Until then the
+outputs hold the last scan state, and they stay without meaning.

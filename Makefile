@@ -430,7 +430,7 @@ route-check: route-check-grain route-check-top
 # the checks that read it. Each lane's log is printed when both have ended.
 CI_FUNCTION := lock runs-check model-test cases-check formal sim-grain sim check-xreset bench-signoff
 CI_LAYOUT   := synth-grain synth-top flow-route-fgs_grain route-check-grain flow-route-fgs_top \
-               route-check-top flow-check check-targets spef flat-timing check-ir-total check-scan early equiv
+               power-sources-check route-check-top flow-check check-targets spef flat-timing check-ir-total check-scan early equiv
 
 ci_lane = passed=0; failed=0; \
 	for step in $(2); do \

@@ -803,7 +803,11 @@ The partition is fed at its M6 supply pins, which the sign-off also takes as
 its feed points. A rail without a pin fails the check, because the solver
 would otherwise assume a bump pattern of its own. The top is fed at the
 points of ``power_sources.toml`` that the power stage writes, each a
-1.6 um square on its M9 strap.
+1.6 um square on its M9 strap. The top's sign-off configuration carries a
+copy of these points, and CI compares the two (``make
+power-sources-check``) after the top's layout. The comparison was seen to
+fail on a copy of the configuration with its first VDD point moved by
+5 um.
 
 9.3 Verdict
 -----------

@@ -102,7 +102,7 @@ set_output_delay {*}[at_mean_arrival scan_clk0] -min 0    $func_outputs
 # ---------------------------------------------------------------------------
 
 # test_mode holds the synchronizers' clears off, so rst_n and reg_rst_n reach
-# no register here. The bounds are those of functional mode.
+# no register here. Each is bound to one period of its clock.
 set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]

@@ -43,7 +43,7 @@ flow_inputs_5_scan_stitch  = flow/scripts/scan_stitch.tcl flow/scripts/scan_comm
 flow_inputs_6_place        = flow/scripts/detail_place.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
 flow_inputs_abstract       = flow/scripts/abstract.tcl
 flow_inputs_timing_view    = flow/scripts/timing_view.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc $(TOOLS_DIR)/layout_hooks.tcl
-flow_inputs_check_floorplan = flow/scripts/check_floorplan.tcl flow/settings/$(1).tcl
+flow_inputs_check_floorplan = flow/scripts/check_floorplan.tcl $(FLOW_TEST_SDCS_$(1)) flow/settings/$(1).tcl
 
 define flow_stamp_rule
 $(FLOW_BUILD)/$(1)/$(2).inputs: FORCE
@@ -140,11 +140,15 @@ FLOW_ROUTE_COMMON := flow/scripts/load_corners.tcl flow/scripts/report_stage.tcl
 FLOW_GDS_MERGE    := flow/scripts/gds_merge.py
 KLAYOUT           ?= klayout
 
-flow_inputs_7_cts    = flow/scripts/cts.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
-flow_inputs_8_grt    = flow/scripts/global_route.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
-flow_inputs_9_drt    = flow/scripts/detail_route.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
-flow_inputs_9_eco    = flow/scripts/eco.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
-flow_inputs_10_final = flow/scripts/final.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc flow/settings/$(1).tcl
+# The test modes that a level's settings name in stage_modes are timed from
+# the tree on, so their SDCs are inputs of those stages too.
+FLOW_TEST_SDCS_fgs_top := $(FLOW_SDC_DIR)/fgs_top_shift.sdc $(FLOW_SDC_DIR)/fgs_top_capture.sdc
+
+flow_inputs_7_cts    = flow/scripts/cts.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc $(FLOW_TEST_SDCS_$(1)) flow/settings/$(1).tcl
+flow_inputs_8_grt    = flow/scripts/global_route.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc $(FLOW_TEST_SDCS_$(1)) flow/settings/$(1).tcl
+flow_inputs_9_drt    = flow/scripts/detail_route.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc $(FLOW_TEST_SDCS_$(1)) flow/settings/$(1).tcl
+flow_inputs_9_eco    = flow/scripts/eco.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc $(FLOW_TEST_SDCS_$(1)) flow/settings/$(1).tcl
+flow_inputs_10_final = flow/scripts/final.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc $(FLOW_TEST_SDCS_$(1)) flow/settings/$(1).tcl
 
 define flow_route_stamp_rule
 $(FLOW_BUILD)/$(1)/$(2).inputs: FORCE

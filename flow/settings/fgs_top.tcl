@@ -109,6 +109,13 @@ set hold_margin              5.0
 # margin.
 set eco_hold_margin          5.0
 
+# Each port's budget counts from the register nearest the clock's mean
+# arrival. Sign-off picks it with one corner loaded, and the flow with both,
+# so the two can take different registers: in run 013 sign-off read a pixel
+# input 2.7 ps short where the flow read more than 2.3 ps to spare. The ECO
+# stage repairs setup to a margin that covers that difference.
+set eco_setup_margin         10.0
+
 # The pixel inputs' hold budget and the test modes' branches take about
 # 4,000 hold buffers, over the default cap of a fifth of the cells.
 set hold_buffer_percent      50

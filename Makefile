@@ -368,21 +368,130 @@ signoff:
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# GDS, abstract, timing views, netlist, SPEF, SDC, scan definition and pin
-# order of each level, gathered from the routed builds
-HANDOFF := $(BUILD)/handoff
+# Each level's views for chip integration, made from its routed layout and
+# the committed constraints. The target starts no layout run, so a missing
+# or stale input fails it. An earlier run's views are removed first,
+# sessions write into the work folder, and the views reach build/handoff
+# only once every session has passed.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift capture
+
+# Supply pin layers and scan chains of each level; the top's chains include
+# the partitions' 64
+fgs_grain_SUPPLY_LAYERS := M6
+fgs_top_SUPPLY_LAYERS   := M8 M9
+fgs_grain_CHAINS        := 16
+fgs_top_CHAINS          := 68
+
+GRAIN_VIEWS    := $(BUILD)/fgs_grain/fgs_grain.lef \
+                  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/fgs_grain/fgs_grain_$(corner).lib)
+HANDOFF_INPUTS := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,final.odb final.gds final.v \
+                      scan_chains.txt pin_order.txt) $(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)) \
+                  $(GRAIN_VIEWS)
+
+# FILE:EARLIER pairs: each file must be written after the other. The top
+# must be laid out against the partition's present views.
+HANDOFF_ORDER  := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds:$(BUILD)/$(level)/final.odb) \
+                  $(foreach view,$(GRAIN_VIEWS),$(view):$(BUILD)/fgs_grain/final.odb $(BUILD)/fgs_top/final.odb:$(view)) \
+                  $(BUILD)/fgs_top/final.gds:$(BUILD)/fgs_grain/final.gds
+
+# $(call handoff_run,LEVEL,SCRIPT,STEP,VARIABLES): one session, logged in
+# the work folder
+handoff_run = LEVEL=$(1) FLOW_BUILD=$(HANDOFF_WORK) FLOW_THREADS=$(PNR_THREADS) $(4) \
+	$(call pnr_run,flow/scripts/$(2).tcl,$(HANDOFF_WORK)/logs/$(1)_$(3).log) \
+	|| { tail -n 10 $(HANDOFF_WORK)/logs/$(1)_$(3).log; echo "handoff: FAIL in $(3) of $(1)"; exit 1; }
+
+# $(call handoff_level,LEVEL): the sessions of one level. The partition's
+# come first, since the top reads its timing views and scan chains, and
+# its views must equal those in its build folder, which the top was laid
+# out against and sign-off read.
+define handoff_level
+@echo "hand-off sessions of $(1)"
+@$(call handoff_run,$(1),supply_pins,supply_pins,SUPPLY_INPUT=$(BUILD)/$(1)/final.odb \
+    SUPPLY_OUTPUT=$(HANDOFF_WORK)/$(1)/final.odb SUPPLY_LAYERS="$($(1)_SUPPLY_LAYERS)")
+@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_run,$(1),timing_view,timing_view_$(corner),FLOW_CORNER=$(corner)) &&) true
+@$(call handoff_run,$(1),abstract,abstract)
+@$(call handoff_run,$(1),check_abstract,check_abstract,ABSTRACT_DB=$(HANDOFF_WORK)/$(1)/final.odb \
+    ABSTRACT_LEF=$(HANDOFF_WORK)/$(1)/$(1).lef SUPPLY_LAYERS="$($(1)_SUPPLY_LAYERS)")
+@$(call handoff_run,$(1),spef,spef,SPEF_INPUT=$(BUILD)/$(1)/final.odb SPEF_FILE=$(HANDOFF_WORK)/$(1)/$(1).spef)
+@$(call handoff_run,$(1),scan_def,scan_def,SCAN_FILE=$(HANDOFF_WORK)/$(1)/$(1).scan_chains.txt \
+    SCAN_STITCH=$(BUILD)/$(1)/scan_chains.txt SCAN_CHAINS=$($(1)_CHAINS) \
+    $(if $(filter fgs_top,$(1)),SCAN_PARTITION=$(HANDOFF_WORK)/fgs_grain/fgs_grain.scan_chains.txt))
+@$(call handoff_run,$(1),pin_list,pin_list,PIN_ORDER=$(BUILD)/$(1)/pin_order.txt \
+    PIN_FILE=$(HANDOFF_WORK)/$(1)/$(1).pin_order.txt)
+endef
+
+# What each view is made by, for its header line and the README
+handoff_from_gds   = the layout's final stage (flow/scripts/gds_merge.py) from $(BUILD)/$(1)/final.def$(if \
+                     $(filter fgs_top,$(1)), with the partition's GDS merged and the SRAMs as the kit's empty cells)
+handoff_from_lef   = flow/scripts/abstract.tcl on $(BUILD)/$(1)/final.odb, its $($(1)_SUPPLY_LAYERS) straps \
+                     as supply pins (flow/scripts/supply_pins.tcl)
+handoff_from_lib   = flow/scripts/timing_view.tcl on $(BUILD)/$(1)/final.odb, $(2) corner alone, \
+                     constraints/$(1)_func.sdc without set_driving_cell
+handoff_from_v     = the layout's final stage (flow/scripts/final.tcl), without fillers
+handoff_from_spef  = flow/scripts/spef.tcl on $(BUILD)/$(1)/final.odb. The kit's extraction rules hold one RC \
+                     corner, so this one extraction stands for both the minimum and the maximum corner
+handoff_from_sdc   = constraints/$(1)_$(2).sdc as committed
+handoff_from_scan  = flow/scripts/scan_def.tcl, traced in $(BUILD)/$(1)/final.odb
+handoff_from_pins  = flow/scripts/pin_list.tcl from the pins of $(BUILD)/$(1)/final.odb, as planned in \
+                     $(BUILD)/$(1)/pin_order.txt
+
+# $(call handoff_views,LEVEL): the level's views, each through view()
+handoff_views = view $(BUILD)/$(1)/final.gds $(1)/$(1).gds "$(call handoff_from_gds,$(1))" && \
+	view $(HANDOFF_WORK)/$(1)/$(1).lef $(1)/$(1).lef "$(call handoff_from_lef,$(1))" && \
+	$(foreach corner,$(HANDOFF_CORNERS),view $(HANDOFF_WORK)/$(1)/$(1)_$(corner).lib $(1)/$(1)_$(corner).lib \
+	    "$(call handoff_from_lib,$(1),$(corner))" &&) \
+	view $(BUILD)/$(1)/final.v $(1)/$(1).v "$(call handoff_from_v,$(1))" && \
+	view $(HANDOFF_WORK)/$(1)/$(1).spef $(1)/$(1).spef "$(call handoff_from_spef,$(1))" && \
+	$(foreach mode,$(HANDOFF_MODES),view constraints/$(1)_$(mode).sdc $(1)/$(1)_$(mode).sdc \
+	    "$(call handoff_from_sdc,$(1),$(mode))" &&) \
+	view $(HANDOFF_WORK)/$(1)/$(1).scan_chains.txt $(1)/$(1).scan_chains.txt "$(call handoff_from_scan,$(1))" && \
+	view $(HANDOFF_WORK)/$(1)/$(1).pin_order.txt $(1)/$(1).pin_order.txt "$(call handoff_from_pins,$(1))" &&
+
+# Each view goes into a staging folder with a header line in its format's
+# comments (none in GDS), and into the README with its generator. The
+# staging folder replaces build/handoff when every view is in.
+handoff_gather = run=$$(git describe --always --dirty) || { echo "handoff: FAIL, no commit to name the run"; exit 1; }; \
+	date=$$(date -u '+%Y-%m-%d %H:%M UTC'); \
+	staging=$(HANDOFF).new; rm -rf $$staging; mkdir -p $$staging; \
+	printf '%s\n' "Hand-off views of $(LEVELS), run $$run, $$date" \
+	    "Each file below, with what made it. The SDCs source the sign-off helper /opt/signoff/sdc.tcl." "" \
+	    > $$staging/README; \
+	view() { \
+	    if [ ! -s $$1 ]; then echo "handoff: FAIL, $$1 is missing or empty"; return 1; fi; \
+	    mkdir -p $$(dirname $$staging/$$2); \
+	    case $$2 in \
+	        *.gds)      cp $$1 $$staging/$$2 ;; \
+	        *.lib)      { echo "/* $$(basename $$2): $$3. Run $$run, $$date */"; cat $$1; } > $$staging/$$2 ;; \
+	        *.v|*.spef) { echo "// $$(basename $$2): $$3. Run $$run, $$date"; cat $$1; } > $$staging/$$2 ;; \
+	        *)          { echo "\# $$(basename $$2): $$3. Run $$run, $$date"; cat $$1; } > $$staging/$$2 ;; \
+	    esac || return 1; \
+	    printf '%s\n    %s\n' "$$2" "$$3" >> $$staging/README; \
+	}; \
+	$(foreach level,$(LEVELS),$(call handoff_views,$(level))) \
+	rm -rf $(HANDOFF) && mv $$staging $(HANDOFF)
 
 .PHONY: handoff
-handoff: flow-route-fgs_grain flow-route-fgs_top spef
-	@rm -rf $(HANDOFF)
-	@for level in $(LEVELS); do \
-	    mkdir -p $(HANDOFF)/$$level; \
-	    for file in final.gds final.v final.spef scan_chains.txt pin_order.txt; do \
-	        cp $(BUILD)/$$level/$$file $(HANDOFF)/$$level/$$level.$${file#final.} || exit 1; \
-	    done; \
-	    cp constraints/$${level}_*.sdc $(HANDOFF)/$$level/ || exit 1; \
+handoff:
+	@rm -rf $(HANDOFF) $(HANDOFF).new $(HANDOFF_WORK)
+	@missing=""; \
+	for file in $(HANDOFF_INPUTS); do [ -s $$file ] || missing="$$missing $$file"; done; \
+	for pair in $(HANDOFF_ORDER); do \
+	    file=$${pair%%:*}; earlier=$${pair#*:}; \
+	    if [ -f $$file ] && [ -f $$earlier ] && [ $$file -ot $$earlier ]; then missing="$$missing $$file(older than $$earlier)"; fi; \
+	done; \
+	if [ -n "$$missing" ]; then echo "handoff: FAIL, missing or stale:$$missing"; exit 1; fi
+	@mkdir -p $(HANDOFF_WORK)/logs $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level))
+	$(call handoff_level,fgs_grain)
+	@for view in $(GRAIN_VIEWS); do \
+	    cmp -s $$view $(HANDOFF_WORK)/fgs_grain/$$(basename $$view) || { \
+	        echo "handoff: FAIL, the partition's $$(basename $$view) differs from $$view, which the top was laid out against"; \
+	        exit 1; }; \
 	done
-	@cp $(BUILD)/fgs_grain/fgs_grain.lef $(BUILD)/fgs_grain/fgs_grain_*.lib $(HANDOFF)/fgs_grain/
+	$(call handoff_level,fgs_top)
+	@$(call handoff_gather)
 	@echo "hand-off views in $(HANDOFF)"
 
 # ---------------------------------------------------------------------------

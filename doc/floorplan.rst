@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. floorplan.rst - floorplan, power grid and scan chains of both levels
+.. floorplan.rst - floorplan, grid, scan chains and hand-off views of both levels
 .. ==========================================================================
 
 ==========================
@@ -527,3 +527,178 @@ chains                            each traced from ``scan_out`` to ``scan_in``, 
                                   limit, all scan flops on chains, no chain ending on a
                                   first stage, every scan enable from ``scan_en``
 ================================  =============================================================
+
+8 Hand-off views
+================
+
+Each level is handed to chip integration as the views listed below, which
+``make handoff`` writes into ``build/handoff/<level>/`` from the level's
+routed database and the committed constraints. The target is the last step
+of ``make signoff`` and starts no layout run.
+
+==============================  ==================================================  ==========================
+File                            Content                                             Written by
+==============================  ==================================================  ==========================
+``<level>.gds``                 layout, the top's with the partition in its four    the final stage
+                                places
+``<level>.lef``                 abstract: size, signal pins, supply straps as       ``abstract.tcl``
+                                pins, obstructions
+``<level>_slow.lib``,           timing view at SS, TT and FF, one corner a          ``timing_view.tcl``
+``_typical``, ``_fast``         session
+``<level>.v``                   routed netlist without fillers                      the final stage
+``<level>.spef``                parasitics of the routed wires                      ``spef.tcl``
+``<level>_func.sdc``,           constraints of each mode, as committed              ``constraints/``
+``_shift``, ``_capture``
+``<level>.scan_chains.txt``     every chain with its flops in shift order           ``scan_def.tcl``
+``<level>.pin_order.txt``       edge, layer, place, size and direction of every     ``pin_list.tcl``
+                                signal pin
+``README``                      each file with what wrote it, and the run           the target
+==============================  ==================================================  ==========================
+
+Every file but the GDS begins with a comment line that names its generator,
+the commit of the run (``git describe --always --dirty``) and the time. The
+scripts lie in ``flow/scripts``. The target removes the views of an earlier
+run first, and the sessions write into ``build/handoff_work``, whose
+``logs`` folder keeps one log for each session. The views reach
+``build/handoff`` only once every session has passed. Both levels take
+about 85 s on four threads.
+
+8.1 Layout and abstract
+-----------------------
+
+The final stage merges the partition's own GDS into the top's at each of
+its four instances. The SRAMs (``fakeram_256x128`` and ``fakeram_256x64``)
+have no layout in the kit, so they stay empty cells in both levels' GDS,
+and integration must place the memories' own layout there.
+
+The partition's grid writes a pin on each of its 50 VDD and 50 VSS straps
+on M6. The top's grid runs its straps to the die edge and gives each strap
+a pin only 40 nm deep at its ends, which an abstract would offer as the
+only place to join the supply. ``supply_pins.tcl`` therefore turns the
+top's pins on M8 and M9 into the whole straps (62 VDD and 63 VSS on M8,
+126 of each on M9), in a copy of the database in the work folder. The
+stubs on M7 stay as the grid wrote them. ``abstract.tcl`` then writes both
+abstracts alike, each layer in use closed over the die (M1 to M6 in the
+partition and M1 to M9 at the top), so the supply pins lie inside the
+obstruction of their own layer, as the partition's always have.
+
+``check_abstract.tcl`` reads each abstract beside its database and fails
+unless the size equals the die, every signal port is a pin with the same
+direction and a shape, no pin lacks a port, the supply pins have their use,
+each of their shapes on the supply layers is a whole strap of the layout
+and every such strap is a shape, and an obstruction exists. The partition
+has 444 signal pins and the top 918.
+
+8.2 Timing views
+----------------
+
+The timing views of both levels are written as section 6.1 describes for
+the partition, from the functional constraints without their
+``set_driving_cell`` lines, with extracted wires and propagated clocks, one
+corner a session. The top reads the partition's view of the same corner.
+The partition's views and abstract are written again from its routed
+database and must equal those in its build folder, which the top was laid
+out against and sign-off read. The clock-to-output delay of
+``pix_out0_valid`` at the smallest load and slew is listed below, in ps.
+
+=========  ========  =========  ======
+Level      SS        TT         FF
+=========  ========  =========  ======
+fgs_grain  356.7     269.1      220.5
+fgs_top    779.0     582.8      468.6
+=========  ========  =========  ======
+
+The layout tool leaves exceptions with ``-to`` or ``-through`` out of a
+timing model. The top's views therefore time the bounded crossings between
+``reg_clk`` and ``clk`` and the register port's access fields as ordinary
+paths, which is tighter than the SDC.
+
+8.3 Parasitics
+--------------
+
+The kit's extraction rules hold one model, and the platform's RC script
+one set of layer values, so ASAP7 offers a single RC corner. Each level's
+SPEF is that one extraction, and its header line states that it stands for
+both the minimum and the maximum corner. No other corner is derived from
+it.
+
+8.4 Scan definition
+-------------------
+
+``scan_def.tcl`` traces every chain in the routed database from its
+``scan_out`` port back to its ``scan_in`` port. Buffers and inverters pass,
+a scan flop is entered at SI and a reset synchronizer's stage at D, and at
+a scan multiplexer the chain is the one input that neither ``scan_en`` nor
+a tie cell drives. A partition's ``scan_out[c]`` pin leads on from the same
+instance's ``scan_in[c]``, and the partition's own definition gives its
+flops. The phase clock of a chain is the shift mode's clock at the clock
+pins of its flops, or of its partition. A chain line gives number, level,
+partition instance, clock, ports and length, and one line for each flop
+follows, nearest ``scan_in`` first, with the instance name as the netlist
+reads it (a partition's after its instance and a ``/``), cell and scan
+input pin. Every scan flop has QN alone, so the data inverts at every
+flop. The chains are listed below.
+
+==============  =========  ============  ===========  ========  ==========
+Chains          Level      Instance      Clock        Length    Flops
+==============  =========  ============  ===========  ========  ==========
+0 to 15         fgs_grain  u_grain0      scan_clk0    741, 742  11,860
+16 to 31        fgs_grain  u_grain1      scan_clk1    741, 742  11,860
+32 to 47        fgs_grain  u_grain2      scan_clk2    741, 742  11,860
+48 to 63        fgs_grain  u_grain3      scan_clk3    741, 742  11,860
+64 to 67        fgs_top                  scan_clk0    833, 834  3,333
+==============  =========  ============  ===========  ========  ==========
+
+The top's 3,333 flops are its 3,323 scan flops and the ten stages of its
+five reset synchronizers. The partition's own file lists its 16 chains on
+``clk``. The script fails on an open or undriven net, a loop, a chain that
+begins at another port, a multiplexer without exactly one chain input, a
+chain with no flop, more than one clock or flops of two levels, a scan flop
+on no chain, and a chain whose length differs from the stitch's
+``scan_chains.txt``.
+
+8.5 Pin order
+-------------
+
+``pin_list.tcl`` lists every signal pin of the routed database by edge
+(south, east, north, west) and along each edge west to east or south to
+north, with layer, centre, shape size and direction. It fails on a port
+with other than one shape, a pin off the die edge, and a pin that is not at
+the edge, layer and place (within 2 nm) of the floorplan's
+``pin_order.txt``, or missing from it. The supply pins are the abstract's
+strap shapes and are not listed.
+
+8.6 Failures
+------------
+
+The target fails on a missing or empty input, on an input older than one
+it is made from (the top's database against the partition's views, each GDS
+against its database), on any session that stops with an error, on a
+partition view that differs from its build folder's, and on an empty view.
+It was run on the bad inputs listed below, each in a copy of the build
+folder or with a changed file, and failed as shown.
+
+===============================================  ==========================================================
+Bad input                                        Failure
+===============================================  ==========================================================
+``fgs_grain_typical.lib`` removed from the       ``missing or stale: .../fgs_grain/fgs_grain_typical.lib``
+partition's build folder
+the partition's typical view replaced by a copy  ``.../fgs_top/final.odb(older than
+of its slow view, dated after the top's layout   .../fgs_grain/fgs_grain_typical.lib)``
+the same copy, with the typical view's own date  ``the partition's fgs_grain_typical.lib differs from
+                                                 .../fgs_grain/fgs_grain_typical.lib``
+the partition's database with one flop's SI      ``chain 0: open net ahead of ...data\[60\]$_DFF_P_``,
+left open                                        then ``FAIL in scan_def of fgs_grain``
+the top's abstract from its database as routed   ``VDD has 124 shapes on M8, 0 of them whole straps, of 62
+(pins at the strap ends)                         straps in the layout``, and the same on M9 and for VSS
+the partition checked for supply pins on M8      ``VDD has 0 shapes on M8, 0 of them whole straps, of 0
+                                                 straps in the layout``
+the partition given supply pins on M7            ``fgs_grain has no VDD strap on M7``
+chain 3 listed as 740 flops in the stitch's      ``chain at scan_in[3] holds 741 flops, ... lists 740``
+list
+``pix_in_ready`` planned 48 nm east of its pin   ``pix_in_ready at south M5 47.244 0.150, planned south M5
+                                                 47.292 0.150``
+every session replaced by a command that         ``.../fgs_grain/fgs_grain.lef is missing or empty``
+writes nothing, the partition's views left out
+of the comparison
+===============================================  ==========================================================

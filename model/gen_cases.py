@@ -519,14 +519,18 @@ def case_stalls():
     case = Case("stalls", 0x5EED0002)
     rng = case.rng
     table = gauss_table(rng)
-    pipes = (1, 2)
+    pipes = (1, 2, 0, 3)
     sets = {
         1: make_set(rng, (2, 6), {2: (1, 1), 6: (3, 0)}, (5, 3, 2)),
         2: make_set(rng, (0, 5, 7), {0: (0, 1), 5: (2, 2), 7: (1, 0, 0)}, (4, 4, 4), seed=0),
+        0: make_set(rng, (1, 4), {1: (0, 2), 4: (2, 0)}, (3, 2, 3)),
+        3: make_set(rng, (3,), {3: (1, 1)}, (2, 2, 2)),
     }
     layouts = {
         1: [interleaved(6, 2), planar(5, 3, 3, 2), [(0, 1)] * 3 + [(2, 2)], interleaved(8, 2, 3)],
         2: [planar(7, 2, 2, 2), interleaved(4, 4), [(1, 9)], interleaved(10, 2)],
+        0: [interleaved(6, 2), [(0, 3)] * 2 + [(1, 2), (2, 2)], planar(4, 2, 2, 2), interleaved(5, 2)],
+        3: [planar(6, 2, 3, 2), interleaved(7, 2, 3), [(2, 4)], interleaved(4, 4)],
     }
 
     case.note("Gaussian table, words read by the builds")

@@ -866,8 +866,9 @@ def case_regs():
     case.write(window(0) + PIPE_STATUS, 1 << 16)
     case.check(window(0) + PIPE_STATUS, 0x107FF)
 
-    case.note("commit with builds of unused banks")
+    case.note("commit with builds of unused banks, after a read of a pipe whose flag is set")
     case.commit(1)
+    case.check(window(1) + PIPE_STATUS, 1)
     case.wait_built(1, compute=False)
     case.check(window(1) + PIPE_STATUS, 0x107FF)
     for h in (0, 1, 48, 49, 56, 57, 58, 59):
@@ -875,6 +876,7 @@ def case_regs():
 
     case.note("table write refused while a pipe builds")
     case.commit(2)
+    case.check(window(2) + PIPE_STATUS, 1)
     case.poll(STATUS, 1 << 3, 1 << 3)
     case.check(window(2) + PIPE_STATUS, 0x2)
     case.write(GAUSS_ADDR, 0x10)

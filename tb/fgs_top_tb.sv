@@ -1718,6 +1718,74 @@ module fgs_top_tb;
             fail($sformatf("ID read after reg_rst_n returned 0x%08h", value));
     endtask
 
+    // A COMMIT cut by both resets in the middle of its copy. The interface
+    // specification lets a cut access take effect or not, so every CURRENT
+    // half must read its old or its new value. The set of pipe 1 is copied
+    // last before the cut, so that no other value of word 31 is in reach.
+    function automatic logic [31:0] commit_half(input int kind, input int h);
+        logic [31:0] value;
+        value = {8'(8'hA0 + kind), 8'(h), 8'(h * 37 + kind), 8'(h * 11 + 5 * kind)};
+        // no rebuild, so that no build reads the unwritten table
+        if (h == 57)
+            value &= ~32'h0000_07F8;
+        return value;
+    endfunction
+
+    task automatic write_next(input int p, input int kind);
+        for (int h = 0; h < 64; h++)
+            reg_wr(window(p, 12'(h)), commit_half(kind, h));
+    endtask
+
+    task automatic reset_in_commit();
+        logic [31:0] value;
+        logic [31:0] unused;
+        bit          cut;
+        int          fresh;
+        longint      rc, ac;
+        realtime     rt, at;
+
+        write_next(2, 0);
+        reg_wr(window(2, W_COMMIT), 1);
+        write_next(1, 1);
+        reg_wr(window(1, W_COMMIT), 1);
+        core_reset(0.47, 16);
+        clk_cycles(4);
+        write_next(2, 2);
+        reg_rd(window(2, W_STATUS), value);
+        if (value[16] !== 1'b0)
+            fail($sformatf("NEXT writes of pipe 2 refused after rst_n (PIPE_STATUS 0x%08h)", value));
+
+        reg_lock();
+        fork
+            reg_raw(1, window(2, W_COMMIT), 1, -1, 0, 0, unused, cut, rc, ac, rt, at);
+            begin
+                wait (reg_req === 1'b1);
+                clk_cycles(40);
+                #(period_ns * 0.3);
+                rst_n     = 1'b0;
+                reg_rst_n = 1'b0;
+                #(5.0 * 5);
+                reg_rst_n = 1'b1;
+                #(period_ns * 20);
+                rst_n     = 1'b1;
+            end
+        join
+        reg_unlock();
+        if (!cut)
+            fail("COMMIT meant to be cut by both resets was acknowledged");
+
+        fresh = 0;
+        for (int h = 0; h < 64; h++) begin
+            reg_rd(window(2, W_CURRENT + 12'(h)), value);
+            if (value === commit_half(2, h))
+                fresh++;
+            else if (value !== commit_half(0, h))
+                fail($sformatf("CURRENT half %0d of pipe 2 after a COMMIT cut by both resets: 0x%08h, expected 0x%08h or 0x%08h",
+                               h, value, commit_half(0, h), commit_half(2, h)));
+        end
+        note($sformatf("COMMIT cut by both resets: %0d of 64 CURRENT halves new", fresh));
+    endtask
+
     task automatic test_resets();
         logic [31:0] value;
         int          sweep;
@@ -1749,6 +1817,8 @@ module fgs_top_tb;
         for (int k = 0; k < sweep; k++)
             reset_in_access(k, k % 2 == 1);
         note("rst_n in each cycle of a register access done");
+
+        reset_in_commit();
 
         // an access raised during rst_n is carried out after the release
         reg_wr(A_GAUSS_ADDR, 32'h33);

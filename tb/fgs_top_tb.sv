@@ -1989,6 +1989,86 @@ module fgs_top_tb;
         start_streams();
         wait_outputs(20000, "zero-set stream after test mode");
         clk_cycles(32);
+
+        capture_drain();
+
+        // functional mode again
+        #2.9;
+        test_mode = 1'b0;
+        #4.1;
+        clk_run     = 1;
+        reg_clk_run = 1;
+        fork
+            core_reset(0.27, 16);
+            reg_port_reset(0.61, 4);
+        join
+        clk_cycles(8);
+        check_quiet("functional mode after capture");
+        restart_streams();
+        for (int p = 0; p < npipes; p++)
+            make_synthetic(p, 6);
+        start_streams();
+        wait_outputs(20000, "zero-set stream after capture");
+        clk_cycles(32);
+    endtask
+
+    // Capture with scan_en low throughout and the functional clocks stopped.
+    // Every register then takes its functional input on the aligned scan
+    // phases, so the rows in flight when clk stopped must leave at the
+    // phase rate, each pipe on its own partition's phase.
+    bit capture_watch;
+    bit capture_eop [PIPES];
+    int capture_rows[PIPES];
+    int capture_left[PIPES];
+
+    always @(negedge test_clk)
+        if (capture_watch)
+            for (int p = 0; p < PIPES; p++)
+                if (out_valid[p] === 1'b1) begin
+                    capture_rows[p]++;
+                    if (out_eop[p] === 1'b1)
+                        capture_eop[p] = 1;
+                    if (out_data[p] !== 80'h0)
+                        fail($sformatf("capture: pipe %0d output data %h, the zero set gives 0", p, out_data[p]));
+                end
+
+    task automatic capture_drain();
+        restart_streams();
+        for (int p = 0; p < npipes; p++)
+            make_synthetic(p, 4);
+        start_streams();
+        while (!(moved[0] == in_count[0] && moved[1] == in_count[1] &&
+                 moved[2] == in_count[2] && moved[3] == in_count[3]))
+            @(posedge clk);
+        for (int p = 0; p < npipes; p++) begin
+            capture_left[p] = out_count[p] - snk_idx[p];
+            if (capture_left[p] == 0)
+                fail($sformatf("capture: pipe %0d has no row left in flight when clk stops", p));
+            capture_eop[p]  = 0;
+            capture_rows[p] = 0;
+        end
+
+        clk_run     = 0;
+        reg_clk_run = 0;
+        #6.1;
+        test_mode = 1'b1;
+        #5.3;
+        capture_watch = 1;
+        test_clk_burst(200);
+        #1.1;
+        capture_watch = 0;
+        for (int p = 0; p < npipes; p++) begin
+            note($sformatf("capture: pipe %0d, %0d rows in flight, a valid row on %0d test_clk edges",
+                           p, capture_left[p], capture_rows[p]));
+            // the sink is ready, so each row shows for exactly one phase period
+            if (capture_rows[p] != 4 * capture_left[p])
+                fail($sformatf("capture: pipe %0d showed a valid row on %0d test_clk edges, %0d rows in flight need %0d",
+                               p, capture_rows[p], capture_left[p], 4 * capture_left[p]));
+            if (!capture_eop[p])
+                fail($sformatf("capture: the last row of pipe %0d never left on the scan phases", p));
+            if (out_valid[p] !== 1'b0)
+                fail($sformatf("capture: pipe %0d still holds a row after 50 scan cycles", p));
+        end
     endtask
 
     // =======================================================================
@@ -2044,6 +2124,7 @@ module fgs_top_tb;
         script_running     = 0;
         streams_started    = 0;
         race_done          = 0;
+        capture_watch      = 0;
         for (int p = 0; p < npipes; p++) begin
             src_on[p]     = 0;
             allow_pic[p]  = 0;

@@ -910,6 +910,7 @@ def case_regs():
 
 
 BUILD_TIME = [(0, 15, 15), (3, 7, 1), (5, 1, 7), (7, 0, 0)]
+EIGHT_PIPE = 3
 
 
 def case_build_time():
@@ -927,16 +928,36 @@ def case_build_time():
         case.commit(p)
         case.wait_built(p, compute=False)
     case.check(STATUS, 0x1F)
+
+    # The chroma block matches no interval, so it reads no pattern. Its
+    # picture takes the set and ends with eop, which releases it, and the
+    # next commit may then rebuild every bank at once.
+    p = EIGHT_PIPE
+    eight = make_set(rng, (0,), {bank: (15, 15) for bank in range(BANKS)}, (1, 0, 0))
+    case.note("pipe %d: a one-block picture takes the set" % p)
+    case.start()
+    case.stream(p, picture(rng, [(1, 1)]))
+    case.wait_output()
+    case.check(window(p) + PIPE_STATUS, 0x107FF)
+    case.check(window(p) + SETS_TAKEN, 0xFFFF)
+    case.note("pipe %d: eight builds at H = V = 64 from one commit" % p)
+    case.write_set(p, eight)
+    case.commit(p)
+    case.wait_built(p, compute=False)
+    case.check(STATUS, 0x1F)
     case.end()
     case.render()
 
     lines = []
-    for p, (bank, hcode, vcode) in enumerate(BUILD_TIME):
-        descriptor = ParamSet(sets[p]).descriptors[bank]
+    commits = [(p, 1 << bank, sets[p], bank) for p, (bank, _, _) in enumerate(BUILD_TIME)]
+    commits.append((EIGHT_PIPE, 0xFF, eight, 0))
+    for p, mask, words, bank in commits:
+        descriptor = ParamSet(words).descriptors[bank]
         horizontal, vertical = cutoffs(descriptor)
-        lines.append("// pipe %d: bank %d, H %d, V %d, %d cycles plus D"
-                     % (p, bank, horizontal, vertical, build_cycles(descriptor)))
-        lines.append("%01x%01x%01x" % (bank, vcode, hcode))
+        count = bin(mask).count("1")
+        lines.append("// pipe %d: banks %02x, H %d, V %d, %d cycles plus D"
+                     % (p, mask, horizontal, vertical, count * build_cycles(descriptor)))
+        lines.append("%01x%02x%01x%01x" % (p, mask, descriptor >> 4 & 0xF, descriptor & 0xF))
     case.files["build.hex"] = lines
     return case
 

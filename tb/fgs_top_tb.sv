@@ -14,6 +14,7 @@ module fgs_top_tb;
     localparam int          MAX_ROWS      = 32768;
     localparam int          MAX_OPS       = 32768;
     localparam int          MAX_PICS      = 512;
+    localparam int          MAX_BUILDS    = 16;
     localparam int          LATENCY_LIMIT = 28;
     localparam real         MIN_MSPS      = 10800.0;
     localparam longint      POLL_LIMIT    = 200000;
@@ -760,9 +761,11 @@ module fgs_top_tb;
     logic [31:0] stage_mirror;
     longint      commit_latency;
 
-    // build_time bookkeeping
+    // build_time bookkeeping: one build.hex line for each commit, in order
     bit          bt_on;
-    logic [11:0] bt_expect [PIPES];
+    logic [19:0] bt_expect [MAX_BUILDS];
+    int          bt_lines;
+    int          bt_next;
     bit          bt_pending   [PIPES];
     longint      bt_commit_req[PIPES];
     longint      bt_commit_ack[PIPES];
@@ -772,6 +775,9 @@ module fgs_top_tb;
     logic [7:0]  bt_mask      [PIPES];
     int          bt_done;
     longint      bt_figure;
+    longint      bt_eight_figure;
+    int          bt_eight_done;
+    int          bt_eight_due;
 
     task automatic reg_lock();
         int ticket;
@@ -1068,15 +1074,25 @@ module fgs_top_tb;
         end
         if (banks == 0)
             return;
-        if (!$isunknown(bt_expect[p])) begin
-            logic [31:0] desc;
-            int b;
-            b = bt_expect[p][11:8];
-            desc = b % 2 == 0 ? next_mirror[p*64 + 48 + 2*(b/2)] : next_mirror[p*64 + 49 + 2*(b/2)];
-            if (word28[42:35] != 8'(1 << b) || desc[7:0] != bt_expect[p][7:0])
-                fail($sformatf("pipe %0d: committed build (mask %08b, bank %0d descriptor %02h) differs from build.hex (bank %0d, %02h)",
-                               p, word28[42:35], b, desc[7:0], bt_expect[p][11:8], bt_expect[p][7:0]));
+        if (bt_next >= bt_lines) begin
+            fail($sformatf("pipe %0d: commit with rebuild mask %08b beyond the %0d lines of build.hex",
+                           p, word28[42:35], bt_lines));
+        end else begin
+            logic [19:0] line;
+            line = bt_expect[bt_next];
+            if (p != int'(line[19:16]) || word28[42:35] != line[15:8])
+                fail($sformatf("pipe %0d: committed rebuild mask %08b differs from build.hex line %0d (pipe %0d, mask %08b)",
+                               p, word28[42:35], bt_next, line[19:16], line[15:8]));
+            for (int b = 0; b < 8; b++)
+                if (line[8 + b]) begin
+                    logic [31:0] desc;
+                    desc = b % 2 == 0 ? next_mirror[p*64 + 48 + 2*(b/2)] : next_mirror[p*64 + 49 + 2*(b/2)];
+                    if (desc[7:0] != line[7:0])
+                        fail($sformatf("pipe %0d: bank %0d descriptor %02h differs from build.hex line %0d (%02h)",
+                                       p, b, desc[7:0], bt_next, line[7:0]));
+                end
         end
+        bt_next++;
         bt_pending[p]    = 1;
         bt_commit_req[p] = req_cycle;
         bt_commit_ack[p] = ack_cycle;
@@ -1114,8 +1130,13 @@ module fgs_top_tb;
                         if (bt_prev_req[p] - bt_commit_ack[p] > upper)
                             fail($sformatf("pipe %0d: banks still building %0d cycles after the acknowledge, limit %0d",
                                            p, bt_prev_req[p] - bt_commit_ack[p], upper));
-                        if (measured > bt_figure)
+                        if (bt_banks[p] == 8) begin
+                            if (measured > bt_eight_figure)
+                                bt_eight_figure = measured;
+                            bt_eight_done++;
+                        end else if (measured > bt_figure) begin
                             bt_figure = measured;
+                        end
                         bt_done++;
                         bt_pending[p] = 0;
                     end else begin
@@ -1491,13 +1512,20 @@ module fgs_top_tb;
         pair_check = with_b;
         race_hold  = with_b;
         bt_on      = test_name == "build_time";
-        for (int p = 0; p < npipes; p++)
-            bt_expect[p] = 'x;
+        for (int i = 0; i < MAX_BUILDS; i++)
+            bt_expect[i] = 'x;
         if (bt_on) begin
             string path;
             path = {case_dir, "/build.hex"};
             if (file_exists(path))
                 $readmemh(path, bt_expect);
+            else
+                fail($sformatf("case %s: missing %s", case_name, path));
+            while (bt_lines < MAX_BUILDS && !$isunknown(bt_expect[bt_lines]))
+                bt_lines++;
+            for (int i = 0; i < bt_lines; i++)
+                if (bt_expect[i][15:8] == 8'hFF)
+                    bt_eight_due++;
         end
         for (int p = 0; p < npipes; p++) begin
             rate_lo[p] = out_count[p] / 8;
@@ -1534,10 +1562,17 @@ module fgs_top_tb;
         if (bt_on) begin
             while (bt_pending[0] || bt_pending[1] || bt_pending[2] || bt_pending[3])
                 @(posedge reg_clk);
-            if (bt_done == 0)
-                fail("no build time measured");
+            if (bt_done != bt_lines)
+                fail($sformatf("%0d build times measured, build.hex lists %0d commits", bt_done, bt_lines));
+            if (bt_done - bt_eight_done == 0)
+                fail("no build time of a single bank measured");
             else
                 $display("FIGURE build_cycles %0d", bt_figure);
+            if (bt_eight_done != bt_eight_due)
+                fail($sformatf("%0d rebuilds of all eight banks measured, build.hex lists %0d",
+                               bt_eight_done, bt_eight_due));
+            else if (bt_eight_done > 0)
+                $display("FIGURE eight_builds_cycles %0d", bt_eight_figure);
         end
         clk_cycles(64);
 
@@ -2120,6 +2155,11 @@ module fgs_top_tb;
         bt_on              = 0;
         bt_done            = 0;
         bt_figure          = 0;
+        bt_eight_figure    = 0;
+        bt_eight_done      = 0;
+        bt_eight_due       = 0;
+        bt_lines           = 0;
+        bt_next            = 0;
         script_abort       = 0;
         script_running     = 0;
         streams_started    = 0;

@@ -1512,8 +1512,10 @@ module fgs_top_tb;
         pair_check = with_b;
         race_hold  = with_b;
         bt_on      = test_name == "build_time";
+        // pipe 15 marks the lines that the file does not fill, since a
+        // two-state simulator reads them as 0 and not as unknown
         for (int i = 0; i < MAX_BUILDS; i++)
-            bt_expect[i] = 'x;
+            bt_expect[i] = '1;
         if (bt_on) begin
             string path;
             path = {case_dir, "/build.hex"};
@@ -1521,7 +1523,7 @@ module fgs_top_tb;
                 $readmemh(path, bt_expect);
             else
                 fail($sformatf("case %s: missing %s", case_name, path));
-            while (bt_lines < MAX_BUILDS && !$isunknown(bt_expect[bt_lines]))
+            while (bt_lines < MAX_BUILDS && bt_expect[bt_lines] !== '1)
                 bt_lines++;
             for (int i = 0; i < bt_lines; i++)
                 if (bt_expect[i][15:8] == 8'hFF)

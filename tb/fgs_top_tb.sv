@@ -2052,22 +2052,33 @@ module fgs_top_tb;
     // Capture with scan_en low throughout and the functional clocks stopped.
     // Every register then takes its functional input on the aligned scan
     // phases, so the rows in flight when clk stopped must leave at the
-    // phase rate, each pipe on its own partition's phase.
+    // phase rate, each pipe on its own partition's phase. With the sink
+    // ready each row shows on four falling test_clk edges. The divider's
+    // start after test_mode rises is not timed, so the run counts from the
+    // first eos row after the row that waits at the pins.
     bit capture_watch;
-    bit capture_eop [PIPES];
-    int capture_rows[PIPES];
-    int capture_left[PIPES];
+    int capture_edge;
+    int capture_mark   [PIPES];
+    int capture_eop_at [PIPES];
+    int capture_eop_on [PIPES];
+    int capture_rows   [PIPES];
 
     always @(negedge test_clk)
-        if (capture_watch)
+        if (capture_watch) begin
+            capture_edge++;
             for (int p = 0; p < PIPES; p++)
                 if (out_valid[p] === 1'b1) begin
-                    capture_rows[p]++;
-                    if (out_eop[p] === 1'b1)
-                        capture_eop[p] = 1;
+                    if (out_eos[p] === 1'b1 && out_eop[p] !== 1'b1 && capture_mark[p] < 0)
+                        capture_mark[p] = capture_edge;
+                    if (out_eop[p] === 1'b1) begin
+                        if (capture_eop_at[p] < 0)
+                            capture_eop_at[p] = capture_edge;
+                        capture_eop_on[p]++;
+                    end
                     if (out_data[p] !== 80'h0)
                         fail($sformatf("capture: pipe %0d output data %h, the zero set gives 0", p, out_data[p]));
                 end
+        end
 
     task automatic capture_drain();
         restart_streams();
@@ -2078,11 +2089,17 @@ module fgs_top_tb;
                  moved[2] == in_count[2] && moved[3] == in_count[3]))
             @(posedge clk);
         for (int p = 0; p < npipes; p++) begin
-            capture_left[p] = out_count[p] - snk_idx[p];
-            if (capture_left[p] == 0)
-                fail($sformatf("capture: pipe %0d has no row left in flight when clk stops", p));
-            capture_eop[p]  = 0;
-            capture_rows[p] = 0;
+            int mark;
+            mark = -1;
+            for (int i = snk_idx[p] + 1; i < out_count[p] - 1 && mark < 0; i++)
+                if (out_rows[p*MAX_ROWS + i][83] === 1'b1)
+                    mark = i;
+            if (mark < 0)
+                fail($sformatf("capture: pipe %0d has no eos row in flight ahead of its last row when clk stops", p));
+            capture_rows[p]   = out_count[p] - 1 - mark;
+            capture_mark[p]   = -1;
+            capture_eop_at[p] = -1;
+            capture_eop_on[p] = 0;
         end
 
         clk_run     = 0;
@@ -2090,21 +2107,26 @@ module fgs_top_tb;
         #6.1;
         test_mode = 1'b1;
         #5.3;
+        capture_edge  = 0;
         capture_watch = 1;
         test_clk_burst(200);
         #1.1;
         capture_watch = 0;
         for (int p = 0; p < npipes; p++) begin
-            note($sformatf("capture: pipe %0d, %0d rows in flight, a valid row on %0d test_clk edges",
-                           p, capture_left[p], capture_rows[p]));
-            // the sink is ready, so each row shows for exactly one phase period
-            if (capture_rows[p] != 4 * capture_left[p])
-                fail($sformatf("capture: pipe %0d showed a valid row on %0d test_clk edges, %0d rows in flight need %0d",
-                               p, capture_rows[p], capture_left[p], 4 * capture_left[p]));
-            if (!capture_eop[p])
+            note($sformatf("capture: pipe %0d, eos row on edge %0d, eop row on edges %0d to %0d",
+                           p, capture_mark[p], capture_eop_at[p], capture_eop_at[p] + capture_eop_on[p] - 1));
+            if (capture_eop_at[p] < 0) begin
                 fail($sformatf("capture: the last row of pipe %0d never left on the scan phases", p));
+            end else begin
+                if (capture_mark[p] < 0 || capture_eop_at[p] - capture_mark[p] != 4 * capture_rows[p])
+                    fail($sformatf("capture: pipe %0d took %0d falling test_clk edges from its eos row to its eop row, %0d rows need %0d",
+                                   p, capture_eop_at[p] - capture_mark[p], capture_rows[p], 4 * capture_rows[p]));
+                if (capture_eop_on[p] != 4)
+                    fail($sformatf("capture: pipe %0d showed its eop row on %0d falling test_clk edges, not 4",
+                                   p, capture_eop_on[p]));
+            end
             if (out_valid[p] !== 1'b0)
-                fail($sformatf("capture: pipe %0d still holds a row after 50 scan cycles", p));
+                fail($sformatf("capture: pipe %0d still holds a row after 50 phase periods", p));
         end
     endtask
 

@@ -176,7 +176,11 @@ The lanes take outputs in order across line boundaries, so a build takes
 
 cycles, where D is at most 64. At 24 lanes the worst case (H = V = 64) is
 21,888 + D cycles, and eight such patterns take about 175,000 cycles. At the
-28 lanes built, the worst case is 18,816 + D cycles.
+28 lanes built, the worst case is 18,816 + D cycles, and eight such patterns
+take 8 x (18,816 + D), 150,528 to 151,040 cycles. The ``build_time`` run
+measures them from one commit that rebuilds all eight banks of a pipe: the
+banks read built 150,770 cycles after the commit acknowledge, with polls
+142 cycles apart (figure ``eight_builds_cycles``).
 
 2.6 Block mean and interval lookup
 ----------------------------------

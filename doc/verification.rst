@@ -90,7 +90,7 @@ File              Digits      Content
 ``outB0.hex``     22          commit_race only: every picture blended with set B
 ``setA.hex``      8           commit_race only: the 64 NEXT halves of set A
 ``setB.hex``      8           commit_race only: the 64 NEXT halves of set B
-``build.hex``     3           build_time only: one build per pipe, section 2.3
+``build.hex``     5           build_time only: one line per commit, section 2.3
 ``param.hex``     16          partition cases: the sets, 32 words each, section 2.3
 ``commits.hex``   10          partition cases: when each set is copied, section 2.3
 ``gauss.hex``     32          partition cases: the 256 Gaussian table words
@@ -177,10 +177,20 @@ still run and at least 160 rows separate the anchor from the last block, so
 that the copy ends well before the release even with source gaps. The
 comment line above each data line repeats the fields in words.
 
-A ``build.hex`` data line is a 12-bit word with the bank in bits 11:8, vcode
-in bits 7:4 and hcode in bits 3:0, one line per pipe in pipe order. The comment line above each word gives H, V and the cycle
-count ceil(64H/24) V + ceil(4096/24) H, to which the build's D (at most 64)
-adds.
+A ``build.hex`` data line is a 20-bit word for each commit that rebuilds
+banks, in commit order, laid out as below. Every bank of the mask has the
+same cutoffs. The comment line above each word gives the banks, H, V and the
+cycle count of all the mask's builds at 24 lanes, ceil(64H/24) V +
+ceil(4096/24) H for each bank, to which each build's D (at most 64) adds.
+
+======  ==============================
+Bits    Field
+======  ==============================
+3:0     hcode
+7:4     vcode
+15:8    rebuild mask
+19:16   pipe
+======  ==============================
 
 2.4 Timing assumptions
 ----------------------
@@ -214,9 +224,9 @@ workload      R3      All four pipes at full rate, three back-to-back pictures e
                       per pipe, equal to the first but rebuilding banks 4 to 7, is
                       committed during the first picture, so the generators build while
                       every pipe blends.
-stalls        R1      Pipes 1 and 2, four short pictures each with one set. The output
+stalls        R1      All four pipes, four short pictures each with one set. The output
                       does not depend on timing, so the testbench adds back-pressure and
-                      source gaps.
+                      source gaps, which reach the input skid of every partition.
 pictures      R3      Pipe 1, sets A, B and A' that differ in bounds, scales, seeds,
                       shift and limits, each committed during the picture before. B
                       rebuilds bank 5, which A does not use, so its first picture waits
@@ -241,10 +251,15 @@ regs          R6      Register map without pixel traffic: reset values (ID, GAUS
                       STATUS, PIPE_STATUS, SETS_TAKEN), unmapped addresses, GAUSS_ADDR
                       staging and wrap, NEXT and CURRENT read back, shared NEXT staging,
                       COMMIT with bit 0 clear, refused NEXT write and COMMIT, sticky bits
-                      and their clear, Gaussian write refused during a build.
+                      and their clear, Gaussian write refused during a build. Two commits
+                      follow a read of a pipe whose flag is set, and the committed pipe's
+                      flag is read at once after each acknowledge.
 build_time    R10     One build per pipe, (H, V) = (64, 64), (32, 8), (8, 32) and (4, 4),
-                      one after the other. The testbench measures each from the commit
-                      acknowledge to the built flag.
+                      one after the other. A one-block chroma picture on pipe 3, which
+                      matches no interval, then takes and releases its set, and pipe 3
+                      commits a set that rebuilds all eight banks at H = V = 64. The
+                      testbench measures each commit from its acknowledge to the built
+                      flags (section 3.3).
 grain                 The partition alone (section 3.2), five sets and seven pictures.
                       All eight banks are built, with H and V from 4 to 64, and used.
                       Every component has 16 intervals, with blocks on and beside each
@@ -272,14 +287,14 @@ pipes, without D, and accesses count the script's register operations.
 Case           Rows (pipe 0 to 3)        Pictures  Builds  Build cycles  Accesses
 =============  ========================  ========  ======  ============  ========
 workload       3072, 2880, 3072, 2880    12        32      78,012        1,325
-stalls         0, 592, 680, 0            8         5       9,116         392
+stalls         464, 592, 680, 576        16        8       13,656        638
 pictures       0, 5328, 0, 0             4         3       7,364         351
 rebuild        0, 0, 12672, 0            5         14      26,844        812
 commit_race    488, 0, 0, 0              20        3       3,772         165
 stripes        2424, 0, 0, 0             6         4       7,072         243
 admission      0, 0, 0, 4896             3         6       8,616         358
-regs           none                      0         3       9,032         558
-build_time     none                      0         4       30,848        265
+regs           none                      0         3       9,032         560
+build_time     0, 0, 0, 8                1         12      205,952       334
 grain          9056 (partition)          7         16      58,512        none
 grain_sets_a   11136 (partition)         37        208     164,040       none
 grain_sets_b   8544 (partition)          29        204     162,144       none
@@ -338,6 +353,68 @@ The four runs take about 6 seconds together in Verilator, most of it in the
 400 builds of the grain_sets cases. Each pair of bank and slot is checked by
 one rebuild of that bank, so the 384 pairs cost 384 builds, and the schedule
 is split between the two cases.
+
+3.3 Build time
+--------------
+
+The ``build_time`` run holds each commit that rebuilds banks to its line of
+``build.hex`` and polls the pipe's PIPE_STATUS until every bank of the mask
+reads built. The time is counted in core cycles from the COMMIT acknowledge
+to the acknowledge of the poll that sees the banks built. The build may not
+end fewer cycles after the COMMIT request than the formula of the
+specification (section 2.5) at 28 lanes without D, and the last poll that
+still sees a bank unbuilt may not come later than that formula plus 64
+cycles a bank. The results are listed below.
+
+===================  ===============================  ========  ===================
+Figure               Commit                           Measured  Formula at 28 lanes
+===================  ===============================  ========  ===================
+build_cycles         one bank at H = V = 64, pipe 0   18,894    18,816 to 18,880
+eight_builds_cycles  eight banks at H = V = 64,       150,770   150,528 to 151,040
+                     pipe 3
+===================  ===============================  ========  ===================
+
+Both figures include the polling resolution, 142 cycles in this run. For the
+eight builds the last poll that saw a bank unbuilt started 150,628 cycles
+after the acknowledge, so the builds ended between 150,628 and 150,770
+cycles after it, within the formula's 8 x (18,816 + D). Sign-off takes each
+figure as ``bench_<name>`` and keeps it among the recorded figures, which a
+whole run compares with ``runs/signoff.csv``. No goal bounds either figure.
+
+The top's bench already holds the twelve runs that sign-off allows, so the
+eight builds extend the ``build_time`` run. They add about 151,000 cycles,
+and the run ends after 193,844 cycles.
+
+3.4 Reset and test mode runs
+----------------------------
+
+The ``resets`` run and its copy from a random start state use no case of
+their own, except that the ``stripes`` case is cut by ``rst_n`` and then
+set up again at their end. Among their steps, pipe 2 commits one set and
+pipe 1 another, ``rst_n`` clears both flags, and pipe 2's NEXT is written
+again. Its COMMIT is then cut by ``rst_n`` and ``reg_rst_n``, asserted
+together 40 ``clk`` cycles after the request, which lands inside the copy
+(30 of the 64 halves were new in the run). The interface specification lets
+a cut access take effect or not, so every CURRENT half of pipe 2 must read
+its old or its new value. No set of these commits names a bank to rebuild.
+
+The ``testclk`` run changes ``scan_en`` in test mode with the functional
+clocks stopped, then leaves test mode, applies both resets and passes a
+zero-set stream. It then starts a four-block zero-set stream on every pipe
+and stops ``clk`` and ``reg_clk`` as soon as the last input row has moved,
+with 28 rows of each pipe in flight. ``test_mode`` rises with ``scan_en``
+low, and 200 ``test_clk`` cycles give 50 periods of the aligned phases. With
+``scan_en`` low throughout, every register takes its functional input on
+its phase, and the sink stays ready, so each row must show on four falling
+``test_clk`` edges. The divider's start after ``test_mode`` rises is not
+specified, and a Verilator build with the kit's cell models saw it two
+edges earlier than the four-state simulator and sign-off's build, so each
+pipe is timed from its first eos row after the row that waits at the pins: the eop row must follow after four edges a row and show
+on four edges, every row must carry data 0, and no row may be left at the
+end. The run then leaves test mode, applies both resets and passes a
+six-block stream. The interface specification (section 1) tells the fabric
+to ignore the outputs in test mode, but in capture without a shift they
+follow the functional logic, which is what the run relies on.
 
 4 Regeneration
 ==============
@@ -862,25 +939,123 @@ analysed, and neither dynamic drop nor current density is judged.
 10 Known weaknesses
 ===================
 
-The mutant bars are met at both levels, but the draws left survivors. The
-ones listed below change behaviour that no run observes, and each is open
-for a better test.
+10.1 Mutants
+------------
 
-==============================================  ==========================================
-Mutant                                          Why no run sees it
-==============================================  ==========================================
-``u_grain*.u_in.flush_count[3]`` stuck at 1     only changes when the idle pipeline stops
-                                                its clock gates
-``u_testclk`` clock multiplexer test select     the RTL has no scan chains, so no run
-stuck at 0 (partition 3)                        clocks a partition in test mode
-``u_testclk.base_next`` stuck at 1              the same
-``u_regs.commit_wait`` set stuck at 1           no run reads PIPE_STATUS in the cycle
-                                                that it would change
-``u_bounds.copy_write`` step condition          rewrites a CURRENT word with equal data
-``u_grain*.u_in.in_next`` term stuck at 0       needs a stall pattern the runs lack
-``u_blend.pat_we`` stuck at 1 (partition)       the bank is rewritten whole and never
-                                                read while the generator owns it
-==============================================  ==========================================
+Sign-off draws each level's mutants from the text of its RTL. The
+survivors of the draws are listed below, with the run that now catches
+each one or the subsection that explains why no run can. Each catch was
+seen once with the mutant applied by hand to a scratch copy of the RTL,
+in the four-state simulator, and the same runs pass on the RTL itself.
+
+======================================  =========  ===========  ===========================================
+Mutant                                  Level      Caught by    Failure with the mutant applied
+======================================  =========  ===========  ===========================================
+``u_testclk.u_mux_grain3``, select      top        ``testclk``  Pipe 3's eop row never left in capture, and
+input of the scan phase (B2) stuck                              a row stayed valid at the end.
+at 0
+``u_testclk.base_next`` stuck at 1      top        ``testclk``  No pipe's eop row left in capture.
+``u_regs.commit_wait`` held at 1 after  top        ``regs``     The flags of pipes 1 and 2 read 0 at once
+reset (its hold term stuck at 1)                                after their commits were acknowledged.
+``u_bounds.copy_write``,                top        ``resets``   CURRENT halves 62 and 63 of pipe 2 read
+``copy_step != 1`` stuck at 1                                   pipe 1's word 31 after the cut COMMIT.
+``u_grain3.u_in.in_next``, hold terms   top        ``stalls``   Rows of pipe 3 from block 3 on were wrong
+``~in_free | skid_valid`` stuck at 0                            (applied to a copy of ``grain_in`` that
+                                                                only ``u_grain3`` uses).
+``u_grain*.u_in.flush_count[3]``        top        none         No port sees it (section 10.2). It is not
+stuck at 1                                                      in the present draw.
+``u_blend.pat_we`` stuck at 1           partition  none         No port sees it (section 10.2).
+``u_gen.u_fetch.hold[1]`` inverted in   partition  none         No port sees it (section 10.2).
+``hold - 3'd1``
+clock pin of                            partition  none         No port of a simulation without delays
+``u_params.g_current_gate[11]``                                 sees it (section 10.2).
+inverted
+``u_offset.band`` of component 0 not    partition  none         No port sees it for streams that keep to
+loaded at a picture start of another                            the specification (section 10.2).
+component
+======================================  =========  ===========  ===========================================
+
+Sign-off's function checks (lock, design, bench, mutants and coverage) were
+run on these benches, one level at a time, with the results listed below.
+Both levels cover every line and branch of their RTL.
+
+=========  ==============  ======================  ==============================
+Level      All modules     Control logic           Survivors
+=========  ==============  ======================  ==============================
+fgs_grain  27 of 30 (90%)  19 of 20 (95%)          ``pat_we``, ``hold[1]``, the
+                                                   clock of ``g_current_gate[11]``
+                                                   and ``band``, all of section
+                                                   10.2
+fgs_top    30 of 30        20 of 20                none
+=========  ==============  ======================  ==============================
+
+The multiplexer and divider mutants change only test mode, and the RTL has
+no chains, so only the capture drain of the ``testclk`` run (section 3.4)
+sees them. The ``commit_wait`` mutant raises done for every access while
+the pipe of the previous access has its flag set and no copy runs, so a
+COMMIT that follows such an access raises done two cycles after it starts
+and is acknowledged before its copy ends. The ``copy_write`` mutant writes the copy
+register, which still holds word 31 of the previous copy, into CURRENT
+word 31 in step 1 of every copy. Step 65 writes the right word, so only a
+copy that both resets cut shows it. The ``in_next`` mutant loses a row that
+waits in the input register or the skid entry while the pipeline stalls,
+and pipe 3 met back-pressure in no top-level run before the ``stalls`` case
+took in all four pipes.
+
+10.2 Mutants that no port shows
+-------------------------------
+
+The reasons are given below, one mutant at a time.
+
+``flush_count[3]`` stuck at 1. The count of empty advances after a stripe
+closes stops the pipeline once it reaches 23, the depth of the delay line.
+With bit 3 forced the count never reads 23, so an idle pipeline keeps
+advancing empty slots until the next row arrives. After 23 empty advances
+every valid flag of the delay line, the row sum, the lookup and the blender
+is already 0, so further advances move only data registers (the delay line's
+rows, the grain words, and the filter and lane registers). The output
+register and its valid take a row only with a valid row. The first block of
+the next stripe reads none of those registers, because column 0 of a
+stripe's first block and column 7 of its last block are never filtered.
+
+``pat_we`` stuck at 1. A bank is written only while the generator owns it,
+so the mutant writes the owned bank in every cycle of its build, at the
+address and with the data of the last word that the pack stage completed.
+The vertical pass's words land there too, but the horizontal pass then
+writes all 256 words of the bank, and after its last word the address and
+data hold, so later cycles write that word again with itself. At the start
+of a build the pattern bank select still names the previous bank for one
+cycle, which the generator no longer owns. No block reads an owned bank (an
+assertion in the blender checks it), a build cut by ``rst_n`` leaves the
+bank unbuilt, and a bank marked again during its build is built again. The
+bank therefore holds the same words as in the design when ownership ends.
+
+``hold[1]`` inverted. ``hold`` delays a build's first table request and is
+only compared with 0. Loaded with 4, it steps 4, 3, 2, 1, 0 in the design
+and 4, 1, 2, 3, 0 with bit 1 of each decrement inverted, so both reach 0 on
+the same cycle and stay there.
+
+Clock of ``g_current_gate[11]`` inverted. The gate clocks CURRENT word 11
+(intervals 6 and 7 of component 1). Inverted, it opens at the falling edge
+in the middle of the take cycle instead of the rising edge at its end, and
+loads the same next-set word, which no copy can change while the flag is
+set. In reset both versions load 0. The word's only reader is the lookup's
+interval compare, which registers a result only for a valid block, and the
+lookup holds no valid block in the take cycle, since the picture's first
+block enters it on the next edge. The mutant moves a load by half a cycle,
+which a simulation without delays cannot show at the ports.
+
+``band`` of component 0 not loaded. At a picture start whose first block is
+chroma, the luma band state is no longer loaded with the picture's seed.
+The band state is read only to restore a later stripe of a band, once the
+stripe count of the component is not 0, and the same picture start clears
+the count. The picture's first luma stripe therefore has count 0 and saves
+the band state from the luma state, which the picture start did load. This
+holds for every stream whose stripes each keep one component, as the
+specification requires (section 2.1).
+
+10.3 Other weaknesses
+---------------------
 
 The top bench's ``testclk`` run drives test mode with the functional
 clocks stopped, changes ``scan_en`` after every count of ``test_clk``
@@ -895,7 +1070,11 @@ through the open clock gates, and ``pix_in<p>_ready`` turns unknown) and on
 the routed netlist at sign-off (the chains shift there, and ``reg_ack`` and
 ``pix_out<p>_valid`` follow the scan data). The run now checks the outputs
 only after test mode and both resets, as the specification asks, and
-passes in the four-state simulator.
+passes in the four-state simulator. Its capture drain (section 3.4) was added
+later. It reads the outputs inside test mode, but only in capture with
+``scan_en`` low throughout, where every register takes its functional
+input. It passes on the RTL in both simulators, and the gate-level runs
+have not been repeated with it.
 
 The top's edge slices' control registers behind ``pix_out<p>_ready`` and
 ``pix_in<p>_valid`` miss setup at the slow corner by up to 28 ps after the

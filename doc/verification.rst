@@ -381,6 +381,11 @@ cycles after it, within the formula's 8 x (18,816 + D). Sign-off takes each
 figure as ``bench_<name>`` and keeps it among the recorded figures, which a
 whole run compares with ``runs/signoff.csv``. No goal bounds either figure.
 
+The eight-build measure was seen to fail on a copy of ``build.hex`` whose
+last line names banks 0 to 6 alone, and on a scratch copy of the RTL whose
+build queue drops every queued bank at each launch, which built bank 0
+alone until the poll timed out.
+
 The top's bench already holds the twelve runs that sign-off allows, so the
 eight builds extend the ``build_time`` run. They add about 151,000 cycles,
 and the run ends after 193,844 cycles.

@@ -761,7 +761,7 @@ module fgs_top_tb;
     logic [31:0] stage_mirror;
     longint      commit_latency;
 
-    // build_time bookkeeping: one build.hex line for each commit, in order
+    // build_time bookkeeping, one build.hex line a commit
     bit          bt_on;
     logic [19:0] bt_expect [MAX_BUILDS];
     int          bt_lines;
@@ -1757,8 +1757,9 @@ module fgs_top_tb;
 
     // A COMMIT cut by both resets in the middle of its copy. The interface
     // specification lets a cut access take effect or not, so every CURRENT
-    // half must read its old or its new value. The set of pipe 1 is copied
-    // last before the cut, so that no other value of word 31 is in reach.
+    // half must read its old or its new value. Pipe 1's set is copied last
+    // before the cut, so that the copy register holds a word 31 that is
+    // neither of pipe 2's.
     function automatic logic [31:0] commit_half(input int kind, input int h);
         logic [31:0] value;
         value = {8'(8'hA0 + kind), 8'(h), 8'(h * 37 + kind), 8'(h * 11 + 5 * kind)};

@@ -519,14 +519,18 @@ def case_stalls():
     case = Case("stalls", 0x5EED0002)
     rng = case.rng
     table = gauss_table(rng)
-    pipes = (1, 2)
+    pipes = (1, 2, 0, 3)
     sets = {
         1: make_set(rng, (2, 6), {2: (1, 1), 6: (3, 0)}, (5, 3, 2)),
         2: make_set(rng, (0, 5, 7), {0: (0, 1), 5: (2, 2), 7: (1, 0, 0)}, (4, 4, 4), seed=0),
+        0: make_set(rng, (1, 4), {1: (0, 2), 4: (2, 0)}, (3, 2, 3)),
+        3: make_set(rng, (3,), {3: (1, 1)}, (2, 2, 2)),
     }
     layouts = {
         1: [interleaved(6, 2), planar(5, 3, 3, 2), [(0, 1)] * 3 + [(2, 2)], interleaved(8, 2, 3)],
         2: [planar(7, 2, 2, 2), interleaved(4, 4), [(1, 9)], interleaved(10, 2)],
+        0: [interleaved(6, 2), [(0, 3)] * 2 + [(1, 2), (2, 2)], planar(4, 2, 2, 2), interleaved(5, 2)],
+        3: [planar(6, 2, 3, 2), interleaved(7, 2, 3), [(2, 4)], interleaved(4, 4)],
     }
 
     case.note("Gaussian table, words read by the builds")
@@ -862,8 +866,9 @@ def case_regs():
     case.write(window(0) + PIPE_STATUS, 1 << 16)
     case.check(window(0) + PIPE_STATUS, 0x107FF)
 
-    case.note("commit with builds of unused banks")
+    case.note("commit with builds of unused banks, after a read of a pipe whose flag is set")
     case.commit(1)
+    case.check(window(1) + PIPE_STATUS, 1)
     case.wait_built(1, compute=False)
     case.check(window(1) + PIPE_STATUS, 0x107FF)
     for h in (0, 1, 48, 49, 56, 57, 58, 59):
@@ -871,6 +876,7 @@ def case_regs():
 
     case.note("table write refused while a pipe builds")
     case.commit(2)
+    case.check(window(2) + PIPE_STATUS, 1)
     case.poll(STATUS, 1 << 3, 1 << 3)
     case.check(window(2) + PIPE_STATUS, 0x2)
     case.write(GAUSS_ADDR, 0x10)
@@ -904,6 +910,7 @@ def case_regs():
 
 
 BUILD_TIME = [(0, 15, 15), (3, 7, 1), (5, 1, 7), (7, 0, 0)]
+EIGHT_PIPE = 3
 
 
 def case_build_time():
@@ -921,16 +928,36 @@ def case_build_time():
         case.commit(p)
         case.wait_built(p, compute=False)
     case.check(STATUS, 0x1F)
+
+    # The chroma block matches no interval, so it reads no pattern. Its
+    # picture takes the set and ends with eop, which releases it, and the
+    # next commit may then rebuild every bank at once.
+    p = EIGHT_PIPE
+    eight = make_set(rng, (0,), {bank: (15, 15) for bank in range(BANKS)}, (1, 0, 0))
+    case.note("pipe %d: a one-block picture takes the set" % p)
+    case.start()
+    case.stream(p, picture(rng, [(1, 1)]))
+    case.wait_output()
+    case.check(window(p) + PIPE_STATUS, 0x107FF)
+    case.check(window(p) + SETS_TAKEN, 0xFFFF)
+    case.note("pipe %d: eight builds at H = V = 64 from one commit" % p)
+    case.write_set(p, eight)
+    case.commit(p)
+    case.wait_built(p, compute=False)
+    case.check(STATUS, 0x1F)
     case.end()
     case.render()
 
     lines = []
-    for p, (bank, hcode, vcode) in enumerate(BUILD_TIME):
-        descriptor = ParamSet(sets[p]).descriptors[bank]
+    commits = [(p, 1 << bank, sets[p], bank) for p, (bank, _, _) in enumerate(BUILD_TIME)]
+    commits.append((EIGHT_PIPE, 0xFF, eight, 0))
+    for p, mask, words, bank in commits:
+        descriptor = ParamSet(words).descriptors[bank]
         horizontal, vertical = cutoffs(descriptor)
-        lines.append("// pipe %d: bank %d, H %d, V %d, %d cycles plus D"
-                     % (p, bank, horizontal, vertical, build_cycles(descriptor)))
-        lines.append("%01x%01x%01x" % (bank, vcode, hcode))
+        count = bin(mask).count("1")
+        lines.append("// pipe %d: banks %02x, H %d, V %d, %d cycles plus D"
+                     % (p, mask, horizontal, vertical, count * build_cycles(descriptor)))
+        lines.append("%01x%02x%01x%01x" % (p, mask, descriptor >> 4 & 0xF, descriptor & 0xF))
     case.files["build.hex"] = lines
     return case
 

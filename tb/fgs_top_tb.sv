@@ -14,6 +14,7 @@ module fgs_top_tb;
     localparam int          MAX_ROWS      = 32768;
     localparam int          MAX_OPS       = 32768;
     localparam int          MAX_PICS      = 512;
+    localparam int          MAX_BUILDS    = 16;
     localparam int          LATENCY_LIMIT = 28;
     localparam real         MIN_MSPS      = 10800.0;
     localparam longint      POLL_LIMIT    = 200000;
@@ -760,9 +761,11 @@ module fgs_top_tb;
     logic [31:0] stage_mirror;
     longint      commit_latency;
 
-    // build_time bookkeeping
+    // build_time bookkeeping, one build.hex line a commit
     bit          bt_on;
-    logic [11:0] bt_expect [PIPES];
+    logic [19:0] bt_expect [MAX_BUILDS];
+    int          bt_lines;
+    int          bt_next;
     bit          bt_pending   [PIPES];
     longint      bt_commit_req[PIPES];
     longint      bt_commit_ack[PIPES];
@@ -772,6 +775,9 @@ module fgs_top_tb;
     logic [7:0]  bt_mask      [PIPES];
     int          bt_done;
     longint      bt_figure;
+    longint      bt_eight_figure;
+    int          bt_eight_done;
+    int          bt_eight_due;
 
     task automatic reg_lock();
         int ticket;
@@ -1068,15 +1074,25 @@ module fgs_top_tb;
         end
         if (banks == 0)
             return;
-        if (!$isunknown(bt_expect[p])) begin
-            logic [31:0] desc;
-            int b;
-            b = bt_expect[p][11:8];
-            desc = b % 2 == 0 ? next_mirror[p*64 + 48 + 2*(b/2)] : next_mirror[p*64 + 49 + 2*(b/2)];
-            if (word28[42:35] != 8'(1 << b) || desc[7:0] != bt_expect[p][7:0])
-                fail($sformatf("pipe %0d: committed build (mask %08b, bank %0d descriptor %02h) differs from build.hex (bank %0d, %02h)",
-                               p, word28[42:35], b, desc[7:0], bt_expect[p][11:8], bt_expect[p][7:0]));
+        if (bt_next >= bt_lines) begin
+            fail($sformatf("pipe %0d: commit with rebuild mask %08b beyond the %0d lines of build.hex",
+                           p, word28[42:35], bt_lines));
+        end else begin
+            logic [19:0] line;
+            line = bt_expect[bt_next];
+            if (p != int'(line[19:16]) || word28[42:35] != line[15:8])
+                fail($sformatf("pipe %0d: committed rebuild mask %08b differs from build.hex line %0d (pipe %0d, mask %08b)",
+                               p, word28[42:35], bt_next, line[19:16], line[15:8]));
+            for (int b = 0; b < 8; b++)
+                if (line[8 + b]) begin
+                    logic [31:0] desc;
+                    desc = b % 2 == 0 ? next_mirror[p*64 + 48 + 2*(b/2)] : next_mirror[p*64 + 49 + 2*(b/2)];
+                    if (desc[7:0] != line[7:0])
+                        fail($sformatf("pipe %0d: bank %0d descriptor %02h differs from build.hex line %0d (%02h)",
+                                       p, b, desc[7:0], bt_next, line[7:0]));
+                end
         end
+        bt_next++;
         bt_pending[p]    = 1;
         bt_commit_req[p] = req_cycle;
         bt_commit_ack[p] = ack_cycle;
@@ -1114,8 +1130,13 @@ module fgs_top_tb;
                         if (bt_prev_req[p] - bt_commit_ack[p] > upper)
                             fail($sformatf("pipe %0d: banks still building %0d cycles after the acknowledge, limit %0d",
                                            p, bt_prev_req[p] - bt_commit_ack[p], upper));
-                        if (measured > bt_figure)
+                        if (bt_banks[p] == 8) begin
+                            if (measured > bt_eight_figure)
+                                bt_eight_figure = measured;
+                            bt_eight_done++;
+                        end else if (measured > bt_figure) begin
                             bt_figure = measured;
+                        end
                         bt_done++;
                         bt_pending[p] = 0;
                     end else begin
@@ -1491,13 +1512,22 @@ module fgs_top_tb;
         pair_check = with_b;
         race_hold  = with_b;
         bt_on      = test_name == "build_time";
-        for (int p = 0; p < npipes; p++)
-            bt_expect[p] = 'x;
+        // pipe 15 marks the lines that the file does not fill, since a
+        // two-state simulator reads them as 0 and not as unknown
+        for (int i = 0; i < MAX_BUILDS; i++)
+            bt_expect[i] = '1;
         if (bt_on) begin
             string path;
             path = {case_dir, "/build.hex"};
             if (file_exists(path))
                 $readmemh(path, bt_expect);
+            else
+                fail($sformatf("case %s: missing %s", case_name, path));
+            while (bt_lines < MAX_BUILDS && bt_expect[bt_lines] !== '1)
+                bt_lines++;
+            for (int i = 0; i < bt_lines; i++)
+                if (bt_expect[i][15:8] == 8'hFF)
+                    bt_eight_due++;
         end
         for (int p = 0; p < npipes; p++) begin
             rate_lo[p] = out_count[p] / 8;
@@ -1534,10 +1564,17 @@ module fgs_top_tb;
         if (bt_on) begin
             while (bt_pending[0] || bt_pending[1] || bt_pending[2] || bt_pending[3])
                 @(posedge reg_clk);
-            if (bt_done == 0)
-                fail("no build time measured");
+            if (bt_done != bt_lines)
+                fail($sformatf("%0d build times measured, build.hex lists %0d commits", bt_done, bt_lines));
+            if (bt_done - bt_eight_done == 0)
+                fail("no build time of a single bank measured");
             else
                 $display("FIGURE build_cycles %0d", bt_figure);
+            if (bt_eight_done != bt_eight_due)
+                fail($sformatf("%0d rebuilds of all eight banks measured, build.hex lists %0d",
+                               bt_eight_done, bt_eight_due));
+            else if (bt_eight_done > 0)
+                $display("FIGURE eight_builds_cycles %0d", bt_eight_figure);
         end
         clk_cycles(64);
 
@@ -1718,6 +1755,75 @@ module fgs_top_tb;
             fail($sformatf("ID read after reg_rst_n returned 0x%08h", value));
     endtask
 
+    // A COMMIT cut by both resets in the middle of its copy. The interface
+    // specification lets a cut access take effect or not, so every CURRENT
+    // half must read its old or its new value. Pipe 1's set is copied last
+    // before the cut, so that the copy register holds a word 31 that is
+    // neither of pipe 2's.
+    function automatic logic [31:0] commit_half(input int kind, input int h);
+        logic [31:0] value;
+        value = {8'(8'hA0 + kind), 8'(h), 8'(h * 37 + kind), 8'(h * 11 + 5 * kind)};
+        // no rebuild, so that no build reads the unwritten table
+        if (h == 57)
+            value &= ~32'h0000_07F8;
+        return value;
+    endfunction
+
+    task automatic write_next(input int p, input int kind);
+        for (int h = 0; h < 64; h++)
+            reg_wr(window(p, 12'(h)), commit_half(kind, h));
+    endtask
+
+    task automatic reset_in_commit();
+        logic [31:0] value;
+        logic [31:0] unused;
+        bit          cut;
+        int          fresh;
+        longint      rc, ac;
+        realtime     rt, at;
+
+        write_next(2, 0);
+        reg_wr(window(2, W_COMMIT), 1);
+        write_next(1, 1);
+        reg_wr(window(1, W_COMMIT), 1);
+        core_reset(0.47, 16);
+        clk_cycles(4);
+        write_next(2, 2);
+        reg_rd(window(2, W_STATUS), value);
+        if (value[16] !== 1'b0)
+            fail($sformatf("NEXT writes of pipe 2 refused after rst_n (PIPE_STATUS 0x%08h)", value));
+
+        reg_lock();
+        fork
+            reg_raw(1, window(2, W_COMMIT), 1, -1, 0, 0, unused, cut, rc, ac, rt, at);
+            begin
+                wait (reg_req === 1'b1);
+                clk_cycles(40);
+                #(period_ns * 0.3);
+                rst_n     = 1'b0;
+                reg_rst_n = 1'b0;
+                #(5.0 * 5);
+                reg_rst_n = 1'b1;
+                #(period_ns * 20);
+                rst_n     = 1'b1;
+            end
+        join
+        reg_unlock();
+        if (!cut)
+            fail("COMMIT meant to be cut by both resets was acknowledged");
+
+        fresh = 0;
+        for (int h = 0; h < 64; h++) begin
+            reg_rd(window(2, W_CURRENT + 12'(h)), value);
+            if (value === commit_half(2, h))
+                fresh++;
+            else if (value !== commit_half(0, h))
+                fail($sformatf("CURRENT half %0d of pipe 2 after a COMMIT cut by both resets: 0x%08h, expected 0x%08h or 0x%08h",
+                               h, value, commit_half(0, h), commit_half(2, h)));
+        end
+        note($sformatf("COMMIT cut by both resets: %0d of 64 CURRENT halves new", fresh));
+    endtask
+
     task automatic test_resets();
         logic [31:0] value;
         int          sweep;
@@ -1749,6 +1855,8 @@ module fgs_top_tb;
         for (int k = 0; k < sweep; k++)
             reset_in_access(k, k % 2 == 1);
         note("rst_n in each cycle of a register access done");
+
+        reset_in_commit();
 
         // an access raised during rst_n is carried out after the release
         reg_wr(A_GAUSS_ADDR, 32'h33);
@@ -1919,6 +2027,108 @@ module fgs_top_tb;
         start_streams();
         wait_outputs(20000, "zero-set stream after test mode");
         clk_cycles(32);
+
+        capture_drain();
+
+        // functional mode again
+        #2.9;
+        test_mode = 1'b0;
+        #4.1;
+        clk_run     = 1;
+        reg_clk_run = 1;
+        fork
+            core_reset(0.27, 16);
+            reg_port_reset(0.61, 4);
+        join
+        clk_cycles(8);
+        check_quiet("functional mode after capture");
+        restart_streams();
+        for (int p = 0; p < npipes; p++)
+            make_synthetic(p, 6);
+        start_streams();
+        wait_outputs(20000, "zero-set stream after capture");
+        clk_cycles(32);
+    endtask
+
+    // Capture with scan_en low throughout and the functional clocks stopped.
+    // Every register then takes its functional input on the aligned scan
+    // phases, so the rows in flight when clk stopped must leave at the
+    // phase rate, each pipe on its own partition's phase. With the sink
+    // ready each row shows on four falling test_clk edges. The divider's
+    // start after test_mode rises is not timed, so the run counts from the
+    // first eos row after the row that waits at the pins.
+    bit capture_watch;
+    int capture_edge;
+    int capture_mark   [PIPES];
+    int capture_eop_at [PIPES];
+    int capture_eop_on [PIPES];
+    int capture_rows   [PIPES];
+
+    always @(negedge test_clk)
+        if (capture_watch) begin
+            capture_edge++;
+            for (int p = 0; p < PIPES; p++)
+                if (out_valid[p] === 1'b1) begin
+                    if (out_eos[p] === 1'b1 && out_eop[p] !== 1'b1 && capture_mark[p] < 0)
+                        capture_mark[p] = capture_edge;
+                    if (out_eop[p] === 1'b1) begin
+                        if (capture_eop_at[p] < 0)
+                            capture_eop_at[p] = capture_edge;
+                        capture_eop_on[p]++;
+                    end
+                    if (out_data[p] !== 80'h0)
+                        fail($sformatf("capture: pipe %0d output data %h, the zero set gives 0", p, out_data[p]));
+                end
+        end
+
+    task automatic capture_drain();
+        restart_streams();
+        for (int p = 0; p < npipes; p++)
+            make_synthetic(p, 4);
+        start_streams();
+        while (!(moved[0] == in_count[0] && moved[1] == in_count[1] &&
+                 moved[2] == in_count[2] && moved[3] == in_count[3]))
+            @(posedge clk);
+        for (int p = 0; p < npipes; p++) begin
+            int mark;
+            mark = -1;
+            for (int i = snk_idx[p] + 1; i < out_count[p] - 1 && mark < 0; i++)
+                if (out_rows[p*MAX_ROWS + i][83] === 1'b1)
+                    mark = i;
+            if (mark < 0)
+                fail($sformatf("capture: pipe %0d has no eos row in flight ahead of its last row when clk stops", p));
+            capture_rows[p]   = out_count[p] - 1 - mark;
+            capture_mark[p]   = -1;
+            capture_eop_at[p] = -1;
+            capture_eop_on[p] = 0;
+        end
+
+        clk_run     = 0;
+        reg_clk_run = 0;
+        #6.1;
+        test_mode = 1'b1;
+        #5.3;
+        capture_edge  = 0;
+        capture_watch = 1;
+        test_clk_burst(200);
+        #1.1;
+        capture_watch = 0;
+        for (int p = 0; p < npipes; p++) begin
+            note($sformatf("capture: pipe %0d, eos row on edge %0d, eop row on edges %0d to %0d",
+                           p, capture_mark[p], capture_eop_at[p], capture_eop_at[p] + capture_eop_on[p] - 1));
+            if (capture_eop_at[p] < 0) begin
+                fail($sformatf("capture: the last row of pipe %0d never left on the scan phases", p));
+            end else begin
+                if (capture_mark[p] < 0 || capture_eop_at[p] - capture_mark[p] != 4 * capture_rows[p])
+                    fail($sformatf("capture: pipe %0d took %0d falling test_clk edges from its eos row to its eop row, %0d rows need %0d",
+                                   p, capture_eop_at[p] - capture_mark[p], capture_rows[p], 4 * capture_rows[p]));
+                if (capture_eop_on[p] != 4)
+                    fail($sformatf("capture: pipe %0d showed its eop row on %0d falling test_clk edges, not 4",
+                                   p, capture_eop_on[p]));
+            end
+            if (out_valid[p] !== 1'b0)
+                fail($sformatf("capture: pipe %0d still holds a row after 50 phase periods", p));
+        end
     endtask
 
     // =======================================================================
@@ -1970,10 +2180,16 @@ module fgs_top_tb;
         bt_on              = 0;
         bt_done            = 0;
         bt_figure          = 0;
+        bt_eight_figure    = 0;
+        bt_eight_done      = 0;
+        bt_eight_due       = 0;
+        bt_lines           = 0;
+        bt_next            = 0;
         script_abort       = 0;
         script_running     = 0;
         streams_started    = 0;
         race_done          = 0;
+        capture_watch      = 0;
         for (int p = 0; p < npipes; p++) begin
             src_on[p]     = 0;
             allow_pic[p]  = 0;

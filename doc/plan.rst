@@ -499,14 +499,25 @@ workload run, applies the factor of 1.25 and adds the drops of both levels.
 7 Sizing
 ========
 
-The requirement's sizes are placed cells (67,000 per partition and 25,000
-for the top). SRAM hold buffers, the clock tree and repair add about 20%
-after synthesis, so a partition should synthesize near 55,000 cells.
-``LANES`` is set from the first synthesis and corrected at the first
-placement; both counts are kept in the run records (runs/). Each lane costs
-about 730 synthesized cells, and the partition synthesizes to about 45,000
-cells at 28 lanes, the top of the accepted range. The partition therefore
-stays below its estimate, and 28 lanes is the value nearest to it.
+The design is built with ``LANES`` at 28, the top of the accepted range (8
+to 28). The requirement's sizes are placed
+cells, about 67,000 per partition and 25,000 for the top. The counts of the
+routed levels of run 013 are listed below against them.
+
+=========  ===========  ============  ============  ========
+Level      Synthesized  Placed        Estimate      Share
+=========  ===========  ============  ============  ========
+fgs_grain  44,346       53,892        67,000        80%
+fgs_top    9,781        22,083        25,000        88%
+=========  ===========  ============  ============  ========
+
+Each lane costs about 730 synthesized cells, and the clock tree, hold
+buffers and repair add about 22% to a partition after synthesis. The
+partition therefore stays below its estimate at the largest accepted
+``LANES``, and no smaller value would come nearer to it. At 28 lanes the
+eight worst-case builds of a new stream take 150,770 cycles, measured by
+the ``build_time`` run (section 2.5), against about 175,000 at the planned
+24 lanes.
 
 8 Verification
 ==============

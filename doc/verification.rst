@@ -1088,7 +1088,7 @@ clocks stopped, changes ``scan_en`` after every count of ``test_clk``
 cycles from 0 to 13 and after 64, leaves test mode, applies both resets and
 then checks the register port and a stream. Up to run 012 it also expected
 every pixel and register output to stay low and known inside test mode.
-The interface specification (section 1) does not ask that: there the
+The interface specification (section 7) does not ask that: there the
 outputs follow the data that the chains shift and capture and carry no
 meaning. That expectation failed in the four-state simulator (the RTL,
 which has no chains, loads the never-reset next set into the current set
@@ -1096,8 +1096,13 @@ through the open clock gates, and ``pix_in<p>_ready`` turns unknown) and on
 the routed netlist at sign-off (the chains shift there, and ``reg_ack`` and
 ``pix_out<p>_valid`` follow the scan data). The run now checks the outputs
 only after test mode and both resets, as the specification asks, and
-passes in the four-state simulator. Its capture drain (section 3.4) was added
-later. It reads the outputs inside test mode, but only in capture with
+passes in the four-state simulator. On the routed netlist at sign-off
+(run 013, before the change) it then failed on an assertion inside a
+partition (``grain_gen_fetch``: a table answer without a request), whose
+inputs come from top registers that the chains had loaded. The design's
+assertions describe functional operation, so the run turns them off while
+it shifts the chains and on again once both resets have been applied. Its
+capture drain (section 3.4) was added later. It reads the outputs inside test mode, but only in capture with
 ``scan_en`` low throughout, where every register takes its functional
 input. It passes on the RTL in both simulators, and the gate-level runs
 have not been repeated with it.

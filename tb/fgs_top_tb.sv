@@ -1971,10 +1971,13 @@ module fgs_top_tb;
         if (value !== ID_VALUE)
             fail($sformatf("ID reads 0x%08h before test mode", value));
 
+        // The design's own assertions describe functional operation, which
+        // shifting the chains leaves, so they are off until both resets.
         @(posedge clk);
         clk_run     = 0;
         reg_clk_run = 0;
         #6.1;
+        $assertoff(0, dut);
         test_mode = 1'b1;
         #5.3;
         changes = 0;
@@ -2010,6 +2013,7 @@ module fgs_top_tb;
             core_reset(0.52, 16);
             reg_port_reset(0.35, 4);
         join
+        $asserton(0, dut);
         clk_cycles(8);
         check_quiet("functional mode after reset");
 

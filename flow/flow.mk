@@ -106,16 +106,20 @@ $(FLOW_BUILD)/%/check_floorplan_6_place.txt: $(FLOW_BUILD)/%/6_place.odb $(FLOW_
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
-# The README's picture: the routed top at one micrometre a pixel
-doc/images/fgs_top_final.png: $(FLOW_BUILD)/fgs_top/final.def flow/scripts/image.tcl
+# The README's pictures: the routed top at one micrometre a pixel, and the
+# partition at half a micrometre
+DOC_IMAGE_RESOLUTION_fgs_top   := 1.0
+DOC_IMAGE_RESOLUTION_fgs_grain := 0.5
+
+doc/images/%_final.png: $(FLOW_BUILD)/%/final.def flow/scripts/image.tcl
 	@mkdir -p $(@D)
-	LEVEL=fgs_top FLOW_BUILD=$(FLOW_BUILD) STAGE=final IMAGE_RESOLUTION=1.0 IMAGE_FILE=$@ \
+	LEVEL=$* FLOW_BUILD=$(FLOW_BUILD) STAGE=final IMAGE_RESOLUTION=$(DOC_IMAGE_RESOLUTION_$*) IMAGE_FILE=$@ \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/scripts/image.tcl \
-		> $(FLOW_BUILD)/fgs_top/readme_image.log 2>&1 \
-		|| { tail -n 20 $(FLOW_BUILD)/fgs_top/readme_image.log; exit 1; }
+		> $(FLOW_BUILD)/$*/readme_image.log 2>&1 \
+		|| { tail -n 20 $(FLOW_BUILD)/$*/readme_image.log; exit 1; }
 
 .PHONY: flow-place flow-views flow-pictures flow-check doc-picture
-doc-picture: doc/images/fgs_top_final.png
+doc-picture: doc/images/fgs_top_final.png doc/images/fgs_grain_final.png
 
 flow-place: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/6_place.odb)
 flow-place-fgs_grain: $(FLOW_BUILD)/fgs_grain/6_place.odb

@@ -161,12 +161,12 @@ Item                         Value           Derivation
 ===========================  ==============  ===========================================
 core margin                  2.16 um         each side
 south strip                  41.04 um        pin slices and repeaters, 19 x 2.16
-partition height             270.0 um        section 2.1
+partition height             272.16 um       section 2.1
 north strip                  25.92 um        table buses and test logic, 12 x 2.16
-die height                   341.28 um       2 x 2.16 + 41.04 + 270.0 + 25.92
-die width                    682.56 um       2 x 341.28
+die height                   343.44 um       2 x 2.16 + 41.04 + 272.16 + 25.92
+die width                    686.88 um       2 x 343.44
 partition row                546.480 um      4 x 129.168 + 3 x 9.936
-west column                  131.760 um      682.56 - 2 x 2.16 - 546.480
+west column                  136.080 um      686.88 - 2 x 2.16 - 546.480
 ===========================  ==============  ===========================================
 
 The plan gives the west column 40 um. A partition of width w and height h
@@ -184,13 +184,13 @@ The places of the macros are listed below.
 ==================  =========  ========  ======  ===================================
 Instance            x          y         Orient  Place
 ==================  =========  ========  ======  ===================================
-u_grain0            133.920    43.20     R0      pipe 0, west end of the row
-u_grain1            273.024    43.20     R0      pipe 1
-u_grain2            412.128    43.20     R0      pipe 2
-u_grain3            551.232    43.20     R0      pipe 3, flush with the east core edge
-u_gauss_ram         2.16       254.88    MY      west column, flush with the north
+u_grain0            138.240    43.20     R0      pipe 0, west end of the row
+u_grain1            277.344    43.20     R0      pipe 1
+u_grain2            416.448    43.20     R0      pipe 2
+u_grain3            555.552    43.20     R0      pipe 3, flush with the east core edge
+u_gauss_ram         2.16       257.04    MY      west column, at the north edge
                                                  edge of the core
-u_bounds_ram        2.16       211.68    MY      west column, below the Gaussian table
+u_bounds_ram        2.16       213.84    MY      west column, below the Gaussian table
 ==================  =========  ========  ======  ===================================
 
 The channels between partitions are 9.936 um (23 x 0.432), with a hard
@@ -208,10 +208,10 @@ the decoder fabric's order, listed below from west to east.
 =============  ==============================================================  ================
 Half           Order                                                           Span (x)
 =============  ==============================================================  ================
-input          control of pipes 0 to 3 (valid, ready, sop, eos, eop,           12.1 to 336.3
+input          control of pipes 0 to 3 (valid, ready, sop, eos, eop,           12.1 to 338.5
                comp[0], comp[1]), then samples 0 to 7, each as pipes 0 to 3
                in turn with bits least significant first
-output         samples 0 to 7, each as pipes 0 to 3 with bits least            346.2 to 670.5
+output         samples 0 to 7, each as pipes 0 to 3 with bits least            348.4 to 674.8
                significant first, then the control of pipes 0 to 3
 =============  ==============================================================  ================
 

@@ -557,17 +557,17 @@ are ``pix_in_ready``, ``pix_out_valid``, ``gauss_req``, ``stat_next_valid``,
 6.3 Results
 -----------
 
-The results on the current placement and RTL are listed below. Run times
+The results on the routed layouts of run 013 are listed below. Run times
 are those of the simulations on two threads.
 
 ======  =========  ============================================  ========
 Check   Level      Result                                        Time
 ======  =========  ============================================  ========
-scan    fgs_grain  pass, 16 chains of 736 and 737 flops,         2 s
-                   11,791 in all, every chain as listed
+scan    fgs_grain  pass, 16 chains of 741 and 742 flops,         2 s
+                   11,860 in all, every chain as listed
 scan    fgs_top    pass, 4 chains of 833 and 834 flops,          5 s
                    3,333 in all, every chain as listed
-xreset  fgs_grain  pass, all 30 output bits known                1 s
+xreset  fgs_grain  pass, 30 controls known for 200 cycles        1 s
 xreset  fgs_top    pass, 21 controls known for 200 cycles,       1 s
                    ID read 0x46475331
 ======  =========  ============================================  ========
@@ -673,25 +673,26 @@ longer negative fails too, so that its row is removed.
 7.3 Results
 -----------
 
-The routed layouts of run 012 gave the slacks listed below, in ps, against
-the top's own final report. Every negative figure is listed in the
-open-items list.
+The routed layouts of run 013 gave the slacks listed below, in ps, against
+the top's own final report. No figure is negative.
 
 ========  ======  ============  ============  ============  ============  ======
 Mode      Corner  Setup flat    Setup flow    Hold flat     Hold flow     Time
 ========  ======  ============  ============  ============  ============  ======
-func      slow    -22.1         -27.9         +26.8         +28.6         20 s
-func      fast    +177.4        +152.2        +8.9          +11.0         20 s
-shift     slow    +708.7        +708.7        -95.2         +7.3          10 s
-shift     fast    +725.3        +725.3        -24.0         +4.2          10 s
-capture   slow    +708.7        +708.7        -95.2         +7.3          10 s
-capture   fast    +725.3        +725.3        -24.0         +4.2          10 s
+func      slow    +10.2         +10.3         +26.8         +29.9         37 s
+func      fast    +177.6        +179.0        +8.9          +9.7          36 s
+shift     slow    +706.1        +706.1        +6.3          +6.0          302 s
+shift     fast    +724.4        +724.4        +8.9          +9.7          284 s
+capture   slow    +706.1        +706.1        +6.3          +6.0          316 s
+capture   fast    +724.4        +724.4        +8.3          +8.1          311 s
 ========  ======  ============  ============  ============  ============  ======
 
-The functional setup misses are the edge slices' control registers behind
-the valid and ready pins that the top's own reports show (runs/ record of
-run 012). The hold misses in shift and capture are at the pixel output
-ports. ``FLAT_TOP_STAGE=7_cts`` (or
+Flat and flow figures agree within 3.1 ps. In run 012, before the
+reference session and the credit, flat hold at the pixel output ports in
+shift and capture read -95.2 ps (slow) and -24.0 ps (fast), because the
+SDC, read with the partitions expanded, counted the budgets from a mean
+arrival of ``scan_clk0`` that partition 0's registers joined (796 ps at the
+slow corner, against the top's own 1,040 ps). ``FLAT_TOP_STAGE=7_cts`` (or
 ``8_grt``) takes a top's stage database instead of the routed one, with
 parasitics estimated from its placement or its global routes, for trials
 only.
@@ -699,17 +700,11 @@ only.
 In run 009, paths inside a partition timed exactly as in the partition
 alone, with -9.1 ps of setup and +19.7 ps of hold at the slow corner in
 each of the four copies, which showed that each copy's parasitics are read
-in place. That comparison was not repeated for run 012.
+in place. That comparison was not repeated for run 013.
 
-In shift and capture the pixel ports read up to 103 ps worse on hold than
-in the top's own report (155 ps in run 009). The SDC counts the pixel ports' budgets from
-the mean arrival of ``scan_clk0``. Flat, that mean includes partition 0's
-11,870 registers (738 ps at the slow corner) beside the top's 2,831
-(1,040 ps) and falls to 796 ps, whereas the top alone averages its own
-registers only. Port figures of the flat run therefore differ from the
-sign-off figures by design.
-
-Each session took 10 to 21 s on four threads and at most 1.4 GB.
+Each flat session took 36 to 316 s on four threads in run 013, with the
+reference session and the credit included, while a sign-off run shared
+the machine.
 
 No SDC of either level sets ``set_max_transition``, with ``-clock_path``
 or otherwise, so no clock-path slew limit is checked here.

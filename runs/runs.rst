@@ -43,6 +43,12 @@ Run    Level       Stage        WNS (ps)   TNS (ps)  Hold      Overflow    DRC  
 012    fgs_top     global rt.   -55.7      -4,115    +0.9      0           n/a       n/a           21,786
 012    fgs_top     route        -57.1      -3,672    -10.4     0           0         n/a           21,786
 012    fgs_top     ECO          -28.1      -994      +4.4      0           0         n/a           22,411
+013    fgs_grain   route        +0.9       0         +7.8      0           0         n/a           53,892
+013    fgs_top     placement    +22.8      0         n/a       n/a         n/a       2,075.9       13,538
+013    fgs_top     clock tree   -17.8      -109      +1.2      n/a         n/a       n/a           18,034
+013    fgs_top     global rt.   +14.2      0         +5.7      0           n/a       n/a           21,205
+013    fgs_top     route        -12.0      -23       -46.4     0           0         n/a           21,205
+013    fgs_top     ECO          +10.2      0         +6.8      0           0         n/a           22,083
 =====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
 
 Hold is the worst over modes and corners. Areas of placed runs are

@@ -110,6 +110,7 @@ help:
 	@echo "make flat-timing    flat timing of the routed hierarchy, every mode and corner"
 	@echo "make check-targets  routed levels against the targets sign-off does not measure"
 	@echo "make check-ir-total static IR drop of both levels together, both load cases"
+	@echo "make ir-layers      the top's drop with each layer from the bumps down taken as ideal"
 	@echo "make bench-signoff  sign-off's design, bench and mutant checks"
 	@echo "make early          constraints of each level, on its latest layout or netlist"
 	@echo "make equiv          each level's last netlist against its RTL"

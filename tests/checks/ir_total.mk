@@ -118,3 +118,27 @@ check-ir-total: $(CHECK_MODELS)/done
 	    --grain-window $(IR_DIR)/grain_window.txt --top-window $(IR_DIR)/top_window.txt \
 	    --grain-odb $(IR_GRAIN_ODB) --top-odb $(IR_TOP_ODB) --top-stage $(basename $(notdir $(IR_TOP_ODB))) \
 	    --pending $(IR_PENDING) --out $(IR_DIR)/summary.txt
+
+# ---------------------------------------------------------------------------
+# Drop by layer
+# ---------------------------------------------------------------------------
+
+# The top's drop in the shift case (which carries the partitions' power)
+# with each layer of the path from the bumps to the partitions' pins taken
+# as ideal in turn. It reads the inputs that check-ir-total left.
+IR_LAYER_SETS := none M9 V8 M8 V7 M7 V6
+
+.PHONY: ir-layers
+ir-layers:
+	@for input in $(IR_DIR)/top.odb $(IR_DIR)/grain_power.txt $(IR_DIR)/VDD.vsrc $(IR_DIR)/VSS.vsrc; do \
+	    [ -f $$input ] || { echo "ir layers: FAIL (no $$input, run check-ir-total first)"; exit 1; }; \
+	done
+	@mkdir -p $(IR_DIR)/layers
+	@for layers in $(IR_LAYER_SETS); do \
+	    ideal=$$( [ $$layers = none ] || echo $$layers ); \
+	    $(call ir_layout,fgs_top,shift,$(IR_DIR)/top.odb,$(IR_DIR)/layers/top_shift_$$layers.log, \
+	        $(IR_GRAIN_VIEWS) IR_PARTITION_POWER=$(IR_DIR)/grain_power.txt IR_VSRC_PREFIX=$(IR_DIR)/ IR_IDEAL_LAYERS="$$ideal"); \
+	    printf '%-5s ' $$layers; \
+	    awk '/^IR_TOTAL_ANALYSIS [a-z]+ [A-Z]+$$/ { rail = $$3 } /^Worstcase IR drop/ { sub(/.*:[ \t]*/, ""); printf "%s %s  ", rail, $$0 } \
+	         END { print "" }' $(IR_DIR)/layers/top_shift_$$layers.log; \
+	done | tee $(IR_DIR)/layers/summary.txt

@@ -341,7 +341,7 @@ def command_summary(args):
             for rail in RAILS:
                 power = 1e3 * results[(level, case)][rail]["Total power"]
                 out.append(f"{level:<10} {case:<6} {rail:<4} {power:>11.2f} "
-                           f"{drop_pct(level, case, rail):>9.3f} {BUDGETS[level]:>11.1f}")
+                           f"{drop_pct(level, case, rail):>9.3f} {BUDGETS[level]:>11.2f}")
 
     # sum and verdict per rail
     out.append("")

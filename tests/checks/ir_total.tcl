@@ -83,6 +83,16 @@ dict for {layer_name ohms} $sheet_ohms {
     $layer setResistance $ohms
 }
 
+# Layers taken as ideal, to find where the drop is lost (make ir-layers)
+if {[info exists ::env(IR_IDEAL_LAYERS)]} {
+    foreach layer_name $::env(IR_IDEAL_LAYERS) {
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} { stop "no layer $layer_name in the database" }
+        $layer setResistance 1e-4
+        puts "IR_TOTAL ideal layer $layer_name"
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Activity
 # ---------------------------------------------------------------------------

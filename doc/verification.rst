@@ -904,7 +904,7 @@ pass, an analysis that stops and a figure that its log does not hold.
 9.4 Results
 -----------
 
-The results on the routed layouts of run 012 are listed below. Drops are
+The results on the routed layouts of run 013 are listed below. Drops are
 at the load itself, in percent of 0.70 V.
 
 =========  =====  ==========  ===========  ===========
@@ -912,8 +912,8 @@ Level      Load   Power (mW)  VDD (%)      VSS (%)
 =========  =====  ==========  ===========  ===========
 fgs_grain  full   49.6        0.537        0.556
 fgs_grain  shift  11.5        0.063        0.082
-fgs_top    full   215.0       0.666        0.610
-fgs_top    shift  49.9        0.127        0.105
+fgs_top    full   214.0       0.616        0.629
+fgs_top    shift  49.9        0.127        0.107
 =========  =====  ==========  ===========  ===========
 
 The full load is the heavier one on both rails, and the sums are listed
@@ -922,9 +922,17 @@ below.
 ====  =========  ========  =======  ==============  =======  =======
 Rail  fgs_grain  fgs_top   Sum      Sum x 1.25      Limit    Verdict
 ====  =========  ========  =======  ==============  =======  =======
-VDD   0.537      0.666     1.203    1.504           3.0      pass
-VSS   0.556      0.610     1.166    1.457           3.0      pass
+VDD   0.537      0.616     1.153    1.441           3.0      pass
+VSS   0.556      0.629     1.184    1.480           3.0      pass
 ====  =========  ========  =======  ==============  =======  =======
+
+The partition's figure here is above its 0.45% share, while sign-off reads
+0.35% (VDD) and 0.37% (VSS) for the same layout at twice the power. The
+loads differ: sign-off counts every SRAM as accessed in every cycle and
+takes the activity of its whole workload run, and this check takes the
+SRAMs' access rates and the activity of the busiest window. Which
+difference raises the drop here was not traced. The shares are judged by
+sign-off alone, and this check judges the sum.
 
 On the layouts of run 009, the partition's full-load window was 1,442
 cycles and the top's 326 cycles, the longest of the top run's full-load
@@ -934,8 +942,7 @@ generator's writes included, the transpose buffers 0.54 and 0.48, and at
 the top the Gaussian table 0.025 and the parameter table none. The
 partition's worst node is a clock buffer at (64.9, 75.3) um, and the
 top's a clock buffer of the south strip at (627.2, 39.2) um, so the top's
-share at the partitions' pins is smaller than the figure added here. Each
-level stays within its own share of the limit, 0.45% and 1.95%.
+share at the partitions' pins is smaller than the figure added here.
 
 On the partition of run 005, before the row-end straps, the same check gave
 1.147% (VDD) and 1.139% (VSS) for the partition, as the sign-off found.
@@ -956,6 +963,17 @@ partition's own analysis shows it gathered at the clock buffers and the
 transpose buffers. Nets that stay unknown through the whole window in the
 four-state simulation are counted as not switching. Only the typical corner is
 analysed, and neither dynamic drop nor current density is judged.
+
+9.6 Drop by layer
+-----------------
+
+``make ir-layers`` repeats the top's shift-case analysis once for each of
+M9, V8, M8, V7, M7 and V6 with that layer at 1e-4 ohm a square or a cut,
+and prints the worst drop of each rail beside the drop with every layer as
+drawn. It reads the inputs that ``check-ir-total`` leaves and fails
+without them (seen on an empty folder). It judges nothing. On run 013 the
+M9, M8 and M7 straps took 27%, 31% and 22% of the top's VDD drop, and the
+vias between them 5% (runs/ record of run 013, section 3.2).
 
 10 Known weaknesses
 ===================

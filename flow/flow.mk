@@ -118,6 +118,18 @@ doc/images/%_final.png: $(FLOW_BUILD)/%/final.def flow/scripts/image.tcl
 		> $(FLOW_BUILD)/$*/readme_image.log 2>&1 \
 		|| { tail -n 20 $(FLOW_BUILD)/$*/readme_image.log; exit 1; }
 
+# The test phases' latencies at the top's registers and the partitions'
+# pins, read from the routed top
+.PHONY: clock-arrivals
+clock-arrivals:
+	@[ -f $(FLOW_BUILD)/fgs_top/final.odb ] || { echo "clock arrivals: FAIL (no routed top)"; exit 1; }
+	@for mode in shift capture; do \
+	    LEVEL=fgs_top FLOW_BUILD=$(FLOW_BUILD) ARRIVALS_MODE=$$mode ARRIVALS_REPORT=$(FLOW_BUILD)/fgs_top/clock_arrivals_$$mode.txt \
+	        $(call pnr_run,flow/scripts/clock_arrivals.tcl,$(FLOW_BUILD)/fgs_top/clock_arrivals_$$mode.log) \
+	        || { tail -n 20 $(FLOW_BUILD)/fgs_top/clock_arrivals_$$mode.log; exit 1; }; \
+	    echo "clock arrivals: $(FLOW_BUILD)/fgs_top/clock_arrivals_$$mode.txt"; \
+	done
+
 .PHONY: flow-place flow-views flow-pictures flow-check doc-picture
 doc-picture: doc/images/fgs_top_final.png doc/images/fgs_grain_final.png
 

@@ -683,16 +683,15 @@ Bad input                                        Failure
 ===============================================  ==========================================================
 ``fgs_grain_typical.lib`` removed from the       ``missing or stale: .../fgs_grain/fgs_grain_typical.lib``
 partition's build folder
-the partition's typical view replaced by a copy  ``.../fgs_top/final.odb(older than
-of its slow view, dated after the top's layout   .../fgs_grain/fgs_grain_typical.lib)``
-the same copy, with the typical view's own date  ``the partition's fgs_grain_typical.lib differs from
-                                                 .../fgs_grain/fgs_grain_typical.lib``
+the partition's typical view replaced by a copy  the top's database reported older than the
+of its slow view, dated after the top's layout   partition's typical view
+the same copy, with the typical view's own date  the partition's typical view reported to differ
+                                                 from the one the top was laid out against
 the partition's database with one flop's SI      ``chain 0: open net ahead of ...data\[60\]$_DFF_P_``,
 left open                                        then ``FAIL in scan_def of fgs_grain``
-the top's abstract from its database as routed   ``VDD has 124 shapes on M8, 0 of them whole straps, of 62
-(pins at the strap ends)                         straps in the layout``, and the same on M9 and for VSS
-the partition checked for supply pins on M8      ``VDD has 0 shapes on M8, 0 of them whole straps, of 0
-                                                 straps in the layout``
+the top's abstract from its database as routed   124 VDD shapes on M8, none of them a whole strap,
+(pins at the strap ends)                         against 62 straps, and the same on M9 and for VSS
+the partition checked for supply pins on M8      0 VDD shapes on M8 against 0 straps
 the partition given supply pins on M7            ``fgs_grain has no VDD strap on M7``
 chain 3 listed as 740 flops in the stitch's      ``chain at scan_in[3] holds 741 flops, ... lists 740``
 list

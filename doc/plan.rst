@@ -508,7 +508,7 @@ routed levels of run 013 are listed below against them.
 Level      Synthesized  Placed        Estimate      Share
 =========  ===========  ============  ============  ========
 fgs_grain  44,346       53,892        67,000        80%
-fgs_top    9,781        22,083        25,000        88%
+fgs_top    9,775        22,083        25,000        88%
 =========  ===========  ============  ============  ========
 
 Each lane costs about 730 synthesized cells, and the clock tree, hold

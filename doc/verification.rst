@@ -1115,19 +1115,15 @@ partition (``grain_gen_fetch``: a table answer without a request), whose
 inputs come from top registers that the chains had loaded. The design's
 assertions describe functional operation, so the run turns them off while
 it shifts the chains and on again once both resets have been applied. Its
-capture drain (section 3.4) was added later. It reads the outputs inside test mode, but only in capture with
-``scan_en`` low throughout, where every register takes its functional
-input. It passes on the RTL in both simulators, and the gate-level runs
-have not been repeated with it.
+capture drain (section 3.4) reads the outputs inside test mode, but only
+in capture with ``scan_en`` low throughout, where every register takes its
+functional input. The whole run passes on the RTL in both simulators and
+on the synthesized and routed netlists at sign-off (run 013).
 
-The top's edge slices' control registers behind ``pix_out<p>_ready`` and
-``pix_in<p>_valid`` miss setup at the slow corner by up to 28 ps after the
-ECO stage. Their paths must fit between the 333 ps input budget and hold
-in the test modes, where the budget's reference and the capture clock
-share the long test clock path without pessimism removal, and the hold
-repair leaves about 90 ps of buffers on each. A later ECO that trades hold
-delay between these ends, or a shorter test clock path to the core, may
-close them.
+The top's test phases are balanced at the clock multiplexers, not at the
+registers, so each partition's registers stand about 170 ps after the top
+registers that feed them, and the top's tree stage takes 4,300 hold
+buffers on those paths (runs/ record of run 013, section 2.3).
 
 The two-level IR check takes the top's
 full-load window from 326 cycles of its workload and spreads each

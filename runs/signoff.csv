@@ -17,17 +17,18 @@ fgs_grain,wire_length_um,373037
 fgs_top,bench_block_latency_cycles,28
 fgs_top,bench_build_cycles,18894
 fgs_top,bench_cycles,81059
+fgs_top,bench_eight_builds_cycles,150770
 fgs_top,bench_pipe_msps,10800.6
-fgs_top,cell_area_um2,3021.25
+fgs_top,cell_area_um2,2958.05
 fgs_top,core_area_um2,231470
 fgs_top,die_area_um2,235902
 fgs_top,excepted_endpoints,527
 fgs_top,exceptions,24
-fgs_top,hold_slack_ns,0.010961
+fgs_top,hold_slack_ns,0.009512
 fgs_top,max_delays_ns,7.2221
 fgs_top,period_ns,0.7407
-fgs_top,power_mw,426.805
-fgs_top,setup_slack_ns,-0.022751
+fgs_top,power_mw,426.791
+fgs_top,setup_slack_ns,0.008335
 fgs_top,synth_cells,9775
 fgs_top,timed_endpoints,25238
-fgs_top,wire_length_um,476785
+fgs_top,wire_length_um,476111

@@ -102,25 +102,27 @@ scan_clk2  681 to 786         805 to 928          ``u_grain2/clk``
 scan_clk3  640 to 737         807 to 928          ``u_grain3/clk``
 =========  =================  ==================  ===============================
 
-The tree stage balances the phases at the clock multiplexers, not at the
-registers (the table gives early figures for the first column's low end
-and the sinks' low end, late ones for the high ends). Below its
-multiplexer each partition's phase reaches the partition's pin and then
-its registers, which the partition's Liberty view
-shows as a hold time of 143 to 147 ps at the data pins. The stage registers
-that feed a partition hang on the core's tree, which reaches them at about
-953 ps. A partition's registers therefore stand about 170 ps after the top
-registers that feed them, and each such path needs that much hold delay::
+The tree stage brings the phases to the clock multiplexers at once, and
+below each partition's multiplexer it aims the partition's pin at the
+core's mean register arrival less the partition's own insertion (265 ps,
+flow settings of the top). The table gives early figures at the low ends
+and late ones at the high ends. The partition's Liberty view shows its
+registers' own clock delay as a hold time of 143 to 147 ps at its data
+pins. The stage registers that feed a
+partition stand early in the core's tree, at about 953 ps against up to
+1,256 ps for the core's latest register, so each partition's registers
+stand about 170 ps after the top registers that feed them, and each such
+path needs that much hold delay::
 
     u_edge0.u_in_stage.row[25] to u_grain0/pix_in_data[25]: launch clock
     953.3 ps, capture clock 984.9 ps at the partition's pin less 17.4 ps of
     pessimism removal, 147.3 ps of library hold time, two hold buffers,
     slack +6.0 ps
 
-Balancing each partition's phase at the registers, about 150 ps earlier at
-its multiplexer than the core's, would remove that need at its cause. It
-changes the tree stage and was not tried in this run, so this part of the
-closure stays open.
+Aiming each partition's pin at its own stage registers' arrival less the
+partition's insertion, or clocking the stage registers later, would remove
+that need at its cause. Either changes the tree stage and was not tried in
+this run, so this part of the closure stays open.
 
 3 Static drop
 =============

@@ -354,8 +354,7 @@ clean sign-off run                 one ``make signoff`` from a clean checkout at
                                    its steps one at a time
 release 1.0                        follows the clean run, with the release bars of the sign-off
                                    command at each level
-hold buffers of the top's tree     4,300 in the tree stage, because the stage registers that feed
-stage                              each partition stand about 170 ps before the partition's
-                                   registers in the clock tree (run 013)
+hold buffers of the top's tree     4,300 in the tree stage, mostly on paths into the partitions in
+stage                              the test modes, whose cause is not yet settled (run 013)
 SRAM views                         every SRAM figure is an estimate (section 10.2)
 =================================  ==================================================================

@@ -1120,10 +1120,9 @@ in capture with ``scan_en`` low throughout, where every register takes its
 functional input. The whole run passes on the RTL in both simulators and
 on the synthesized and routed netlists at sign-off (run 013).
 
-The stage registers that feed each partition stand early in the top's
-clock tree, about 170 ps before the partition's registers, and the top's
-tree stage takes 4,300 hold buffers on those paths (runs/ record of run
-013, section 2.3).
+The top's tree stage takes 4,300 hold buffers, mostly on paths into the
+partitions in the test modes, which need about 170 ps of hold delay each
+(runs/ record of run 013, section 2.3). Their cause is not yet settled.
 
 The two-level IR check takes the top's
 full-load window from 326 cycles of its workload and spreads each

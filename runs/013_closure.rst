@@ -103,26 +103,30 @@ scan_clk3  640 to 737         807 to 928          ``u_grain3/clk``
 =========  =================  ==================  ===============================
 
 The tree stage brings the phases to the clock multiplexers at once, and
-below each partition's multiplexer it aims the partition's pin at the
-core's mean register arrival less the partition's own insertion (265 ps,
-flow settings of the top). The table gives early figures at the low ends
-and late ones at the high ends. The partition's Liberty view shows its
-registers' own clock delay as a hold time of 143 to 147 ps at its data
-pins. The stage registers that feed a
-partition stand early in the core's tree, at about 953 ps against up to
-1,256 ps for the core's latest register, so each partition's registers
-stand about 170 ps after the top registers that feed them, and each such
-path needs that much hold delay::
+below each partition's multiplexer it aims the partition's pin, in the
+functional mode, at the core's mean register arrival less the partition's
+own insertion (265 ps, flow settings of the top). The table gives early
+figures at the low ends and late ones at the high ends. The partition's
+Liberty view shows its registers' own clock delay as a hold time of 143 to
+147 ps at its data pins. In capture the worst path into each partition
+needs about 170 ps of hold delay::
 
     u_edge0.u_in_stage.row[25] to u_grain0/pix_in_data[25]: launch clock
     953.3 ps, capture clock 984.9 ps at the partition's pin less 17.4 ps of
     pessimism removal, 147.3 ps of library hold time, two hold buffers,
     slack +6.0 ps
 
-Aiming each partition's pin at its own stage registers' arrival less the
-partition's insertion, or clocking the stage registers later, would remove
-that need at its cause. Either changes the tree stage and was not tried in
-this run, so this part of the closure stays open.
+The launch and capture clocks part at the phase's root buffer, about
+500 ps from the clock pin, and the 5% derates on the two unshared branches
+alone cost about 50 ps. A trial on a copy of the placed top aimed each
+partition's pin at the mean arrival of the 287 top registers that drive
+its inputs instead of the core's mean. At the tree stage those registers
+arrive at 706 to 716 ps, the core's mean being 706 ps, so the targets
+hardly moved, and the stage still took 4,225 hold buffers (setup -51.9 ps
+after repair, against -17.8 ps). The trial was not kept. The hold need
+therefore does not come from where the feeding registers stand in the
+core's tree, and it was not traced further in this run, so this part of
+the closure stays open.
 
 3 Static drop
 =============

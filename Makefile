@@ -344,15 +344,20 @@ early-top: $(BUILD)/fgs_top/synth.v
 
 early: early-grain early-top
 
+# RELEASE=1 applies the release bars as well (nothing may be open).
+SIGNOFF_BARS := --record $(if $(RELEASE),--release)
+
 signoff-grain:
-	$(call signoff_run,--record signoff/fgs_grain.toml)
+	$(call signoff_run,$(SIGNOFF_BARS) signoff/fgs_grain.toml)
 
 signoff-top: power-sources-check
-	$(call signoff_run,--record signoff/fgs_top.toml)
+	$(call signoff_run,$(SIGNOFF_BARS) signoff/fgs_top.toml)
 
 # Every level from its RTL to GDS, the whole sign-off of each (the top's
 # levels check needs the partition's run first), then the project's own
 # checks. Every step runs, and any that fails fails the target.
+# 'make signoff RELEASE=1' is the release run: the same steps, with the
+# sign-off runs under the release bars.
 SIGNOFF_STEPS := flow-route-fgs_grain signoff-grain flow-route-fgs_top signoff-top \
                  check-scan check-xreset spef flat-timing check-targets check-ir-total handoff
 

@@ -344,8 +344,10 @@ early-top: $(BUILD)/fgs_top/synth.v
 
 early: early-grain early-top
 
-# RELEASE=1 applies the release bars as well (nothing may be open).
-SIGNOFF_BARS := --record $(if $(RELEASE),--release)
+# A sign-off run records its figures in runs/signoff.csv. RELEASE=1 runs it
+# under the release bars instead: nothing may be open, and the figures are
+# compared with the record, so a release run can't write it.
+SIGNOFF_BARS := $(if $(RELEASE),--release,--record)
 
 signoff-grain:
 	$(call signoff_run,$(SIGNOFF_BARS) signoff/fgs_grain.toml)
@@ -356,8 +358,7 @@ signoff-top: power-sources-check
 # Every level from its RTL to GDS, the whole sign-off of each (the top's
 # levels check needs the partition's run first), then the project's own
 # checks. Every step runs, and any that fails fails the target.
-# 'make signoff RELEASE=1' is the release run: the same steps, with the
-# sign-off runs under the release bars.
+# After it, 'make signoff-grain signoff-top RELEASE=1' is the release run.
 SIGNOFF_STEPS := flow-route-fgs_grain signoff-grain flow-route-fgs_top signoff-top \
                  check-scan check-xreset spef flat-timing check-targets check-ir-total handoff
 

@@ -111,6 +111,8 @@ help:
 	@echo "make check-targets  routed levels against the targets sign-off does not measure"
 	@echo "make check-ir-total static IR drop of both levels together, both load cases"
 	@echo "make ir-layers      the top's drop with each layer from the bumps down taken as ideal"
+	@echo "make clock-arrivals the test phases' latencies on the routed top"
+	@echo "make hold-classes   the top's hold needs by class before the tree and global-route repairs"
 	@echo "make bench-signoff  sign-off's design, bench and mutant checks"
 	@echo "make early          constraints of each level, on its latest layout or netlist"
 	@echo "make equiv          each level's last netlist against its RTL"
@@ -118,6 +120,7 @@ help:
 	@echo "make lock           configurations and locked limits"
 	@echo "make ci             all that CI runs, in order"
 	@echo "make signoff        every level to GDS, its whole sign-off and the own checks"
+	@echo "make signoff-grain signoff-top RELEASE=1   the release run, after make signoff"
 	@echo "make handoff        hand-off views of both levels in build/handoff"
 
 # ---------------------------------------------------------------------------

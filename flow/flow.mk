@@ -130,6 +130,30 @@ clock-arrivals:
 	    echo "clock arrivals: $(FLOW_BUILD)/fgs_top/clock_arrivals_$$mode.txt"; \
 	done
 
+# The top's hold needs by class before the tree stage's and the global-route
+# stage's repairs, and where each stage's hold buffers stand
+.PHONY: hold-classes
+hold-classes:
+	@for stage in 7_cts_tree 7_cts 8_grt; do \
+	    [ -f $(FLOW_BUILD)/fgs_top/$$stage.odb ] || { echo "hold classes: FAIL (no $$stage.odb of the top)"; exit 1; }; \
+	done
+	@for stage in tree grt; do \
+	    LEVEL=fgs_top FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(FLOW_SDC_DIR)/fgs_top_func.sdc HOLD_STAGE=$$stage \
+	        HOLD_REPORT=$(FLOW_BUILD)/fgs_top/hold_classes_$$stage.txt \
+	        $(call pnr_run,flow/scripts/hold_classes.tcl,$(FLOW_BUILD)/fgs_top/hold_classes_$$stage.log) \
+	        || { tail -n 20 $(FLOW_BUILD)/fgs_top/hold_classes_$$stage.log; exit 1; }; \
+	    echo "hold classes: $(FLOW_BUILD)/fgs_top/hold_classes_$$stage.txt"; \
+	done
+	@before=; for stage in 7_cts 8_grt; do \
+	    HOLD_INPUT=$(FLOW_BUILD)/fgs_top/$$stage.odb HOLD_BEFORE=$$before \
+	        HOLD_NAMES=$(FLOW_BUILD)/fgs_top/hold_names_$$stage.txt \
+	        HOLD_REPORT=$(FLOW_BUILD)/fgs_top/hold_buffers_$$stage.txt \
+	        $(call pnr_run,flow/scripts/hold_buffers.tcl,$(FLOW_BUILD)/fgs_top/hold_buffers_$$stage.log) \
+	        || { tail -n 20 $(FLOW_BUILD)/fgs_top/hold_buffers_$$stage.log; exit 1; }; \
+	    echo "hold buffers: $(FLOW_BUILD)/fgs_top/hold_buffers_$$stage.txt"; \
+	    before=$(FLOW_BUILD)/fgs_top/hold_names_$$stage.txt; \
+	done
+
 .PHONY: flow-place flow-views flow-pictures flow-check doc-picture
 doc-picture: doc/images/fgs_top_final.png doc/images/fgs_grain_final.png
 

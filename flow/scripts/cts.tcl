@@ -461,6 +461,9 @@ report_clock_skew -digits 1 > $build_dir/7_cts_skew.txt
 set tree_counts [cell_counts]
 stage_report 7_cts "tree built"
 
+# The tree before its repair, for the hold classes (make hold-classes)
+write_db $build_dir/7_cts_tree.odb
+
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------

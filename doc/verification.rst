@@ -1120,9 +1120,18 @@ in capture with ``scan_en`` low throughout, where every register takes its
 functional input. The whole run passes on the RTL in both simulators and
 on the synthesized and routed netlists at sign-off (run 013).
 
-The top's tree stage takes 4,300 hold buffers, mostly on paths into the
-partitions in the test modes, which need about 170 ps of hold delay each
-(runs/ record of run 013, section 2.3). Their cause is not yet settled.
+The top's tree stage takes 4,301 hold buffers and its global-route stage
+2,919 more. ``make hold-classes`` places them (runs/ record of run 014,
+section 3): 39% on the partitions' outputs into the top's registers, 23%
+on the partitions' chain ports, 14% around the register port in test, and
+almost none on the top's other paths into the partitions, so the earlier
+reading (paths into the partitions) was wrong. Most of the need comes from
+the 5% derates on the two levels' own clock trees below their branch
+point, from the chain inputs of phases 1 to 3 counting from their clock
+multiplexer, and from the global-route stage's setup repair, which
+speeds short paths. Two attempts did not remove it at its cause; counting
+the chain budgets from the partition's registers saves 541 cells but was
+not carried through sign-off. The item stays open.
 
 The two-level IR check takes the top's
 full-load window from 326 cycles of its workload and spreads each

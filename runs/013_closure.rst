@@ -128,6 +128,11 @@ therefore does not come from where the feeding registers stand in the
 core's tree, and it was not traced further in this run, so this part of
 the closure stays open.
 
+Correction, from run 014 (its record, section 3): counted by the paths
+that they serve, the tree stage's buffers stand mostly on the partitions'
+outputs into the top's registers and on the partitions' chain ports, not
+on the top's paths into the partitions, which need almost none.
+
 3 Static drop
 =============
 

@@ -49,9 +49,13 @@ Run    Level       Stage        WNS (ps)   TNS (ps)  Hold      Overflow    DRC  
 013    fgs_top     global rt.   +14.2      0         +5.7      0           n/a       n/a           21,205
 013    fgs_top     route        -12.0      -23       -46.4     0           0         n/a           21,205
 013    fgs_top     ECO          +10.2      0         +6.8      0           0         n/a           22,083
+014    fgs_grain   route        +0.9       0         +7.8      0           0         n/a           53,892
+014    fgs_top     ECO          +10.2      0         +6.8      0           0         n/a           22,083
 =====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
 
 Hold is the worst over modes and corners. Areas of placed runs are
 standard cells only; the SRAMs add 14,044.8 um2
 to a partition and 2,064 um2 to the top. Each run has a record of its own
-beside this table.
+beside this table. Run 014 is the clean run of release 1.0, whose layouts
+equal those of run 013; the attempts on copies of the top that its record
+describes are not listed here.

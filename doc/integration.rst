@@ -16,10 +16,12 @@ the shared tables, the pixel slices, the test clock divider and the reset
 synchronizers. The function, ports and registers are given in the
 specification and the interface specification.
 
-Both levels pass their whole sign-off on the layouts of run 013, but the
-single sign-off run from a clean checkout that declares the block signed
-off has not been made. Every figure below names the run that gave it (run
-records in runs/), and the open items are listed in section 11.
+This is release 1.0, commit c386c4a. One sign-off run from a clean
+checkout of that commit (run 014) built both levels to GDS and passed the
+whole sign-off of each level and every project check; its layouts are
+equal byte for byte to those of run 013. Every figure below names the run
+that gave it (run records in runs/), and the open items are listed in
+section 11.
 
 2 Outline
 =========
@@ -300,25 +302,28 @@ layout must supply them.
 10.1 Results
 ------------
 
-The results of the sign-off runs of run 013 are listed below.
+The results of the sign-off runs of run 014 (release 1.0, commit c386c4a)
+are listed below. Its layouts are those of run 013, so figures that name
+run 013 are those of the released layouts.
 
 ================================  ==================  ===================  ================================
 Figure                            fgs_grain           fgs_top              Source
 ================================  ==================  ===================  ================================
-setup slack, func, SS             +3.0 ps             +8.3 ps              sign-off, run 013
-hold slack, worst mode and        +3.9 ps             +9.5 ps              sign-off, run 013
+setup slack, func, SS             +3.0 ps             +8.3 ps              sign-off, run 014
+hold slack, worst mode and        +3.9 ps             +9.5 ps              sign-off, run 014
 corner
-setup and hold, shift and         met                 met                  sign-off, run 013
+setup and hold, shift and         met                 met                  sign-off, run 014
 capture, SS and FF
-static IR drop, VDD / VSS         0.35% / 0.37%       1.87% / 1.82%        sign-off, run 013
-power at sign-off's workload      101.5 mW            427 mW, partitions   sign-off, run 013
+static IR drop, VDD / VSS         0.35% / 0.37%       1.87% / 1.82%        sign-off, run 014
+power at sign-off's workload      101.5 mW            427 mW, partitions   sign-off, run 014
                                                       included
-sustained rate per pipe           n/a                 10,800.6 Msamples/s  sign-off goals, run 013
-block latency                     n/a                 28 cycles            sign-off goals, run 013
+sustained rate per pipe           n/a                 10,800.6 Msamples/s  sign-off goals, run 014
+block latency                     n/a                 28 cycles            sign-off goals, run 014
 placed cells                      53,892              22,083               run 013
 scan flops                        11,860              3,333                run 013
 router violations                 0                   0                    run 013
-sign-off verdict                  SIGNOFF PASS        SIGNOFF PASS         sign-off, run 013
+sign-off verdict                  SIGNOFF PASS        SIGNOFF PASS         sign-off, run 014
+release bars                      SIGNOFF PASS        SIGNOFF PASS         sign-off, run 014
 ================================  ==================  ===================  ================================
 
 10.2 Estimates
@@ -344,17 +349,20 @@ SRAM layout in the GDS                     empty cells
 =============
 
 The open-items list (signoff/pending) is empty since run 013. The items
-listed below remain open.
+listed below remain open at release 1.0.
 
 =================================  ==================================================================
 Item                               State
 =================================  ==================================================================
-clean sign-off run                 one ``make signoff`` from a clean checkout at one commit, which
-                                   declares the block signed off, has not been made; run 013 ran
-                                   its steps one at a time
-release 1.0                        follows the clean run, with the release bars of the sign-off
-                                   command at each level
-hold buffers of the top's tree     4,300 in the tree stage, mostly on paths into the partitions in
-stage                              the test modes, whose cause is not yet settled (run 013)
+hold buffers of the top            4,301 in the tree stage and 2,919 in the global-route stage,
+                                   mostly on the partitions' outputs into the top's registers, on
+                                   the partitions' chain ports and around the register port in test
+                                   (run 014, section 3); not removed at their cause
+chain budgets of phases 1 to 3     counted from the phase's clock multiplexer (section 8); counting
+                                   them from the partition's registers would save 541 cells at the
+                                   top, a change not carried through sign-off (run 014)
+two-level IR check                 reads the partition at 0.54% / 0.56% in its own full-load window,
+                                   above the 0.45% share that sign-off judges (0.35% / 0.37%); the
+                                   difference is not traced
 SRAM views                         every SRAM figure is an estimate (section 10.2)
 =================================  ==================================================================

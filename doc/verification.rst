@@ -811,19 +811,23 @@ one that named a passing group failed the run.
 ===============================
 
 ``make check-ir-total`` computes the static IR drop of each level at both
-loads of the specification (section 6), scales the heavier load by 1.25 and
-adds the drops of the two levels on each rail. The sign-off judges each
-level alone at one load, with every SRAM at its accessed figure. This check
-takes its loads from the workload runs instead. It reads the partition's
-final database and the top's newest database from placement on, and
-takes about three minutes on four threads. The analyses are run in the
-router by ``tests/checks/ir_total.tcl``, and the verdict is written to
-``build/checks/ir_total/summary.txt``.
+loads of the specification (section 6), adds the drops of the two levels
+along one supply path, and judges the heavier load times 1.25 on each rail.
+A path runs from the bumps through the top's grid to a partition's M6 pin
+and on through the partition's grid to a cell, so its drop is the top's
+drop at that pin plus the partition's drop from its pins to the cell. The
+top's own cells have a path through the top's grid alone. The check reads
+the partition's final database and the top's newest database from
+placement on, and takes about six minutes on four threads. The analyses
+are run in the router by ``tests/checks/ir_total.tcl``, and the verdict is
+written to ``build/checks/ir_total/summary.txt``.
 
 9.1 Loads
 ---------
 
-The full load comes from the workload run of each level
+Both levels are taken at the same load. The full load of the
+specification has every pipe blending while every generator rebuilds
+another bank. It comes from the workload run of each level
 (``+test=full +case=grain`` for the partition and ``+test=workload`` for
 the top), simulated on the netlist that is written from the level's
 database. At the top the partitions are simulated from their RTL. A
@@ -853,13 +857,11 @@ shift  the same at a rate of 0.5 x 0.7407 / 10 = 0.037, because an enable
 
 All other cells take their power from the typical Liberty views at 0.70 V,
 with the extracted wires of the routed partition or the placement estimate
-of the top. Each partition at the top draws the partition's own total for
-the same load, and the solver spreads that current over the nodes of its
-M6 supply pins. The current of a partition is thus taken as uniform over
-its straps, and the four pipes as equally loaded.
+of the top. The four partitions at the top draw the partition's own load
+of the same case, so the four pipes are taken as equally loaded.
 
-9.2 Grid resistance and feed points
------------------------------------
+9.2 Grid, feed points and partition current
+-------------------------------------------
 
 The resistances are set on the database before each analysis, as listed
 below. They are the platform's extraction values at each layer's minimum
@@ -886,94 +888,182 @@ power-sources-check``) after the top's layout. The comparison was seen to
 fail on a copy of the configuration with its first VDD point moved by
 5 um.
 
+The partition analysis writes a load map: the power and box of every
+instance and the boxes of the M6 supply pins. ``ir_total.py probe-loads``
+puts a probe on each pin every 1.344 um (a quarter of the top's M7 pitch)
+and gives each probe the power of the cells nearest it. An SRAM draws
+evenly through the probes over its box. At the top each partition draws
+nothing itself, and a copy of every probe is placed on each partition's
+pins as a block of one M6 square. The probes therefore draw the
+partition's current where its cells draw it, and their voltages give the
+top's drop along the partitions' pins. The check fails where the probes
+of a rail do not carry the partition's whole power or a partition has no
+probe.
+
 9.3 Verdict
 -----------
 
-For each rail and load the check adds the partition's worst drop, from its
-pins inward, to the top's worst drop anywhere on the die. The top's worst
-node bounds its drop at the partitions' pins and also covers the top's own
-cells. The load with the larger sum is the heavier one, and its sum times
-1.25 must not exceed 3% of the supply. The budgets of 0.45% and 1.95% are
-printed beside each level's figures but are not judged here.
+For each rail and load the check takes the larger of two figures. The
+first is the largest sum, over every node of the partition and every
+partition at the top, of the node's drop from the pins and the top's drop
+at the probe nearest the node. The second is the worst drop of the top's
+own cells. The load with the larger figure is the heavier one, and that
+figure times 1.25 must not exceed 3% of the supply. The budgets of 0.45%
+and 1.95% are printed beside each level's figures but are not judged here.
 
 A rail over the limit fails unless ``signoff/pending`` lists
 ``ir_total_VDD`` or ``ir_total_VSS``, and a listed rail that passes fails
 too. The check also fails on a missing input, a workload run that does not
 pass, an analysis that stops and a figure that its log does not hold.
 
-9.4 Results
+9.4 Difference to sign-off
+--------------------------
+
+On the release 1.0 layouts the sign-off and the first form of this check
+disagreed at both levels. The first form added the partition's worst node
+to the top's worst node anywhere on the die, with each partition's
+current spread evenly over its pins. Both tools feed the partition at its
+M6 pins and the top at the same 1.6 um squares on M9, with the
+resistances of section 9.2, so the difference lies in the load, in how a
+partition's current enters the top's grid and in the solver. The figures
+of the 1.0 layouts are listed below, drops in percent of 0.70 V.
+
+=========  ======================  ==========  =======  =======  ================================
+Level      Analysis                Power (mW)  VDD (%)  VSS (%)  Worst VDD node
+=========  ======================  ==========  =======  =======  ================================
+fgs_grain  sign-off                101.5       0.350    0.366    clock buffer at (108.8, 244.9)
+fgs_grain  this check              49.6        0.537    0.556    root clock buffer of the blend
+                                                                 datapath at (64.9, 75.3)
+fgs_top    sign-off                426.8       1.872    1.815    centre of ``u_grain1`` at
+                                                                 (341.9, 178.6)
+fgs_top    first form, worst cell  214.0       0.616    0.629    top cell in the south strip at
+                                                                 (382.9, 32.1)
+fgs_top    this check, at pins     214.0       0.523    0.632    pins of ``u_grain2``
+=========  ======================  ==========  =======  =======  ================================
+
+The sign-off's partition load is its whole workload run of 55,747 cycles,
+in which the pipe accepts a row in 16% of the cycles, and it is not the
+full load of the specification. Its cells draw 23.7 mW there against
+36.8 mW in the 1,442-cycle full-load window. The root buffer of the blend
+datapath's gated clock, where this check finds the worst node, draws
+36.2 uW in the window and 5.9 uW over the whole run. The 4 mW
+macro figure of the sign-off configuration comes on top of the Liberty
+view's 3.77 mW, so each 256x128 SRAM draws 7.77 mW there, and the ten
+together 77.8 mW. The sign-off
+adds its macro figure to the Liberty power instead of replacing it. The
+SRAMs take their current from the M5 straps through their M4 bars and do
+not load the rails where the drop is largest. With every SRAM at 7.77 mW and
+the cells at the full load, the partition's worst drop stays at 0.537% and
+0.556%. The router's solver, given the sign-off's instance powers, reads
+0.410% and 0.453% at the sign-off's worst VDD node, so it reads 17% to
+24% above the sign-off's solver at the same load. The partition's figure
+of this check is the right one, because it is taken at the specification's
+full load and its solver is the more pessimistic of the two.
+
+At the top the sign-off counts each partition at the power of its
+sign-off run, 101.5 mW, twice the full load for the reasons above. Its solver also
+joins a block to the grid only at the node of each pin shape nearest the
+block's centre, so 118 mA of the 148 mA of ``u_grain1`` enters through
+the two M7 straps at x = 339.2 and 344.5 um, and the worst node is the
+partition's centre. No cell draws its current there. In the router, with
+the partitions at 101.5 mW and the top's cells at the shift load, the drop
+at the pins is 0.59% with the current
+spread evenly over the pins and 2.03% with it drawn along the centre line,
+so the sign-off's figure is that of its load and of its model of a block.
+The first form of this check spread the current evenly and took the worst
+top cell, which lies in the south strip on no partition's path. The
+partition's current is far from even. Over tiles of 50 um its density is
+0.29 to 2.7 times the mean, and placed where its cells draw it, the
+current raises the top's drop at the pins from 0.290% to 0.523% (VDD) and from 0.298% to
+0.632% (VSS). The top's figure at the pins of this check is therefore the
+right one at the full load, and the sign-off's top figure bounds it from
+above. The locked shares of 0.45% and 1.95% are still judged by the
+sign-off alone.
+
+The sum of the sign-off's top figure and this check's partition figure,
+(1.87 + 0.54) x 1.25 = 3.01%, adds two loads and two places that lie on no
+common path, and is not a figure of the design.
+
+9.5 Results
 -----------
 
-The results on the routed layouts of run 013 are listed below. Drops are
-at the load itself, in percent of 0.70 V.
+The results on the release 1.0 layouts, run 014, are listed below. Drops
+are at the load itself, in percent of 0.70 V. The top's figure is its
+worst probe on the partitions' pins.
 
 =========  =====  ==========  ===========  ===========
 Level      Load   Power (mW)  VDD (%)      VSS (%)
 =========  =====  ==========  ===========  ===========
 fgs_grain  full   49.6        0.537        0.556
 fgs_grain  shift  11.5        0.063        0.082
-fgs_top    full   214.0       0.616        0.629
-fgs_top    shift  49.9        0.127        0.107
+fgs_top    full   214.0       0.523        0.632
+fgs_top    shift  49.8        0.083        0.084
 =========  =====  ==========  ===========  ===========
 
-The full load is the heavier one on both rails, and the sums are listed
-below.
+The top's own cells drop 0.611% (VDD) and 0.619% (VSS) at the full load,
+at a clock buffer and a register of the south strip. The full load is the
+heavier one on both rails, and the worst paths are listed below.
 
-====  =========  ========  =======  ==============  =======  =======
-Rail  fgs_grain  fgs_top   Sum      Sum x 1.25      Limit    Verdict
-====  =========  ========  =======  ==============  =======  =======
-VDD   0.537      0.616     1.153    1.441           3.0      pass
-VSS   0.556      0.629     1.184    1.480           3.0      pass
-====  =========  ========  =======  ==============  =======  =======
+====  ========  ==========  ===========  ==========  ============  =====  =======
+Rail  Top (%)   Partition   Path (%)     Path x      Worst node    Limit  Verdict
+                (%)                      1.25 (%)                  (%)
+====  ========  ==========  ===========  ==========  ============  =====  =======
+VDD   0.384     0.537       0.921        1.151       ``u_grain2``  3.0    pass
+                                                     at (64.9,
+                                                     75.3)
+VSS   0.578     0.403       0.981        1.226       ``u_grain3``  3.0    pass
+                                                     at (107.6,
+                                                     231.1)
+====  ========  ==========  ===========  ==========  ============  =====  =======
 
-The partition's figure here is above its 0.45% share, while sign-off reads
-0.35% (VDD) and 0.37% (VSS) for the same layout at twice the power. The
-loads differ: sign-off counts every SRAM as accessed in every cycle and
-takes the activity of its whole workload run, and this check takes the
-SRAMs' access rates and the activity of the busiest window. Which
-difference raises the drop here was not traced. The shares are judged by
-sign-off alone, and this check judges the sum.
-
-On the layouts of run 009, the partition's full-load window was 1,442
-cycles and the top's 326 cycles, the longest of the top run's full-load
-cycles. In the partition's window
-the eight pattern banks take 1.44 accesses a cycle together, the
-generator's writes included, the transpose buffers 0.54 and 0.48, and at
-the top the Gaussian table 0.025 and the parameter table none. The
-partition's worst node is a clock buffer at (64.9, 75.3) um, and the
-top's a clock buffer of the south strip at (627.2, 39.2) um, so the top's
-share at the partitions' pins is smaller than the figure added here.
-
-On the partition of run 005, before the row-end straps, the same check gave
-1.147% (VDD) and 1.139% (VSS) for the partition, as the sign-off found.
+Release 1.0 meets the 3% limit at 1.25 times the full load with 1.23% on
+its heavier rail. The worst VDD path ends at the partition's worst node,
+where the top adds 0.384%. The worst VSS path ends at a clock buffer of
+``u_grain3``, where the top adds 0.578% and the partition 0.403%. The
+partition's figure at the full load, 0.537% (VDD) and 0.556% (VSS), leaves
+1.863% and 1.844% of the 2.40% for the top's grid.
 
 The check was seen to fail on a copy of ``power_sources.toml`` that keeps
-three feed points of each rail. The top's drop then rose to 91.6% (VDD)
-and 73.3% (VSS) and both rails failed. It also failed on a partition
-folder without a final database, on an analysis log without its worst
-drop, and on an open-items list that names both rails while they pass.
+the feed points west of x = 343.44 um alone (600 of VDD and 552 of VSS).
+The summary then ended as below::
 
-9.5 Limits of the check
+    rail heavier  top (%) grain (%)  path (%) x1.25 (%) limit (%)  verdict
+    ----------------------------------------------------------------------
+    VDD  full      17.511     0.378    17.888    22.361      3.00  FAIL
+    VSS  full      17.850     0.403    18.253    22.817      3.00  FAIL
+
+    ir total: FAIL
+
+It also failed, in its first form, on a copy of ``power_sources.toml``
+that keeps three feed points of each rail, on a partition folder without
+a final database, on an analysis log without its worst drop, and on an
+open-items list that names both rails while they pass.
+
+9.6 Limits of the check
 -----------------------
 
-The drops of the two levels are added at their worst nodes, which lie
-apart, so the sum bounds the drop of any one cell from above. The
-partitions' current is spread evenly over their supply pins, whereas the
-partition's own analysis shows it gathered at the clock buffers and the
-transpose buffers. Nets that stay unknown through the whole window in the
-four-state simulation are counted as not switching. Only the typical corner is
-analysed, and neither dynamic drop nor current density is judged.
+A partition node is paired with the probe nearest it, which stands for
+the pin where its current enters. The sum is therefore a close figure for
+each cell, but the top's drop between two probes is not interpolated.
+The partition's load map has no wire current of its own, so the power of
+a cell enters at its nearest probe, and an SRAM's evenly over its box.
+The four partitions carry the same load map. Nets that stay unknown
+through the whole window in the four-state simulation are counted as not
+switching. Only the typical corner is analysed, and neither dynamic drop
+nor current density is judged.
 
-9.6 Drop by layer
+9.7 Drop by layer
 -----------------
 
 ``make ir-layers`` repeats the top's shift-case analysis once for each of
 M9, V8, M8, V7, M7 and V6 with that layer at 1e-4 ohm a square or a cut,
 and prints the worst drop of each rail beside the drop with every layer as
-drawn. It reads the inputs that ``check-ir-total`` leaves and fails
-without them (seen on an empty folder). It judges nothing. On run 013 the
-M9, M8 and M7 straps took 27%, 31% and 22% of the top's VDD drop, and the
-vias between them 5% (runs/ record of run 013, section 3.2).
+drawn. The partitions' shift current is placed on their pins as in
+section 9.2. It reads the inputs that ``check-ir-total`` leaves and fails
+without them (seen on an empty folder). It judges nothing. On run 013,
+with the partitions' current spread evenly, the M9, M8 and M7 straps took
+27%, 31% and 22% of the top's VDD drop, and the vias between them 5%
+(runs/ record of run 013, section 3.2).
 
 10 Known weaknesses
 ===================

@@ -96,20 +96,22 @@ check-ir-total: $(CHECK_MODELS)/done
 	@$(PYTHON) $(IR_SRC)/ir_total.py srams --window $(IR_DIR)/top_window.txt --vcd $(IR_DIR)/top.vcd \
 	    --log $(IR_DIR)/top_dump.log --out $(IR_DIR)/top_srams.txt
 
-	@# partition at both loads, then the top with the partitions' power
+	@# partition at both loads, then the top with each partition's current on its pins
 	@echo "ir total: drop analyses"
 	@$(call ir_layout,fgs_grain,full,$(IR_GRAIN_ODB),$(IR_DIR)/grain_full.log, \
 	    IR_VCD=$(IR_DIR)/grain.vcd IR_VCD_SCOPE=fgs_grain_tb/dut IR_SRAM_RATES=$(IR_DIR)/grain_srams.txt)
 	@$(call ir_layout,fgs_grain,shift,$(IR_GRAIN_ODB),$(IR_DIR)/grain_shift.log,)
-	@$(PYTHON) $(IR_SRC)/ir_total.py partition-power --log $(IR_DIR)/grain_full.log $(IR_DIR)/grain_shift.log \
-	    --out $(IR_DIR)/grain_power.txt
+	@for case in full shift; do \
+	    $(PYTHON) $(IR_SRC)/ir_total.py probe-loads --loads $(IR_DIR)/fgs_grain_$${case}_loads.txt \
+	        --out $(IR_DIR)/grain_$${case}_probes.txt || exit 1; \
+	done
 	@$(PYTHON) $(IR_SRC)/ir_total.py sources --toml $(IR_DIR)/power_sources.toml --size $(IR_BUMP_SIZE) \
 	    --volts $(IR_SUPPLY) --out-prefix $(IR_DIR)/
 	@$(call ir_layout,fgs_top,full,$(IR_DIR)/top.odb,$(IR_DIR)/top_full.log, \
 	    $(IR_GRAIN_VIEWS) IR_VCD=$(IR_DIR)/top.vcd IR_VCD_SCOPE=fgs_top_tb/dut IR_SRAM_RATES=$(IR_DIR)/top_srams.txt \
-	    IR_PARTITION_POWER=$(IR_DIR)/grain_power.txt IR_VSRC_PREFIX=$(IR_DIR)/)
+	    IR_PARTITION_LOADS=$(IR_DIR)/grain_full_probes.txt IR_VSRC_PREFIX=$(IR_DIR)/)
 	@$(call ir_layout,fgs_top,shift,$(IR_DIR)/top.odb,$(IR_DIR)/top_shift.log, \
-	    $(IR_GRAIN_VIEWS) IR_PARTITION_POWER=$(IR_DIR)/grain_power.txt IR_VSRC_PREFIX=$(IR_DIR)/)
+	    $(IR_GRAIN_VIEWS) IR_PARTITION_LOADS=$(IR_DIR)/grain_shift_probes.txt IR_VSRC_PREFIX=$(IR_DIR)/)
 	@rm -f $(IR_DIR)/grain.vcd $(IR_DIR)/top.vcd
 
 	@$(PYTHON) $(IR_SRC)/ir_total.py summary \
@@ -117,7 +119,7 @@ check-ir-total: $(CHECK_MODELS)/done
 	    --top-full $(IR_DIR)/top_full.log --top-shift $(IR_DIR)/top_shift.log \
 	    --grain-window $(IR_DIR)/grain_window.txt --top-window $(IR_DIR)/top_window.txt \
 	    --grain-odb $(IR_GRAIN_ODB) --top-odb $(IR_TOP_ODB) --top-stage $(basename $(notdir $(IR_TOP_ODB))) \
-	    --pending $(IR_PENDING) --out $(IR_DIR)/summary.txt
+	    --voltages $(IR_DIR) --pending $(IR_PENDING) --out $(IR_DIR)/summary.txt
 
 # ---------------------------------------------------------------------------
 # Drop by layer
@@ -130,14 +132,15 @@ IR_LAYER_SETS := none M9 V8 M8 V7 M7 V6
 
 .PHONY: ir-layers
 ir-layers:
-	@for input in $(IR_DIR)/top.odb $(IR_DIR)/grain_power.txt $(IR_DIR)/VDD.vsrc $(IR_DIR)/VSS.vsrc; do \
+	@for input in $(IR_DIR)/top.odb $(IR_DIR)/grain_shift_probes.txt $(IR_DIR)/VDD.vsrc $(IR_DIR)/VSS.vsrc; do \
 	    [ -f $$input ] || { echo "ir layers: FAIL (no $$input, run check-ir-total first)"; exit 1; }; \
 	done
 	@mkdir -p $(IR_DIR)/layers
 	@for layers in $(IR_LAYER_SETS); do \
 	    ideal=$$( [ $$layers = none ] || echo $$layers ); \
 	    $(call ir_layout,fgs_top,shift,$(IR_DIR)/top.odb,$(IR_DIR)/layers/top_shift_$$layers.log, \
-	        $(IR_GRAIN_VIEWS) IR_PARTITION_POWER=$(IR_DIR)/grain_power.txt IR_VSRC_PREFIX=$(IR_DIR)/ IR_IDEAL_LAYERS="$$ideal"); \
+	        $(IR_GRAIN_VIEWS) IR_PARTITION_LOADS=$(IR_DIR)/grain_shift_probes.txt IR_VSRC_PREFIX=$(IR_DIR)/ \
+	        IR_IDEAL_LAYERS="$$ideal"); \
 	    printf '%-5s ' $$layers; \
 	    awk '/^IR_TOTAL_ANALYSIS [a-z]+ [A-Z]+$$/ { rail = $$3 } /^Worstcase IR drop/ { sub(/.*:[ \t]*/, ""); printf "%s %s  ", rail, $$0 } \
 	         END { print "" }' $(IR_DIR)/layers/top_shift_$$layers.log; \

@@ -4,6 +4,8 @@
 # ===========================================================================
 
 import argparse
+import bisect
+import csv
 import re
 import sys
 import tomllib
@@ -271,11 +273,63 @@ def read_analysis(log_path, level, case):
     return results
 
 
-def command_partition_power(args):
+# ---------------------------------------------------------------------------
+# Partition current on its pins
+# ---------------------------------------------------------------------------
+
+def nearest(values, value):
+    index = bisect.bisect_left(values, value)
+    if index == len(values) or (index > 0 and value - values[index - 1] < values[index] - value):
+        index -= 1
+    return index
+
+
+def command_probe_loads(args):
+    """Probes along the partition's M6 pins, each with the current of the loads nearest it."""
+    units = None
+    pins = {rail: [] for rail in RAILS}
+    loads = []
+    for line in read_text(args.loads).splitlines():
+        words = line.split()
+        if words[0] == "units":
+            units = int(words[1])
+        elif words[0] == "pin":
+            pins[words[1]].append(tuple(int(word) for word in words[2:6]))
+        elif words[0] == "load":
+            loads.append((*(int(word) for word in words[1:5]), float(words[5])))
+    if units is None or not loads or not all(pins.values()):
+        fail(f"no units, loads or pins of both rails in {args.loads}")
+    # A quarter of the top's M7 pitch catches the voltage between its vias.
+    pitch = round(args.pitch * units)
+
+    out = [f"units {units}", f"size {args.size}"]
+    for rail in RAILS:
+        # one row of probes along each pin, a pitch apart
+        rows = {}
+        for x_min, y_min, x_max, y_max in pins[rail]:
+            rows[(y_min + y_max) // 2] = list(range(x_min + pitch // 2, x_max, pitch))
+        heights = sorted(rows)
+        watts = {(x, y): 0.0 for y in heights for x in rows[y]}
+
+        def nearest_probe(x, y):
+            row = heights[nearest(heights, y)]
+            return rows[row][nearest(rows[row], x)], row
+
+        # A load that covers probes (an SRAM) draws evenly through them.
+        for x_min, y_min, x_max, y_max, power in loads:
+            covered = [(x, y) for y in heights[bisect.bisect_left(heights, y_min):bisect.bisect_right(heights, y_max)]
+                       for x in rows[y] if x_min <= x <= x_max]
+            if not covered:
+                covered = [nearest_probe((x_min + x_max) // 2, (y_min + y_max) // 2)]
+            for probe in covered:
+                watts[probe] += power / len(covered)
+
+        total = sum(load[4] for load in loads)
+        if abs(sum(watts.values()) - total) > 1e-6 * total:
+            fail(f"the {rail} probes carry {sum(watts.values())} W of {total} W in {args.loads}")
+        out += [f"probe {rail} {x} {y} {power:.6e}" for (x, y), power in sorted(watts.items())]
     with open(args.out, "w") as handle:
-        for case, log in zip(CASES, args.log):
-            results = read_analysis(log, "fgs_grain", case)
-            handle.write(f"{case} {results['VDD']['Total power']:.6g}\n")
+        handle.write("\n".join(out) + "\n")
 
 
 def read_pending(path):
@@ -284,6 +338,66 @@ def read_pending(path):
         if line.strip() and not line.startswith("#"):
             keys.add(line.split()[0])
     return keys
+
+
+# ---------------------------------------------------------------------------
+# Drop along the supply path
+# ---------------------------------------------------------------------------
+
+def read_voltages(path):
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    with handle:
+        rows = csv.reader(handle)
+        if next(rows, None) is None:
+            fail(f"{path} is empty")
+        for row in rows:
+            yield row[0], float(row[3]), float(row[4]), float(row[5])
+
+
+def path_drops(grain_csv, top_csv, rail, volts, units):
+    """Worst drops of one rail: in the partition, at its pins and along one path."""
+    reference = volts if rail == "VDD" else 0.0
+
+    # top: probes on the partitions' pins, the partitions and the top's own cells
+    probes = {}
+    top_cells = (0.0, "", 0.0, 0.0)
+    for name, x, y, volt in read_voltages(top_csv):
+        drop = abs(reference - volt)
+        if name.startswith("irprobe__"):
+            _, instance, probe_rail, local_x, local_y = name.split("__")
+            if probe_rail == rail:
+                probes.setdefault(instance, {})[(int(local_y) / units, int(local_x) / units)] = drop
+        elif not name.startswith("u_grain") and drop > top_cells[0]:
+            top_cells = (drop, name, x, y)
+    if sorted(probes) != [f"u_grain{index}" for index in range(4)]:
+        fail(f"no {rail} probes on every partition in {top_csv}")
+    places = set(probes["u_grain0"])
+    if any(set(found) != places for found in probes.values()):
+        fail(f"the partitions carry different {rail} probes in {top_csv}")
+
+    # probe grid in the partition's own coordinates, by pin and place along it
+    rows = sorted({y for y, _ in places})
+    columns = {y: sorted(x for row, x in places if row == y) for y in rows}
+
+    grain = (0.0, "", 0.0, 0.0)
+    pins = {instance: max(drops.values()) for instance, drops in probes.items()}
+    path = (0.0, "", "", 0.0, 0.0, 0.0, 0.0)
+    for name, x, y, volt in read_voltages(grain_csv):
+        drop = abs(reference - volt)
+        if drop > grain[0]:
+            grain = (drop, name, x, y)
+        row = rows[nearest(rows, y)]
+        key = (row, columns[row][nearest(columns[row], x)])
+        for instance, drops in probes.items():
+            total = drop + drops[key]
+            if total > path[0]:
+                path = (total, instance, name, x, y, drops[key], drop)
+    if not grain[1]:
+        fail(f"no instance pin in {grain_csv}")
+    return {"grain": grain, "pins": pins, "path": path, "top_cells": top_cells}
 
 
 def command_summary(args):
@@ -302,9 +416,18 @@ def command_summary(args):
     volts = results[("fgs_grain", "full")]["VDD"]["Supply voltage"]
     if volts <= 0.0:
         fail(f"supply of {volts} V in {args.grain_full}")
+    units = {int(value) for value in re.findall(r"^IR_TOTAL probe units (\d+)$",
+                                                read_text(args.top_full) + read_text(args.top_shift), re.M)}
+    if len(units) != 1:
+        fail(f"no single probe unit in {args.top_full} and {args.top_shift}")
+    units = units.pop()
 
-    def drop_pct(level, case, rail):
-        return 100.0 * results[(level, case)][rail]["Worstcase IR drop"] / volts
+    def pct(volts_drop):
+        return 100.0 * volts_drop / volts
+
+    paths = {(case, rail): path_drops(f"{args.voltages}/fgs_grain_{case}_{rail}.csv",
+                                      f"{args.voltages}/fgs_top_{case}_{rail}.csv", rail, volts, units)
+             for case in CASES for rail in RAILS}
 
     # header and loads
     estimate = args.top_stage != "final"
@@ -330,33 +453,62 @@ def command_summary(args):
     for level in LEVELS:
         for name, rate, power in results[(level, "full")]["srams"]:
             out.append(f"{level:<10} {name:<32} {rate:>7.3f} {power:>11.3f}")
+
     # levels
     out.append("")
-    out.append("Worst static drop of each level at the load itself")
+    out.append("Worst static drop of each level at the load itself. The partition is fed at its")
+    out.append("pins, and the top's figure is at the partitions' pins.")
     out.append("")
-    header = f"{'level':<10} {'case':<6} {'rail':<4} {'power (mW)':>11} {'drop (%)':>9} {'budget (%)':>11}"
+    header = (f"{'level':<10} {'case':<6} {'rail':<4} {'power (mW)':>11} {'drop (%)':>9} {'budget (%)':>11}  "
+              f"worst node")
     out += [header, "-" * len(header)]
     for level in LEVELS:
         for case in CASES:
             for rail in RAILS:
                 power = 1e3 * results[(level, case)][rail]["Total power"]
-                out.append(f"{level:<10} {case:<6} {rail:<4} {power:>11.2f} "
-                           f"{drop_pct(level, case, rail):>9.3f} {BUDGETS[level]:>11.2f}")
+                found = paths[(case, rail)]
+                if level == "fgs_grain":
+                    drop, name, x, y = found["grain"]
+                    where = f"{name} ({x:.1f}, {y:.1f})"
+                else:
+                    instance = max(found["pins"], key=found["pins"].get)
+                    drop, where = found["pins"][instance], f"pins of {instance}"
+                out.append(f"{level:<10} {case:<6} {rail:<4} {power:>11.2f} {pct(drop):>9.3f} "
+                           f"{BUDGETS[level]:>11.2f}  {where}")
+    out.append("")
+    out.append("Worst drop of the top's own cells, which no partition current passes")
+    out.append("")
+    header = f"{'case':<6} {'rail':<4} {'drop (%)':>9}  worst node"
+    out += [header, "-" * len(header)]
+    for case in CASES:
+        for rail in RAILS:
+            drop, name, x, y = paths[(case, rail)]["top_cells"]
+            out.append(f"{case:<6} {rail:<4} {pct(drop):>9.3f}  {name} ({x:.1f}, {y:.1f})")
 
-    # sum and verdict per rail
+    # sum along one path and verdict per rail
     out.append("")
-    out.append(f"Sum of both levels at {args.factor:g} times the heavier case. The top's figure is its")
-    out.append("worst node anywhere, which bounds its drop at the partitions' supply pins.")
+    out.append(f"Drop along one supply path at {args.factor:g} times the heavier case: the top's drop at the")
+    out.append("partition pin nearest a partition node plus that node's drop from the pins, or a")
+    out.append("top cell's drop, whichever is larger.")
     out.append("")
-    header = (f"{'rail':<4} {'heavier':<7} {'grain (%)':>9} {'top (%)':>8} {'sum (%)':>8} "
+    header = (f"{'rail':<4} {'heavier':<7} {'top (%)':>8} {'grain (%)':>9} {'path (%)':>9} "
               f"{'x' + format(args.factor, 'g') + ' (%)':>9} {'limit (%)':>9}  verdict")
     out += [header, "-" * len(header)]
     failures = 0
     misses = 0
+    places = []
     for rail in RAILS:
-        sums = {case: drop_pct("fgs_grain", case, rail) + drop_pct("fgs_top", case, rail) for case in CASES}
-        heavier = max(CASES, key=lambda case: sums[case])
-        scaled = args.factor * sums[heavier]
+        totals = {case: max(paths[(case, rail)]["path"][0], paths[(case, rail)]["top_cells"][0]) for case in CASES}
+        heavier = max(CASES, key=lambda case: totals[case])
+        found = paths[(heavier, rail)]
+        if found["path"][0] >= found["top_cells"][0]:
+            total, instance, name, x, y, top_drop, grain_drop = found["path"]
+            places.append(f"{rail}: {name} of {instance} at ({x:.1f}, {y:.1f}) in the partition")
+        else:
+            total, name, x, y = found["top_cells"]
+            top_drop, grain_drop = total, 0.0
+            places.append(f"{rail}: top cell {name} at ({x:.1f}, {y:.1f})")
+        scaled = args.factor * pct(total)
         key = f"ir_total_{rail}"
         if scaled > args.limit:
             verdict = f"MISS, listed as {key}" if key in listed else "FAIL"
@@ -364,9 +516,10 @@ def command_summary(args):
             verdict = f"FAIL, passes but {key} is listed" if key in listed else "PASS"
         failures += verdict.startswith("FAIL")
         misses += verdict.startswith("MISS")
-        out.append(f"{rail:<4} {heavier:<7} {drop_pct('fgs_grain', heavier, rail):>9.3f} "
-                   f"{drop_pct('fgs_top', heavier, rail):>8.3f} {sums[heavier]:>8.3f} "
+        out.append(f"{rail:<4} {heavier:<7} {pct(top_drop):>8.3f} {pct(grain_drop):>9.3f} {pct(total):>9.3f} "
                    f"{scaled:>9.3f} {args.limit:>9.2f}  {verdict}")
+    out.append("")
+    out += places
     out.append("")
     overall = "FAIL" if failures else "MISS" if misses else "PASS"
     out.append(f"ir total: {overall}" + (" (estimate)" if estimate else ""))
@@ -407,13 +560,15 @@ def main():
     sources.add_argument("--volts", type=float, required=True)
     sources.add_argument("--out-prefix", required=True)
 
-    power = commands.add_parser("partition-power")
-    power.add_argument("--log", nargs=2, required=True, metavar=("FULL", "SHIFT"))
-    power.add_argument("--out", required=True)
+    probes = commands.add_parser("probe-loads")
+    probes.add_argument("--loads", required=True)
+    probes.add_argument("--pitch", type=float, default=1.344)
+    probes.add_argument("--size", type=float, default=0.288)
+    probes.add_argument("--out", required=True)
 
     summary = commands.add_parser("summary")
     for name in ("grain-full", "grain-shift", "top-full", "top-shift", "grain-window", "top-window",
-                 "grain-odb", "top-odb", "top-stage", "pending", "out"):
+                 "grain-odb", "top-odb", "top-stage", "voltages", "pending", "out"):
         summary.add_argument(f"--{name}", required=True)
     summary.add_argument("--factor", type=float, default=1.25)
     summary.add_argument("--limit", type=float, default=3.0)
@@ -421,7 +576,7 @@ def main():
 
     args = parser.parse_args()
     {"monitor": command_monitor, "window": command_window, "srams": command_srams,
-     "sources": command_sources, "partition-power": command_partition_power,
+     "sources": command_sources, "probe-loads": command_probe_loads,
      "summary": command_summary}[args.command](args)
 
 

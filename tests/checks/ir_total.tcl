@@ -139,7 +139,7 @@ if {$load_case eq "shift"} {
 report_activity_annotation
 
 # ---------------------------------------------------------------------------
-# SRAM and partition power
+# SRAM power
 # ---------------------------------------------------------------------------
 # An SRAM draws its idle power plus, for each access a core cycle, the
 # rest of its accessed power. In shift its enable is high in half of the
@@ -149,6 +149,7 @@ set sram_idle_mw     0.4
 set shift_sram_rate  [expr {$shift_activity * $clk_period_ns / $shift_period_ns}]
 
 set srams_seen 0
+set sram_watts [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $sram_accessed_mw $master]} { continue }
@@ -162,33 +163,122 @@ foreach inst [$block getInsts] {
     }
     set sram_mw [expr {$sram_idle_mw + ([dict get $sram_accessed_mw $master] - $sram_idle_mw) * $rate}]
     set_pdnsim_inst_power -inst $name -power [expr {$sram_mw * 1e-3}]
+    dict set sram_watts $name [expr {$sram_mw * 1e-3}]
     puts [format "IR_TOTAL sram %s rate %.4f power %.3f mW" $name $rate $sram_mw]
     incr srams_seen
 }
 if {$srams_seen == 0} { stop "no SRAM in $odb_file" }
 
-# Each partition draws its own level's power of the same case, which the
-# solver spreads over the nodes of its M6 supply pins.
-if {[info exists ::env(IR_PARTITION_POWER)]} {
-    set partition_watts [dict create]
-    set power_file [open $::env(IR_PARTITION_POWER)]
-    while {[gets $power_file line] >= 0} {
-        if {[llength $line] == 2} { dict set partition_watts {*}$line }
+report_power
+
+# ---------------------------------------------------------------------------
+# Load map of the partition
+# ---------------------------------------------------------------------------
+# Each instance's power and box, and the boxes of the M6 supply pins, from
+# which the top's analysis places the partition's current on its pins.
+if {$level eq "fgs_grain"} {
+    set loads [open $out_dir/${level}_${load_case}_loads.txt w]
+    puts $loads "units [$block getDbUnitsPerMicron]"
+    foreach rail {VDD VSS} {
+        foreach bterm [[$block findNet $rail] getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    if {[[$box getTechLayer] getName] ne "M6"} { continue }
+                    puts $loads "pin $rail [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+                }
+            }
+        }
     }
-    close $power_file
-    if {![dict exists $partition_watts $load_case]} {
-        stop "no $load_case power in $::env(IR_PARTITION_POWER)"
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $sram_watts $name]} {
+            set watts [dict get $sram_watts $name]
+        } else {
+            set sta_inst [sta::find_instance $name]
+            if {$sta_inst eq "NULL" || $sta_inst eq ""} { continue }
+            set watts [lindex [sta::instance_power $sta_inst [sta::cmd_scene]] 3]
+        }
+        if {$watts <= 0.0} { continue }
+        set box [$inst getBBox]
+        puts $loads "load [$box xMin] [$box yMin] [$box xMax] [$box yMax] $watts"
     }
+    close $loads
+}
+
+# ---------------------------------------------------------------------------
+# Partition current on its supply pins
+# ---------------------------------------------------------------------------
+# The solver would spread a block's current evenly over its pins, whereas a
+# partition draws most of it under its busiest cells. So each partition
+# draws nothing itself, and probes on its M6 pins draw the current of the
+# cells nearest them, from the partition's load map of the same case. A
+# probe is one M6 square, and its name holds its partition, rail and place
+# in the partition in database units. The probes also give the top's
+# voltage along the pins, since the voltage file holds instance pins only.
+if {[info exists ::env(IR_PARTITION_LOADS)]} {
+    set probe_file $::env(IR_PARTITION_LOADS)
+    if {![file readable $probe_file]} { stop "cannot read $probe_file" }
+    set probe_points {}
+    set partition_watts 0.0
+    set input [open $probe_file]
+    while {[gets $input line] >= 0} {
+        switch [lindex $line 0] {
+            units { set probe_units [lindex $line 1] }
+            size  { set probe_size_um [lindex $line 1] }
+            probe {
+                lappend probe_points [lrange $line 1 4]
+                if {[lindex $line 1] eq "VDD"} {
+                    set partition_watts [expr {$partition_watts + [lindex $line 4]}]
+                }
+            }
+        }
+    }
+    close $input
+    if {![info exists probe_units] || ![info exists probe_size_um] || [llength $probe_points] == 0} {
+        stop "no probes in $probe_file"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    if {$dbu != $probe_units} { stop "$probe_file is in $probe_units units a micron, the top in $dbu" }
+    puts "IR_TOTAL probe units $dbu"
+    puts [format "IR_TOTAL partition power %.6g W" $partition_watts]
+
+    set probe_lef $out_dir/ir_probe.lef
+    set lef [open $probe_lef w]
+    puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\nMACRO IR_PROBE"
+    puts $lef "  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  SIZE $probe_size_um BY $probe_size_um ;"
+    foreach rail {VDD VSS} use {POWER GROUND} {
+        puts $lef "  PIN $rail\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M6 ;"
+        puts $lef "        RECT 0 0 $probe_size_um $probe_size_um ;\n    END\n  END $rail"
+    }
+    puts $lef "END IR_PROBE\nEND LIBRARY"
+    close $lef
+    read_lef $probe_lef
+    set probe_master [[ord::get_db] findMaster IR_PROBE]
+    set half [expr {round($probe_size_um * $dbu) / 2}]
+
     set partitions 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "fgs_grain"} { continue }
-        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $partition_watts $load_case]
+        set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+        set transform [$inst getTransform]
+        foreach point $probe_points {
+            lassign $point rail local_x local_y watts
+            set square [odb::Rect]
+            $square init [expr {$local_x - $half}] [expr {$local_y - $half}] \
+                [expr {$local_x + $half}] [expr {$local_y + $half}]
+            $transform apply $square
+            set name irprobe__[$inst getName]__${rail}__${local_x}__$local_y
+            set probe [odb::dbInst_create $block $probe_master $name]
+            $probe setLocation [$square xMin] [$square yMin]
+            $probe setPlacementStatus PLACED
+            [$probe findITerm $rail] connect [$block findNet $rail]
+            set_pdnsim_inst_power -inst $name -power $watts
+        }
         incr partitions
     }
     if {$partitions != 4} { stop "$partitions partitions in $odb_file, not 4" }
+    puts "IR_TOTAL probes [llength $probe_points] on each partition"
 }
-
-report_power
 
 # ---------------------------------------------------------------------------
 # Drop per rail

@@ -158,3 +158,111 @@ unless another bench is named.
      - Stripes of different components may interleave; each component keeps
        its own offset state, band state and stripe count.
      - ``stripes`` (4:2:0 interleaved and whole planes).
+
+2 Release 1.1 floorplan
+=======================
+
+The area recovery of release 1.1 (specification, section 5, and the
+floorplan description, sections 2 to 4) was reviewed twice before its
+layout. The first review read the plan for the new outline, and the
+second read the changed sections of the floorplan description and worked
+cases through them. The findings of both are listed below with the run
+that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R13
+     - A 12 x 6 bump array on the 639 x 320 um die leaves the east end of
+       the last partition and the whole west column beyond the array, a
+       point of the east edge 65.6 um from a bump of its net.
+     - serious
+     - The bumps keep release 1.0's rule, as many 50 um columns and rows
+       as fit, centred (13 x 7), and the distance from every core point to
+       a bump of each net is bounded.
+     - The floorplan check's bump rows on the new outline, run 015.
+   * - R14
+     - Wider M8 and M9 straps cannot hold the top's share alone: they
+       already cover 59% of those layers, and the bumps over a partition
+       carry about release 1.0's current.
+     - serious
+     - The top's drop is analysed on the new outline before any strap
+       changes, with the cuts and M7 over the partitions as the levers.
+     - The top's drop at placement and at sign-off, run 015.
+   * - R15
+     - Sign-off's top figure (1.87%) and the project's partition figure
+       (0.54%) sum to 3.01% at 1.25 times the load, over the limit.
+     - serious
+     - The two-level check takes both levels at the same full load and
+       adds drops that lie on one current path; its partition figure sets
+       the top's design target of 2.40% less that figure.
+     - ``make check-ir-total`` on release 1.0 (1.15% and 1.23%) and on
+       run 015 (verification description, section 9).
+   * - R16
+     - With about 450 ps of unshared clock on each side at SS the
+       boundary's hold need cannot reach zero, and counting the chain
+       budgets from the partition's registers moves 665 ps of hold onto
+       the tester.
+     - serious
+     - The hold need is budgeted and counted by class. The chain budgets
+       stay counted from the phase, and a lockup latch on the chain's own
+       phase stands at each chain input of phases 1 to 3.
+     - ``make hold-classes`` and the targets check, run 015.
+   * - R17
+     - A top register that captures a partition output, hung below the
+       partition's clock mux, takes phase k in test. The netlist then
+       differs from the RTL in test mode, and chains 64 to 67 would cross
+       from phase 0 to phase k.
+     - serious
+     - The top's registers stay on the core's tree. The hold need of the
+       boundary (about 53 ps a path at SS) is kept in the budget.
+     - ``make hold-classes``, the scan definition and the equivalence
+       proof, run 015.
+   * - R18
+     - A lockup latch clocked from the partition's branch near its pin
+       closes about 400 ps after the mux output and saves none of the
+       hold buffers. Clocked at the mux output it works in shift and
+       capture, but in the functional mode its path into the partition's
+       scan inputs misses hold by 50 to 200 ps.
+     - serious
+     - The latches are clocked from the phase mux's own output. The
+       functional mode's hold check from a latch to a scan input, which
+       ``scan_en`` held low makes false, is removed with a written reason.
+     - Shift and capture timing at sign-off, the scan shift simulation
+       through every chain, run 015.
+   * - R19
+     - The scan definition stops at a latch, which has two inputs that
+       are neither the scan enable nor tied.
+     - minor
+     - A latch passes from D to Q, and the chain line names it.
+     - ``make handoff`` on run 015, and a latch with its D input left
+       open, which fails.
+   * - R20
+     - With the boundary registers kept on the core's tree and the
+       latches' functional paths, the tree stage alone keeps about 3,600
+       hold buffers.
+     - minor
+     - The buffers are counted by class and stage, and the targets check
+       holds the total to 3,600. A miss stays listed with its classes.
+     - ``make hold-classes`` and the targets check, run 015.
+   * - R21
+     - The floorplan keeps release 1.0's top grid and sets no target for
+       the top on the new outline.
+     - serious
+     - The top's grid is designed for 2.40% less the partition's full-load
+       figure at the partitions' pins (1.863% on VDD and 1.844% on VSS),
+       and sign-off still holds each level to its share.
+     - ``make check-ir-total`` and the top's sign-off, run 015.
+   * - R22
+     - Stated figures did not follow the grids: the start utilization
+       (62.8% with taps), the channel (4.988 um), the west column's room
+       (21.3 um) and the strap counts of the hand-off section.
+     - minor
+     - Corrected from the floorplan stage's log.
+     - The floorplan check and ``make handoff``, run 015.

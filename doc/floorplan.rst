@@ -36,31 +36,33 @@ follows a new synthesis without edits.
 --------
 
 The core is sized for 63% utilization, counted as standard cells, taps and
-SRAMs over the core. The derivation is listed below.
+SRAMs over the core, and its height is chosen so that the top comes out at
+2:1 with a west column of 40 um (section 3.1). The derivation from the
+netlist of release 1.0 is listed below.
 
 ==============================  ===============  ======================================
 Item                            Value            Source
 ==============================  ===============  ======================================
-standard cells after synthesis  6,727.8 um2      cell outlines of the netlist
+standard cells after synthesis  6,870.3 um2      cell outlines of the netlist
 SRAMs                           14,044.8 um2     10 x 16.72 x 84.0
-taps and end caps               0.26% of core    2,836 cells of 0.029 um2
-core area needed                33,109 um2       (6,727.8 + 14,044.8) / (0.63 - 0.0026)
+taps and end caps               0.26% of core    cells of 0.029 um2 at 25 um
+core area needed                33,336 um2       (6,870.3 + 14,044.8) / (0.63 - 0.0026)
 core height for a 2:1 top       244.08 um        section 3.1, rounded up to 2.16
-core height for the SRAM stack  267.84 um        3 x 84.0 + 3 x 2.16 + 8.64, rounded up
-core height                     267.84 um        the larger of the two
-core width                      124.848 um       33,109 / 267.84, rounded up to 0.432
+core height for the banks       170.16 um        2 x 84.0 + 2.16
+core height                     244.08 um        the larger of the two
+core width                      136.944 um       33,336 / 244.08, rounded up to 0.432
 core margin                     2.16 um          each side
-die                             129.168 x        core and margins
-                                272.16
-utilization at floorplan        62.9%            taps included
+die                             141.264 x        core and margins (35,090 um2)
+                                248.40
+utilization at floorplan        62.8%            taps included
 ==============================  ===============  ======================================
 
-The stack of two bank rows and a transpose buffer sets the height. One
-2.16 um term parts the stacked banks, since the upper bank's lowest pin
-has no legal access when they abut, and the 8.64 um term keeps 32 rows of
-logic between the bank groups and the transpose buffers, beside the halos. A partition whose logic outgrows the
-SRAMs takes its height from section 3.1 instead, and the top then needs no
-more west column than planned.
+The two bank rows need 170.16 um, and the core height that the top's shape
+asks for leaves 71.76 um above them, less than an SRAM's 84 um. The
+transpose buffers therefore stand upright in the datapath column and reach
+down beside the north bank row (section 2.2). Release 1.0 stacked them
+above the west group as a third SRAM row, which made the partition
+272.16 um high and the top's west column 136 um wide.
 
 2.2 SRAM placement
 ------------------
@@ -68,31 +70,47 @@ more west column than planned.
 The ten SRAMs are fakeram_256x128 (16.72 x 84.0 um), with all pins on M4
 along the left edge and obstructions on M1 to M4. They are found by master
 and by instance name (``*bank*`` and ``*tbuf*``, ordered by the index in
-the name). Their places are listed below, as the lower left corner of the
-placed outline.
+the name). Their places on the release 1.1 outline are listed below, as the
+lower left corner of the placed outline.
 
 ===============  ========  ==========  ======  ==========================================
 Instance         x         y           Orient  Place
 ===============  ========  ==========  ======  ==========================================
 u_bank0          23.868    2.16        MY      west group, inner column, south
-u_bank1          23.868    86.16       MY      west group, inner column, north
+u_bank1          23.868    88.32       MY      west group, inner column, north
 u_bank2          2.16      2.16        MY      west group, outer column, south
-u_bank3          2.16      86.16       MY      west group, outer column, north
-u_bank4          88.560    2.16        R0      east group, inner column, south
-u_bank5          88.560    86.16       R0      east group, inner column, north
-u_bank6          110.268   2.16        R0      east group, outer column, south
-u_bank7          110.268   86.16       R0      east group, outer column, north
-u_tbuf0          2.16      183.60      MY      north-west, outer column
-u_tbuf1          23.868    183.60      MY      north-west, inner column
+u_bank3          2.16      88.32       MY      west group, outer column, north
+u_bank4          100.656   2.16        R0      east group, inner column, south
+u_bank5          100.656   88.32       R0      east group, inner column, north
+u_bank6          122.364   2.16        R0      east group, outer column, south
+u_bank7          122.364   88.32       R0      east group, outer column, north
+u_tbuf0          52.812    162.00      R0      datapath column, west of the centre
+u_tbuf1          71.712    162.00      MY      datapath column, east of the centre
 ===============  ========  ==========  ======  ==========================================
 
-Every SRAM has its pins toward the blend datapath, which fills the 48.0 um
-between the inner columns. The outer columns face a 4.968 um channel
-between the columns of their group. Their pins rise to M5 in the channel
-and cross the inner SRAM on M6, over its M4 obstruction. The transpose
-buffers form a third pair in the north-west, beside the coefficient pins.
-The groups stand flush with the core's edges, since rows under 14 um beside
-a macro get no tap.
+Every bank has its pins toward the blend datapath, which fills the 60.1 um
+between the inner columns. The outer columns face a channel of 4.988 um
+(4.968 um rounded up to the site) between the columns of their group. Their pins rise to M5 in the channel
+and cross the inner SRAM on M6, over its M4 obstruction. The groups stand at
+the core's edges (the east outer column 0.02 um short of it, on the site
+grid), since rows under 14 um beside a macro get no tap.
+
+The transpose buffers stand back to back at the top of the datapath
+column, 2.18 um apart (2.16 um on the site grid) and centred between the
+inner columns, with their tops 0.24 um below the core's north edge. Their pins face west and east into the
+generator's logic, which fills the band above the groups on both sides.
+Their lowest 10.3 um stand beside the north bank row, where each pin edge
+faces an inner bank's pin edge across a corridor of 12.2 um. The
+buffers' M4 supply bars run east and west as the banks' do and meet the
+same M5 straps.
+
+Turned transpose buffers (R90 or R270, 84.0 x 16.72 um) would fit into the
+band above the groups, but their pins then lie along a horizontal edge on
+M4, whose wires run horizontally, and the obstruction covers the rest of
+the macro. The router's pin access found no access point for any of the
+267 signal pins of a turned buffer, in both orientations and with the
+pins placed on and off the M5 and M4 tracks, so that arrangement was not
+taken.
 
 2.3 Keep-outs and taps
 ----------------------
@@ -103,7 +121,8 @@ The keep-outs are listed below.
 Keep-out                                  Kind        Reason
 ========================================  ==========  ============================================
 2.16 um halo round each SRAM              no rows     pin access, and the grid's M4 to M5 vias
-channel between the columns of a pair     hard        wires of the outer column's 267 pins only
+channel between the columns of a group    hard        wires of the outer column's 267 pins only
+gap between the transpose buffers         no rows     narrower than 14 um
 6.48 um band in front of each pin edge    soft        room for the pins' wires and the hold
                                                       buffers of about 50 ps on each input
 ========================================  ==========  ============================================
@@ -122,15 +141,15 @@ the north edge. Their order from west to east is listed below.
 ======  ==================================================  ==================
 Edge    Pins in order                                       Span (x)
 ======  ==================================================  ==================
-south   pix_in valid, ready, sop, eos, eop, comp[0],        47.1 to 62.4
+south   pix_in valid, ready, sop, eos, eop, comp[0],        47.1 to 68.5
         comp[1], stat_pic_ready, data[0] to data[79]
-south   rst_n                                               64.5
-south   pix_out data[0] to data[79], valid, ready, sop,     66.7 to 82.1
+south   rst_n                                               70.6
+south   pix_out data[0] to data[79], valid, ready, sop,     72.8 to 94.2
         eos, eop, comp[0], comp[1]
-north   gauss_req, gauss_addr, gauss_rvalid, gauss_rdata,   4.3 to 60.3
+north   gauss_req, gauss_addr, gauss_rvalid, gauss_rdata,   4.3 to 66.3
         param_valid, param_addr, param_data
-north   clk                                                 64.4
-north   scan_en, scan_in, scan_out, the other stat pins     68.9 to 124.9
+north   clk                                                 70.6
+north   scan_en, scan_in, scan_out, the other stat pins     75.0 to 136.9
 ======  ==================================================  ==================
 
 The input link lies west of the output link, as the top's input half lies
@@ -142,9 +161,10 @@ slices stand in the south strip. On the north edge each path would run up
 past the partition and back, about 600 um, and the first placement of the
 top missed setup by 76 ps and 45 ps on them. So ``stat_pic_ready`` stands
 beside ``pix_in_ready``, and ``rst_n`` between the two links at the centre
-of the south edge. ``clk`` stands at the centre of the north edge. The
-table pins reach over the transpose buffers, whose obstructions end at M4,
-so that all 208 of them fit west of the clock pin.
+of the south edge. ``clk`` stands at the centre of the north edge, over the
+gap between the transpose buffers. The 208 table pins stand west of it,
+over the generator's logic and the west transpose buffer, whose
+obstructions end at M4.
 
 3 Top fgs_top
 =============
@@ -161,20 +181,23 @@ Item                         Value           Derivation
 ===========================  ==============  ===========================================
 core margin                  2.16 um         each side
 south strip                  41.04 um        pin slices and repeaters, 19 x 2.16
-partition height             272.16 um       section 2.1
+partition height             248.40 um       section 2.1
 north strip                  25.92 um        table buses and test logic, 12 x 2.16
-die height                   343.44 um       2 x 2.16 + 41.04 + 272.16 + 25.92
-die width                    686.88 um       2 x 343.44
-partition row                546.480 um      4 x 129.168 + 3 x 9.936
-west column                  136.080 um      686.88 - 2 x 2.16 - 546.480
+die height                   319.68 um       2 x 2.16 + 41.04 + 248.40 + 25.92
+die width                    639.36 um       2 x 319.68
+die area                     204,391 um2     at most 208,000 um2
+partition row                594.864 um      4 x 141.264 + 3 x 9.936
+west column                  40.176 um       639.36 - 2 x 2.16 - 594.864
 ===========================  ==============  ===========================================
 
-The plan gives the west column 40 um. A partition of width w and height h
-meets that exactly when w = h / 2 + 17.108, the constant being
+A partition of width w and height h gives a west column of exactly 40 um
+when w = h / 2 + 17.108, the constant being
 (2 x 2.16 + 2 x 41.04 + 2 x 25.92 - 40 - 3 x 9.936) / 4. The partition's
-outline solves this for its core area first (section 2.1), and only the
-SRAM stack makes it taller. The west column takes up the difference, and
-it holds the register logic, the tables and the test clock divider.
+outline solves this for its core area (section 2.1), and rounding to the
+grids leaves the west column 0.176 um wider. The west column holds the two
+tables, the register port's logic and the test clock divider. Release 1.0
+had a die of 686.88 x 343.44 um (235,902 um2) and a west column of
+136.080 um, because its partition was 272.16 um high.
 
 3.2 Partitions and tables
 -------------------------
@@ -184,20 +207,23 @@ The places of the macros are listed below.
 ==================  =========  ========  ======  ===================================
 Instance            x          y         Orient  Place
 ==================  =========  ========  ======  ===================================
-u_grain0            138.240    43.20     R0      pipe 0, west end of the row
-u_grain1            277.344    43.20     R0      pipe 1
-u_grain2            416.448    43.20     R0      pipe 2
-u_grain3            555.552    43.20     R0      pipe 3, flush with the east core edge
-u_gauss_ram         2.16       257.04    MY      west column, at the north edge
-                                                 edge of the core
-u_bounds_ram        2.16       213.84    MY      west column, below the Gaussian table
+u_grain0            42.336     43.20     R0      pipe 0, west end of the row
+u_grain1            193.536    43.20     R0      pipe 1
+u_grain2            344.736    43.20     R0      pipe 2
+u_grain3            495.936    43.20     R0      pipe 3, flush with the east core edge
+u_gauss_ram         2.16       233.28    MY      west column, at the north edge
+                                                 of the core
+u_bounds_ram        2.16       190.08    MY      west column, below the Gaussian table
 ==================  =========  ========  ======  ===================================
 
 The channels between partitions are 9.936 um (23 x 0.432), with a hard
 placement blockage over each, so they carry wires only. The tables face
 east, toward the register logic, and stand below the register port's pins.
-The partitions are found by master (``fgs_grain``) and ordered by the index
-in their names, the tables by their masters.
+Between the tables' pin edge and the first partition, 21.3 um of the
+west column (19.1 um of rows beyond the tables' halo) are left for the
+register port's logic and the test clock divider, and the column's lower 185 um hold no macro. The partitions are
+found by master (``fgs_grain``) and ordered by the index in their names,
+the tables by their masters.
 
 3.3 Pins
 --------
@@ -208,18 +234,20 @@ the decoder fabric's order, listed below from west to east.
 =============  ==============================================================  ================
 Half           Order                                                           Span (x)
 =============  ==============================================================  ================
-input          control of pipes 0 to 3 (valid, ready, sop, eos, eop,           12.1 to 338.5
+input          control of pipes 0 to 3 (valid, ready, sop, eos, eop,           12.1 to 314.7
                comp[0], comp[1]), then samples 0 to 7, each as pipes 0 to 3
                in turn with bits least significant first
-output         samples 0 to 7, each as pipes 0 to 3 with bits least            348.4 to 674.8
+output         samples 0 to 7, each as pipes 0 to 3 with bits least            324.6 to 627.3
                significant first, then the control of pipes 0 to 3
 =============  ==============================================================  ================
 
-The 348 pins of each half stand about 0.93 um apart. The north edge holds,
+The 348 pins of each half stand about 0.87 um apart (0.93 um in release
+1.0), 18 M5 tracks, which the pin slices' registers in the south strip
+reach on M5 and M6. The north edge holds,
 from west to east, the register port (``reg_*``), ``test_clk``,
 ``test_mode``, ``scan_en`` and the top's own chains (``scan_in[64]`` to
 ``scan_in[67]``, then ``scan_out[64]`` to ``scan_out[67]``), all over the
-west column. ``clk`` and ``rst_n`` stand at the centre of the north edge.
+west column, about 0.33 um apart. ``clk`` and ``rst_n`` stand at the centre of the north edge.
 Each partition's ``scan_in[16k]`` to ``scan_out[16k+15]`` stand straight
 above that partition's own scan pins.
 
@@ -255,8 +283,8 @@ the SRAMs' clock buffers and the table pins' input buffers stand at those
 row ends. Their current ran up to 2.8 um along the 18 nm rails to the
 nearest pair, and that corner dropped 1.11%. The grid script therefore
 reads the rows and gives each row segment end without a pair within
-1.08 um an M5 pair of its own, just inside the rails. In the partition this
-adds pairs at x = 42.912 and 85.968 um. The top does not use this step.
+1.08 um an M5 pair of its own, just inside the rails, and prints each pair
+that it adds in the grid stage's log. The top does not use this step.
 
 4.2 Top
 -------
@@ -288,12 +316,35 @@ uses the kit's own values.
 ---------
 
 VDD and VSS bumps alternate on a 50 um checkerboard centred on the die,
-14 columns by 7 rows (49 of each net), with 16 um pads. A bump in column i
-and row j is VDD where i + j is even. Each bump feeds its net at the centre
-of every M9 strap of that net under its pad, two or three points a bump.
-The power stage writes the bumps as ``bumps.txt`` and the feed points as a
-``[power]`` table for sign-off (``power_sources.toml``) in the top's build
-folder.
+with 16 um pads. The array holds as many columns and rows as fit on the die
+with their pads, which gives 13 columns by 7 rows (46 VDD and 45 VSS) on
+the 639.36 x 319.68 um die. A bump in column i and row j is VDD where i + j
+is even. Each bump feeds its net on every M9 strap of that net under its
+pad, at eight points spread over the pad's length. The power stage writes
+the bumps as ``bumps.txt`` and the feed points as a ``[power]`` table for
+sign-off (``power_sources.toml``) in the top's build folder.
+
+The rule is that of release 1.0, whose 686.88 x 343.44 um die took
+14 x 7. On that die it equals round(W / 50) by round(H / 50), and on the
+new die it does not, since 319.68 / 50 rounds to 6 while seven rows fit.
+The distance from each core point to the nearest bump of each net is
+listed below for the arrays concerned. It was computed on a 2 um grid of
+core points.
+
+================  ==========  ====================  ==================  =================
+Die (um)          Array       Worst point, VDD      Worst point, VSS    Edge middles
+================  ==========  ====================  ==================  =================
+686.88 x 343.44   14 x 7      68.6 um, a corner     69.1 um, a corner   52.6 um
+639.36 x 319.68   13 x 7      52.7 um, west edge    60.3 um, a corner   53.0 um
+639.36 x 319.68   13 x 6      74.4 um, a corner     75.0 um, a corner   59.7 um
+================  ==========  ====================  ==================  =================
+
+Six rows would leave the south and north edges 34.8 um from the bump rows
+and every corner further from a bump than in release 1.0, so the array
+keeps seven rows. The floorplan check bounds the worst distance of each
+net at 69.2 um, release 1.0's 69.11 um rounded up, and prints the
+distances. On release 1.0's placed top it fails on the die area and on the
+VSS reach at the old limit of 69.1 um.
 
 4.4 IR drop budget
 ------------------
@@ -303,11 +354,17 @@ top, from the bumps to the partitions' M6 straps, and 0.45% inside a
 partition, from its M6 straps to the cells. In the partition no cell is
 more than 2.7 um from an M6 strap, and each M6 strap is fed from M7 every
 5.376 um along its length, so the partition's share is spent almost
-wholly in the vias down to the rails. At the top, no point is more than 50 um
-from a bump of either net, and the M8 and M9 straps that carry the current
-there cover 59% of those layers. Sign-off judges each level's drop from
-the workload's power, and ``make check-ir-total`` adds the two levels' drops
-at both load cases (Midzor-FGS verification cases, section 9).
+wholly in the vias down to the rails. The partitions keep their power and
+the bump pitch stays 50 um, so each bump over a partition carries about
+the current that it carried in release 1.0, and the smaller die mostly
+drops bumps over the west column, which draws little. The top's grid is
+kept as in release 1.0 and its drop is analysed on the new outline before
+any strap changes. Should it have to fall, the cuts and M7 over the
+partitions and the part of the drop below M7 are the levers, since M8 and
+M9 straps already cover 59% of those layers. Sign-off judges each level's
+drop from the workload's power at its locked share, and ``make
+check-ir-total`` adds the two levels' drops on one current path at the
+specification's heavier load (Midzor-FGS verification cases, section 9).
 
 5 Scan chains
 =============
@@ -397,7 +454,8 @@ The results of the first placement (run 002, 24 lanes) are listed below,
 and run 003 records the placement at 28 lanes. Placed cells leave out taps
 and end caps. Congestion is that of a trial global route on the
 placed design. The stacked banks were later parted by one 2.16 um grid
-step (run 005), which raises the partition's core height to 267.84 um.
+step (run 005), which raised the partition's core height to 267.84 um in
+release 1.0.
 
 ===============================  ==============  ==============
 Figure                           fgs_grain       fgs_top
@@ -514,10 +572,14 @@ settings                          top routing layer as in the level's limits, pi
 start utilization                 63% +- 1 in the partition at the floorplan
 SLVT share                        at most 25% of the placed cells
 macros                            R0 or MY, SRAM pins off the core's edges, no cell in a halo
-partition SRAMs                   8 banks in the south, 2 buffers in the north, 4 columns
-                                  with 4 to 6 um channels, each bank facing the datapath
+partition SRAMs                   8 banks in the south, 2 buffers in the north between the
+                                  inner columns, 4 columns with 4 to 6 um channels, each
+                                  bank facing the datapath
 top outline                       2:1, partitions in pipe order in one row, channels at most
-                                  12 um, strips of 38 to 42 and 23 to 27 um, tables west
+                                  12 um, strips of 38 to 42 and 23 to 27 um, tables west,
+                                  die area at most the settings' bound (208,000 um2)
+bumps                             50 um checkerboard of alternating nets centred on the die,
+                                  every core point within 69.2 um of a bump of each net
 pins                              on M5, pixel pins south, others north but for the
                                   partition's two south pins, ``clk`` and ``rst_n`` within 2 um
                                   of their edge's centre, fabric order at the top

@@ -251,10 +251,12 @@ if {$level eq "fgs_grain"} {
     judge [expr {[llength $banks] == 8 && [llength $tbufs] == 2}] "SRAM count" \
         "[llength $banks] banks, [llength $tbufs] transpose buffers"
     set middle [expr {($core_y0 + $core_y1) / 2}]
+    # Both bank rows start in the southern half, and the upper row reaches
+    # past the middle on the shorter core.
     set south 0
     foreach inst $banks {
         lassign [box_of $inst] x0 y0 x1 y1
-        if {($y0 + $y1) / 2 < $middle} { incr south }
+        if {$y0 < $middle} { incr south }
     }
     judge [expr {$south == 8}] "banks in the south" "$south of 8"
     set north 0
@@ -277,6 +279,12 @@ if {$level eq "fgs_grain"} {
         judge [expr {$west_channel >= 4.0 && $west_channel <= 6.0 && $east_channel >= 4.0 && $east_channel <= 6.0}] \
             "group channels" [format "%.2f and %.2f um (about 5)" $west_channel $east_channel]
         judge [expr {$datapath >= 0.3 * $die_width}] "datapath between groups" [format "%.1f um" $datapath]
+        set between 0
+        foreach inst $tbufs {
+            lassign [box_of $inst] x0 y0 x1 y1
+            if {$x0 >= $c1 + $sram_width - 0.001 && $x1 <= $c2 + 0.001} { incr between }
+        }
+        judge [expr {$between == 2}] "transpose buffers between the inner columns" "$between of 2"
         foreach inst $banks {
             set x [lindex [box_of $inst] 0]
             set want [expr {$x < $die_width / 2 ? "MY" : "R0"}]
@@ -314,6 +322,52 @@ if {$level eq "fgs_grain"} {
         if {[lindex [box_of $inst] 2] <= $px0} { incr west_tables }
     }
     judge [expr {[llength $tables] == 2 && $west_tables == 2}] "tables in the west column" "$west_tables of [llength $tables]"
+    set die_area [expr {$die_width * $die_height}]
+    judge [expr {$die_area <= $die_area_limit}] "die area" [format "%.0f um2" $die_area] [format "%.0f um2" $die_area_limit]
+
+    # Bumps of each net within reach of every core point, on a 2 um grid
+    set group bumps
+    set bump_file $build_dir/bumps.txt
+    if {$stage_number < 2} {
+        set bump_file ""
+    }
+    if {$bump_file ne "" && [file readable $bump_file]} {
+        array set bumps {VDD {} VSS {}}
+        set handle [open $bump_file r]
+        while {[gets $handle line] >= 0} {
+            if {[string match "#*" $line] || [llength $line] != 3} { continue }
+            lassign $line net_name x y
+            lappend bumps($net_name) [list $x $y]
+        }
+        close $handle
+        set columns [llength [lsort -real -unique [lmap bump [concat $bumps(VDD) $bumps(VSS)] {lindex $bump 0}]]]
+        set rows [llength [lsort -real -unique [lmap bump [concat $bumps(VDD) $bumps(VSS)] {lindex $bump 1}]]]
+        set fit_columns [expr {int(($die_width - $bump_size) / $bump_pitch) + 1}]
+        set fit_rows [expr {int(($die_height - $bump_size) / $bump_pitch) + 1}]
+        judge [expr {$columns == $fit_columns && $rows == $fit_rows}] "bump array" "$columns x $rows" "$fit_columns x $fit_rows"
+        foreach net_name {VDD VSS} {
+            set worst 0.0
+            set worst_at {}
+            for {set x $core_x0} {$x <= $core_x1 + 0.001} {set x [expr {$x + 2.0}]} {
+                for {set y $core_y0} {$y <= $core_y1 + 0.001} {set y [expr {$y + 2.0}]} {
+                    set nearest 1e9
+                    foreach bump $bumps($net_name) {
+                        lassign $bump bx by
+                        set distance [expr {hypot($x - $bx, $y - $by)}]
+                        if {$distance < $nearest} { set nearest $distance }
+                    }
+                    if {$nearest > $worst} {
+                        set worst $nearest
+                        set worst_at [format "%.1f %.1f" $x $y]
+                    }
+                }
+            }
+            judge [expr {[llength $bumps($net_name)] > 0 && $worst <= $bump_reach_limit}] "bump reach $net_name" \
+                [format "%.1f um at %s, %d bumps" $worst $worst_at [llength $bumps($net_name)]] [format "%.1f um" $bump_reach_limit]
+        }
+    } elseif {$stage_number >= 2} {
+        judge 0 "bump file" "$bump_file missing" "readable"
+    }
 }
 
 # ---------------------------------------------------------------------------

@@ -26,6 +26,26 @@ foreach pattern $typical_only_cells {
 }
 
 # ---------------------------------------------------------------------------
+# Clock gates in LVT
+# ---------------------------------------------------------------------------
+# A gate's clock arrives ahead of its registers by the depth of the tree
+# below it, and that time comes out of its enable's path. At SS the RVT
+# gates ask 75 ps of enable setup and the LVT ones 51 ps (ICGx3), so the
+# gates start in LVT. Release 1.0's repair had taken 102 of the partition's
+# 120 gates to LVT by the end of the flow.
+set gates_swapped 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(ICGx\d+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
+        set lvt_master [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+        if {$lvt_master ne "NULL"} {
+            $inst swapMaster $lvt_master
+            incr gates_swapped
+        }
+    }
+}
+puts "clock gates in LVT: $gates_swapped"
+
+# ---------------------------------------------------------------------------
 # Repair and legalize
 # ---------------------------------------------------------------------------
 # Every port that switches meets a buffer of its own, so that the level's

@@ -58,7 +58,21 @@ set east_outer  [snap_down [expr {$core_x1 - $sram_width}] $site_width]
 set east_inner  [snap_down [expr {$east_outer - $sram_channel - $sram_width}] $site_width]
 set south_row   $core_y0
 set north_row   [expr {$core_y0 + $sram_height + $bank_stack_gap}]
+set group_top   [expr {$north_row + $sram_height}]
+
+# The band above the groups is lower than an SRAM, so the transpose buffers
+# stand back to back at the top of the datapath column, pins facing the
+# generator on either side. Turned buffers would fit the band, but their M4
+# pins then lie along a horizontal edge, where the router finds no access.
+set datapath_x0 [expr {$west_inner + $sram_width}]
+set datapath_x1 $east_inner
+set datapath_mid [expr {($datapath_x0 + $datapath_x1) / 2.0}]
+set tbuf_west   [snap_down [expr {$datapath_mid - $tbuf_gap / 2.0 - $sram_width}] $site_width]
+set tbuf_east   [snap_up [expr {$tbuf_west + $sram_width + $tbuf_gap}] $site_width]
 set top_row     [snap_down [expr {$core_y1 - $sram_height}] 2.16]
+if {$top_row < $group_top - $sram_height / 2} {
+    error "transpose buffers at y $top_row reach below the north bank row's middle"
+}
 
 set macro_plan [list \
     [list [lindex $banks 0] $west_inner $south_row MY] \
@@ -69,8 +83,10 @@ set macro_plan [list \
     [list [lindex $banks 5] $east_inner $north_row R0] \
     [list [lindex $banks 6] $east_outer $south_row R0] \
     [list [lindex $banks 7] $east_outer $north_row R0] \
-    [list [lindex $tbufs 0] $west_outer $top_row   MY] \
-    [list [lindex $tbufs 1] $west_inner $top_row   MY]]
+    [list [lindex $tbufs 0] $tbuf_west $top_row   R0] \
+    [list [lindex $tbufs 1] $tbuf_east $top_row   MY]]
+puts [format "transpose buffers at x %.3f and %.3f, y %.3f; datapath %.3f um wide" \
+    $tbuf_west $tbuf_east $top_row [expr {$datapath_x1 - $datapath_x0}]]
 
 # ---------------------------------------------------------------------------
 # Keep-outs
@@ -78,15 +94,15 @@ set macro_plan [list \
 # Channels between columns carry the outer pins' wires only. A soft band in
 # front of each pin edge keeps global placement clear of the 267 pins'
 # wires. Taps and end caps stand in it, so it can't be hard.
-set group_top [expr {$north_row + $sram_height}]
-set west_pins [expr {$west_inner + $sram_width}]
-set east_pins $east_inner
-set tbuf_pins [expr {$west_inner + $sram_width}]
+set west_pins $datapath_x0
+set east_pins $datapath_x1
+set tbuf_west_pins $tbuf_west
+set tbuf_east_pins [expr {$tbuf_east + $sram_width}]
 
 set blockages [list \
     [list [list [expr {$west_outer + $sram_width}] $south_row $west_inner $group_top] hard] \
     [list [list [expr {$east_inner + $sram_width}] $south_row $east_outer $group_top] hard] \
-    [list [list [expr {$west_outer + $sram_width}] $top_row $west_inner $core_y1] hard] \
     [list [list $west_pins $south_row [expr {$west_pins + $pin_keepout_width}] $group_top] soft] \
     [list [list [expr {$east_pins - $pin_keepout_width}] $south_row $east_pins $group_top] soft] \
-    [list [list $tbuf_pins $top_row [expr {$tbuf_pins + $pin_keepout_width}] $core_y1] soft]]
+    [list [list [expr {$tbuf_west_pins - $pin_keepout_width}] $top_row $tbuf_west_pins $core_y1] soft] \
+    [list [list $tbuf_east_pins $top_row [expr {$tbuf_east_pins + $pin_keepout_width}] $core_y1] soft]]

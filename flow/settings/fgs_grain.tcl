@@ -19,9 +19,8 @@ set tap_share                0.0026
 # violations at detailed route.
 set bank_stack_gap           2.16
 
-# Three SRAM heights, the stack gap, a halo on each side of the gap to the
-# transpose buffers and 32 rows of logic.
-set min_core_height          267.84
+# Two bank rows and the stack gap
+set min_core_height          170.16
 
 set routing_layers           {M2 M6}
 set clock_layers             {M4 M6}
@@ -33,6 +32,7 @@ set bank_pattern             {*bank*}
 set tbuf_pattern             {*tbuf*}
 set macro_halo               2.16
 set sram_channel             4.968
+set tbuf_gap                 2.16
 set pin_keepout_width        6.48
 
 set south_pin_gap            2.16
@@ -89,4 +89,14 @@ set image_resolution         0.1
 # Hold inside the partition reads a few ps worse in the top's flat timing,
 # so the partition keeps that much in hand.
 set hold_margin              10.0
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# Both transpose buffers feed the generator's logic west of them, and over
+# them only M6 runs east and west. Their read data cross there at the
+# height of that logic, one track over the adjusted capacity at up to eight
+# gcell edges, each beside free tracks of the layer, which detailed routing
+# takes.
+set grt_overflow_limit       8
 

@@ -45,6 +45,13 @@ set bump_pitch               50.0
 set bump_size                16.0
 set bump_points              8
 
+# Release 1.0's worst core point lay 69.11 um from a bump of its net, at a
+# corner; the new outline may not do worse.
+set bump_reach_limit         69.2
+
+# The specification allows 235,910 um2; release 1.1 aims at 208,000.
+set die_area_limit           208000.0
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------

@@ -17,6 +17,12 @@ proc hook_repair_prices {area_per_period} {
     set_opt_config -area_per_period $area_per_period -close_reachable 1
 }
 
+# Hold repair, where a level asks for it, pads only the ends under the
+# margin. By default the repair also pads ends that meet it narrowly.
+proc hook_hold_options {misses_only} {
+    return [expr {$misses_only ? [list -hold_missed_only] : {}}]
+}
+
 proc hook_route_options {time_limit} {
     return [list -droute_time_limit $time_limit]
 }

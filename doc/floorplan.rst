@@ -551,7 +551,13 @@ off. The flat timing check gives its port delays the same credit.
 
 Hold is repaired in every mode at both corners, with 10 ps of margin in
 the partition, which reads a few ps worse in flat timing, and 5 ps at the
-top, where the repair may add buffers up to half the cells. Global route
+top, where the repair may add buffers up to half the cells. At the top the
+tree and global-route stages pad only the ends under that margin. By
+default the repair also pads ends that meet it narrowly, and in release 1.0
+that took 2,709 buffers for 90 ends at global route. The ECO stage keeps
+the default, because its own routing takes a few ps of hold back. Global
+route repairs setup first and hold after it, because its setup repair
+resizes cells on paths that met as well and so speeds some short paths. Global route
 keeps 20% of each layer (25% in the partition) for detailed routing, and
 the top lets up to four single tracks over that pass where the layer still
 has free tracks.

@@ -750,6 +750,9 @@ pin_order   order of the file along each edge, west to       floorplan descripti
             east                                             3.3
 clock       insertion delay and skew of each functional      none given, figures reported
             clock at SS and FF, from extracted parasitics
+hold        hold buffers of every stage (``hold*``) in the   3,600 at the top, counts by class reported
+            routed top, and their count by the paths that
+            they serve
 ==========  ===============================================  ===========================================
 
 At the top the order of the north edge is judged in three parts. The

@@ -51,6 +51,10 @@ Run    Level       Stage        WNS (ps)   TNS (ps)  Hold      Overflow    DRC  
 013    fgs_top     ECO          +10.2      0         +6.8      0           0         n/a           22,083
 014    fgs_grain   route        +0.9       0         +7.8      0           0         n/a           53,892
 014    fgs_top     ECO          +10.2      0         +6.8      0           0         n/a           22,083
+015    fgs_top     clock tree   -17.8      -109      +1.2      n/a         n/a       n/a           17,796
+015    fgs_top     global rt.   +11.9      0         +4.9      1           n/a       n/a           18,781
+015    fgs_top     route        +16.1      0         -49.5     0           0         n/a           18,781
+015    fgs_top     ECO          +16.1      0         +3.7      0           0         n/a           20,395
 =====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
 
 Hold is the worst over modes and corners. Areas of placed runs are

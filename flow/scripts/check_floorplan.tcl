@@ -970,6 +970,70 @@ if {$final} {
 }
 
 # ---------------------------------------------------------------------------
+# Hold buffers
+# ---------------------------------------------------------------------------
+# The hold repairs of every stage name their buffers hold*. Each chain of
+# them is put in a class by the pin that drives it and the pins that it
+# reaches, and the total is held to the level's limit.
+proc hold_buffer_class {inst} {
+    set start $inst
+    while {1} {
+        set input NULL
+        foreach iterm [$start getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
+        }
+        set net [$input getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            set source [[lindex [$net getBTerms] 0] getName]
+            break
+        }
+        if {![string match hold* [[$driver getInst] getName]]} {
+            set source "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+            break
+        }
+        set start [$driver getInst]
+    }
+    set loads {}
+    set todo [list $inst]
+    while {[llength $todo] > 0} {
+        set todo [lassign $todo current]
+        set net [[$current getFirstOutput] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { continue }
+            if {[string match hold* [[$iterm getInst] getName]]} {
+                lappend todo [$iterm getInst]
+            } else {
+                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        foreach bterm [$net getBTerms] { lappend loads [$bterm getName] }
+    }
+    set ends [concat [list $source] $loads]
+    if {[lsearch -regexp $ends {^(u_grain\d/)?scan_(in|out)}] >= 0} { return "chain ports" }
+    if {[regexp {^u_grain\d/} $source]} { return "partition outputs" }
+    if {[string match pix_in* $source]} { return "pixel inputs" }
+    if {[lsearch -regexp $ends {^(u_regport\.|reg_)}] >= 0} { return "register port" }
+    if {[lsearch -regexp $loads {^u_grain\d/}] >= 0} { return "into the partitions" }
+    return "other top paths"
+}
+
+if {$final && [info exists hold_buffer_limit]} {
+    set group hold
+    set classes [dict create]
+    set total 0
+    foreach inst [$block getInsts] {
+        if {![string match hold* [$inst getName]]} { continue }
+        incr total
+        dict incr classes [hold_buffer_class $inst]
+    }
+    judge [expr {$total <= $hold_buffer_limit}] "hold buffers, every stage" $total $hold_buffer_limit
+    foreach {class count} [lsort -stride 2 -index 1 -integer -decreasing $classes] {
+        judge 1 "hold buffers: $class" $count
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 # Insertion delay and skew of each functional clock at its register pins,

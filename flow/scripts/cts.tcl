@@ -470,7 +470,8 @@ write_db $build_dir/7_cts_tree.odb
 hook_repair_prices $repair_area_per_period
 repair_timing -setup -setup_margin $cts_setup_margin
 set before_hold [dict get [cell_counts] placed]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+    {*}[hook_hold_options $hold_repair_misses_only]
 set hold_buffers [expr {[dict get [cell_counts] placed] - $before_hold}]
 detailed_placement
 optimize_mirroring

@@ -25,11 +25,15 @@ stage_report 8_grt "routed"
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
+# Setup repair resizes cells on paths that met as well, which speeds some
+# short paths, so hold is repaired after it. Where the level asks for it,
+# hold repair pads only the ends that the resizing left under the margin.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $grt_setup_margin
 set before_hold [dict get [cell_counts] placed]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+    {*}[hook_hold_options $hold_repair_misses_only]
 set hold_buffers [expr {[dict get [cell_counts] placed] - $before_hold}]
 
 # Hold buffers can land on a branch that a setup path shares (a 40 ps

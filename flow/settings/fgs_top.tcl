@@ -127,6 +127,16 @@ set eco_setup_margin         10.0
 # 4,000 hold buffers, over the default cap of a fifth of the cells.
 set hold_buffer_percent      50
 
+# The tree and global-route stages pad only the ends under the hold
+# margin. Padding the ends that met it as well took 2,709 buffers for 90
+# ends at global route (run 014). The ECO stage keeps that padding, since
+# its own routing then takes a few ps back (run 015).
+set hold_repair_misses_only  1
+
+# The routed top holds at most this many hold buffers, from every stage
+# (targets check).
+set hold_buffer_limit        3600
+
 # The ports' hold paths get the clock reconvergence credit that sign-off's
 # timer gives them and the layout tool's does not (port_hold_credit.tcl).
 # Without it, hold repair in the test modes padded the pixel ports' paths

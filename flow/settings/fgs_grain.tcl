@@ -90,6 +90,13 @@ set image_resolution         0.1
 # so the partition keeps that much in hand.
 set hold_margin              10.0
 
+# Each port's budget counts from the register nearest the clock's mean
+# arrival, which sign-off picks with one corner loaded and the flow with
+# both. On the release 1.1 outline sign-off read a pixel input 0.7 ps short
+# where the routed stage read 0.0 ps, so the ECO stage repairs setup to a
+# margin that covers the difference.
+set eco_setup_margin         5.0
+
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------

@@ -9,9 +9,10 @@ set -euo pipefail
 # ---------------------------------------------------------------------------
 
 # key=value words: top, netlist, filelist, stages, work, threads, wall, and
-# repeated clock, lib, macro_lib, blackbox, param, remove_port, constant
+# repeated clock, lib, macro_lib, blackbox, param, remove_port, constant,
+# bypass
 top="" netlist="" filelist="" stages="" work="" threads=4 wall=3600
-clocks=() libs=() macro_libs=() blackboxes=() params=() removed=() constants=()
+clocks=() libs=() macro_libs=() blackboxes=() params=() removed=() constants=() bypassed=()
 for word in "$@"; do
     key=${word%%=*}
     value=${word#*=}
@@ -30,6 +31,7 @@ for word in "$@"; do
         param)       params+=("$value") ;;
         remove_port) removed+=("$value") ;;
         constant)    constants+=("$value") ;;
+        bypass)      bypassed+=("$value") ;;
         *) echo "equiv.sh: unknown argument $word" >&2; exit 2 ;;
     esac
 done
@@ -83,17 +85,58 @@ touch "$work/in/ref.v.boxes"
 # ---------------------------------------------------------------------------
 
 # Scan outputs are stitched in layout and absent from the reference, so the
-# copy turns them into plain wires.
-python3 - "$netlist" "$work/in/net.v" "$top" "${removed[@]}" <<'EOF'
-import re, sys
+# copy turns them into plain wires. The chain inputs' lockup latches (bypass,
+# instance patterns) become wires from D to Q. Each must feed one scan_in pin
+# of a partition alone, so that only the shift path passes it.
+python3 - "$netlist" "$work/in/net.v" "$top" "${#bypassed[@]}" "${bypassed[@]}" "${removed[@]}" <<'EOF'
+import fnmatch, re, sys
 
-source, target, top, *ports = sys.argv[1:]
+source, target, top, count, *rest = sys.argv[1:]
+bypassed, ports = rest[:int(count)], rest[int(count):]
 text = open(source).read()
 start = re.search(r'\bmodule\s+%s\s*\(' % re.escape(top), text)
 if not start:
     sys.exit(f"equiv.sh: module {top} not in {source}")
 end = text.index("endmodule", start.end())
 body = text[start.start():end]
+cells = list(re.finditer(r'^\s*(\w+)\s+(\w+)\s*\(((?:\s*\.\w+\([^()]*\)\s*,?)*)\s*\);', body, re.M))
+pins_of = {cell.group(2): dict(re.findall(r'\.(\w+)\(\s*([^()]*?)\s*\)', cell.group(3))) for cell in cells}
+loads = {}
+for cell in cells:
+    for pin, connection in pins_of[cell.group(2)].items():
+        if pin not in ("Y", "Q", "QN") or cell.group(1).startswith("fgs_"):
+            for net in re.findall(r'\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?', connection):
+                loads.setdefault(net, []).append((cell, pin))
+edits = []
+for pattern in bypassed:
+    found = 0
+    for cell in cells:
+        if not fnmatch.fnmatchcase(cell.group(2), pattern):
+            continue
+        pins = pins_of[cell.group(2)]
+        if set(pins) != {"D", "Q", "CLK"}:
+            sys.exit(f"equiv.sh: {cell.group(2)} ({cell.group(1)}) is not a latch with D, Q and CLK")
+        # Through the buffers that hold repair may add, to one scan_in pin
+        net, reached = pins["Q"], None
+        for step in range(64):
+            users = loads.get(net, [])
+            if len(users) != 1:
+                break
+            user, pin = users[0]
+            if re.match(r'(BUF|HB)', user.group(1)) and pin == "A":
+                net = pins_of[user.group(2)].get("Y")
+                continue
+            reached = pin
+            break
+        if reached != "scan_in":
+            sys.exit(f"equiv.sh: {cell.group(2)} must drive one partition scan_in pin alone")
+        edits.append((cell.start(), cell.end(), f"\n assign {pins['Q']} = {pins['D']};"))
+        found += 1
+    if not found:
+        sys.exit(f"equiv.sh: no instance matches bypass={pattern}")
+    print(f"equiv.sh: {found} instances of {pattern} taken as wires from D to Q")
+for begin, finish, line in sorted(edits, reverse=True):
+    body = body[:begin] + line + body[finish:]
 for port in ports:
     name = re.escape(port)
     body, count = re.subn(r',\s*%s\s*(?=[,)])' % name, '', body, count=1)

@@ -69,6 +69,8 @@ fgs_top_MACROS   := fakeram_256x128 fakeram_256x64
 fgs_top_BOXES    := fgs_grain
 fgs_top_CLOCKS   := clk reg_clk test_clk
 fgs_top_PARAMS   :=
+# The chain inputs' lockup latches pass as wires in the equivalence proof
+fgs_top_BYPASS   := scan_lockup_[0-9]*
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -290,7 +292,8 @@ equiv-$$($(1)_SHORT): $(BUILD)/$(1)/synth.v
 	    stages=$(BUILD)/synth/$(1)/stages work=$(BUILD)/synth/$(1)/equiv threads=$(EQUIV_THREADS) \
 	    $$(addprefix clock=,$$($(1)_CLOCKS)) $$(addprefix lib=,$(SLOW_LIBS)) \
 	    $$(addprefix macro_lib=,$$($(1)_MLIBS)) $$(addprefix blackbox=,$$($(1)_BOXES)) \
-	    $$(addprefix param=,$$($(1)_PARAMS)) remove_port=scan_out constant=scan_en=0)
+	    $$(addprefix param=,$$($(1)_PARAMS)) $$(foreach pattern,$$($(1)_BYPASS),'bypass=$$(pattern)') \
+	    remove_port=scan_out constant=scan_en=0)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_level,$(level))))

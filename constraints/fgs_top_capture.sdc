@@ -66,16 +66,11 @@ for {set phase 0} {$phase < 4} {incr phase} {
     set chain_inputs  [get_ports [lmap bit $bits {string cat "scan_in\[$bit\]"}]]
     set chain_outputs [get_ports [lmap bit $bits {string cat "scan_out\[$bit\]"}]]
 
-    # Phases 1 to 3 clock no top register, so their ports count from the
-    # phase's own mux output, where it leaves for the partition's clock pin.
-    # From the ideal edge, the partitions' chain inputs missed hold by the
-    # whole tree ahead of them.
-    if {$phase == 0} {
-        set reference [at_mean_arrival scan_clk0]
-    } else {
-        set reference [list -clock scan_clk$phase \
-            -reference_pin [get_pins $testclk.u_mux_grain$phase.u_mux/Y]]
-    }
+    # Each phase counts from the top's register nearest its mean arrival.
+    # On phases 1 to 3 these are the chain inputs' lockup latches, which the
+    # phase reaches through one buffer after its mux, ahead of the
+    # partition's branch and tree.
+    set reference [at_mean_arrival scan_clk$phase]
 
     set_input_delay  {*}$reference -max 4000 $chain_inputs
     set_input_delay  {*}$reference -min 0    $chain_inputs

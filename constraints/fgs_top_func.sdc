@@ -72,9 +72,10 @@ set_output_delay {*}[at_mean_arrival clk] -min 0  $scan_outputs
 set_output_delay {*}[at_mean_arrival reg_clk] -max 74 -add_delay $scan_outputs
 set_output_delay {*}[at_mean_arrival reg_clk] -min 0  -add_delay $scan_outputs
 
-# In test the chain inputs need about 250 ps of delay for hold, since the
-# partitions' registers stand their insertion delay behind the pins. Held
-# to a functional cycle as well, that delay would miss setup. scan_en is 0
+# In test the chain inputs need delay for hold, since the partitions'
+# registers stand their insertion delay behind the pins, or behind the
+# lockup latches on phases 1 to 3. Held to a functional cycle as well, that
+# delay would miss setup. scan_en is 0
 # in this mode, and the layout's equivalence proof with scan_en held at 0
 # shows that no value of scan_in reaches a register, so the chain inputs
 # keep only their hold check here.

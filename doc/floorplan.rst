@@ -401,6 +401,44 @@ synchronizers. The test clock divider's own reset synchronizer runs on
 ``test_clk`` and stays off the chains. The stitch writes each level's
 chains as ``scan_chains.txt`` in its build folder.
 
+The chain inputs of partitions 1 to 3 count their budgets from their own
+phase at the top, where an input may change at the phase's rising edge.
+The partition's registers take that edge about 665 ps after it leaves its
+clock mux at SS, behind the branch, its delay buffers and the partition's
+own tree. The stitch therefore puts a lockup latch
+(``DLLx1_ASAP7_75t_R``) between each of these 48 ports and its partition
+pin, named ``scan_lockup_<chain>``. The latch is transparent while its
+clock is low, so it closes on the phase's rising edge and holds the old
+bit for the partition, and it opens again half a period later. It adds no
+shift to the chain. Its clock pin hangs on the partition's clock net,
+which is the mux output until the tree is built, and it stands about 2 um
+above its partition pin. The partitions and the cell are named in the
+top's settings (``scan_lockup_blocks``, ``scan_lockup_cell``). The latches
+are the top's only registers on phases 1 to 3, so the constraints count
+those ports from the latch nearest the phase's mean arrival, as they count
+phase 0 from the top's registers. The timing of a latch is listed below,
+with the phase's rising edge at the latches taken as 0.
+
+==================================  ==========================================
+Check                               Edges
+==================================  ==========================================
+hold at the latch                   the port's next bit, launched at 0,
+                                    against the latch closing at 0
+setup at the latch                  the port's bit, launched at 0 with up to
+                                    4 ns, against the latch opening at 5 ns
+latch to partition, setup           launched at 5 ns, taken at 10 ns plus the
+                                    branch and the partition's tree
+latch to partition, hold            launched at 5 ns, against the edge at 0
+                                    plus the branch and the partition's tree
+==================================  ==========================================
+
+In capture the same edges hold with the phases aligned. In the functional
+mode ``clk`` passes the mux, and the latch closes ahead of the mean
+arrival from which ``scan_in`` counts, so the port's hold check there is
+met without delay and its setup check stays false. The path from the
+latch to the partition is then a half-cycle path from the falling edge,
+which sign-off reads with 379 ps of setup and 84 ps of hold slack at SS.
+
 6 Placement
 ===========
 
@@ -523,6 +561,13 @@ register port's branch gets the core's depth below its own mux, for
 makes are merged back, because the test modes' clocks stand on the mux
 that the SDC names.
 
+The lockup latches' clock pins (section 5) are also taken off before the
+tree is built, since the tree and the padding below the mux would put
+them behind the delay buffers. Once the branches stand, each partition's
+mux drives its 16 latches through one ``BUFx8`` among them, ahead of the
+delay buffers. Hung on the mux itself, their load would slow the branch
+that the stage has just balanced.
+
 The ECO stage reads the routed design, extracts its wires and repairs
 setup and hold only where the worst slack over all modes and corners lies
 below the level's ECO margins. Cells that the repair leaves alone keep
@@ -593,7 +638,9 @@ power                             partition supply pins on M6 only, top grid up 
                                   signal shape on M8 or M9
 chains                            each traced from ``scan_out`` to ``scan_in``, within the
                                   limit, all scan flops on chains, no chain ending on a
-                                  first stage, every scan enable from ``scan_en``
+                                  first stage, every scan enable from ``scan_en``, one
+                                  lockup latch from its port at each chain input of
+                                  partitions 1 to 3, clocked from the partition's own mux
 ================================  =============================================================
 
 8 Hand-off views
@@ -695,35 +742,39 @@ it.
 
 ``scan_def.tcl`` traces every chain in the routed database from its
 ``scan_out`` port back to its ``scan_in`` port. Buffers and inverters pass,
-a scan flop is entered at SI and a reset synchronizer's stage at D, and at
-a scan multiplexer the chain is the one input that neither ``scan_en`` nor
-a tie cell drives. A partition's ``scan_out[c]`` pin leads on from the same
-instance's ``scan_in[c]``, and the partition's own definition gives its
-flops. The phase clock of a chain is the shift mode's clock at the clock
-pins of its flops, or of its partition. A chain line gives number, level,
-partition instance, clock, ports and length, and one line for each flop
-follows, nearest ``scan_in`` first, with the instance name as the netlist
-reads it (a partition's after its instance and a ``/``), cell and scan
-input pin. Every scan flop has QN alone, so the data inverts at every
-flop. The chains are listed below.
+a scan flop is entered at SI, a reset synchronizer's stage and a lockup
+latch at D, and at a scan multiplexer the chain is the one input that
+neither ``scan_en`` nor a tie cell drives. A partition's ``scan_out[c]``
+pin leads on from the same instance's ``scan_in[c]``, and the partition's
+own definition gives its flops. The phase clock of a chain is the shift
+mode's clock at the clock pins of its flops, or of its partition, and of
+its lockup latch, so a latch on another phase fails the chain. A chain
+line gives number, level, partition instance, clock, ports and length. A
+``lockup`` line follows for the chain's latch, with instance, cell, input
+pin and clock, and then one line for each flop, nearest ``scan_in`` first,
+with the instance name as the netlist reads it (a partition's after its
+instance and a ``/``), cell and scan input pin. The latch passes its D to
+Q while its clock is low and adds no shift, so it is not counted in the
+length. Every scan flop has QN alone, so the data inverts at every flop.
+The chains are listed below.
 
-==============  =========  ============  ===========  ========  ==========
-Chains          Level      Instance      Clock        Length    Flops
-==============  =========  ============  ===========  ========  ==========
-0 to 15         fgs_grain  u_grain0      scan_clk0    741, 742  11,860
-16 to 31        fgs_grain  u_grain1      scan_clk1    741, 742  11,860
-32 to 47        fgs_grain  u_grain2      scan_clk2    741, 742  11,860
-48 to 63        fgs_grain  u_grain3      scan_clk3    741, 742  11,860
-64 to 67        fgs_top                  scan_clk0    833, 834  3,333
-==============  =========  ============  ===========  ========  ==========
+==============  =========  ============  ===========  ========  ==========  ====================
+Chains          Level      Instance      Clock        Length    Flops       Lockup latch
+==============  =========  ============  ===========  ========  ==========  ====================
+0 to 15         fgs_grain  u_grain0      scan_clk0    741, 742  11,860      none
+16 to 31        fgs_grain  u_grain1      scan_clk1    741, 742  11,860      ``scan_lockup_16-31``
+32 to 47        fgs_grain  u_grain2      scan_clk2    741, 742  11,860      ``scan_lockup_32-47``
+48 to 63        fgs_grain  u_grain3      scan_clk3    741, 742  11,860      ``scan_lockup_48-63``
+64 to 67        fgs_top                  scan_clk0    833, 834  3,333       none
+==============  =========  ============  ===========  ========  ==========  ====================
 
 The top's 3,333 flops are its 3,323 scan flops and the ten stages of its
 five reset synchronizers. The partition's own file lists its 16 chains on
 ``clk``. The script fails on an open or undriven net, a loop, a chain that
 begins at another port, a multiplexer without exactly one chain input, a
-chain with no flop, more than one clock or flops of two levels, a scan flop
-on no chain, and a chain whose length differs from the stitch's
-``scan_chains.txt``.
+lockup latch after the chain's first flop, a chain with no flop, more than
+one clock or flops of two levels, a scan flop on no chain, and a chain
+whose length differs from the stitch's ``scan_chains.txt``.
 
 8.5 Pin order
 -------------
@@ -763,6 +814,8 @@ the partition checked for supply pins on M8      0 VDD shapes on M8 against 0 st
 the partition given supply pins on M7            ``fgs_grain has no VDD strap on M7``
 chain 3 listed as 740 flops in the stitch's      ``chain at scan_in[3] holds 741 flops, ... lists 740``
 list
+the top's ``scan_lockup_20`` clocked from the    ``chain 20 is clocked by scan_clk2, scan_clk1 in shift``
+clock net of partition 2's latches
 ``pix_in_ready`` planned 48 nm east of its pin   ``pix_in_ready at south M5 47.244 0.150, planned south M5
                                                  47.292 0.150``
 every session replaced by a command that         ``.../fgs_grain/fgs_grain.lef is missing or empty``

@@ -189,8 +189,10 @@ Chains                 Level         Phase      Flops per chain       Limit
 
 A load takes as many shifts as the longest chain holds flops, 834 shifts
 or 8.34 us at 100 MHz. Chain c enters at ``scan_in[c]`` and leaves at
-``scan_out[c]``. The flops of each chain, in shift order, are in
-``fgs_top.scan_chains.txt`` (section 9).
+``scan_out[c]``. Chains 16 to 63 enter their partitions through a lockup
+latch on the chain's own phase, which adds no shift. The flops of each
+chain, in shift order, and its latch are in ``fgs_top.scan_chains.txt``
+(section 9).
 
 Every output can toggle in test mode, and ``scan_out`` also follows the
 functional state of the chains' last flops in functional mode. The fabric
@@ -221,14 +223,18 @@ Ports                                      Mode              Clock and reference
 ``reg_wdata``, ``reg_ack``, ``reg_rdata``
 ``scan_in``, ``scan_out``                  func              clk (outputs also reg_clk)         74 ps    74 ps
 ``scan_in`` and ``scan_out`` 0-15, 64-67   shift, capture    scan_clk0, mean arrival            4 ns     4 ns
-``scan_in`` and ``scan_out`` 16k to        shift, capture    scan_clk<k>, at the output of the  4 ns     4 ns
-16k+15, k = 1 to 3                                           phase's clock multiplexer
+``scan_in`` and ``scan_out`` 16k to        shift, capture    scan_clk<k>, mean arrival at the   4 ns     4 ns
+16k+15, k = 1 to 3                                           lockup latches
 pixel and register port pins               shift, capture    scan_clk0, mean arrival            4 ns     4 ns
 =========================================  ================  =================================  =======  =======
 
 The pixel and register port budgets of functional mode and the scan
 budgets of the test modes are the specification's. The others are the
-block's own. In functional mode the scan ports carry no data and nothing
+block's own. The chain inputs of phases 1 to 3 pass a lockup latch
+beside their partition pin, which closes at the phase's rising edge and
+opens at its falling edge. The latches are the block's registers on those
+phases, about 625 ps at SS ahead of the partition's registers, so the
+inputs may change at the edge itself and must settle within 4 ns. In functional mode the scan ports carry no data and nothing
 outside may sample them. Their 74 ps keeps the chain ends off the pixel
 budgets, and ``scan_in`` keeps only its hold check there.
 
@@ -358,9 +364,10 @@ hold buffers of the top            4,301 in the tree stage and 2,919 in the glob
                                    mostly on the partitions' outputs into the top's registers, on
                                    the partitions' chain ports and around the register port in test
                                    (run 014, section 3); not removed at their cause
-chain budgets of phases 1 to 3     counted from the phase's clock multiplexer (section 8); counting
-                                   them from the partition's registers would save 541 cells at the
-                                   top, a change not carried through sign-off (run 014)
+chain inputs of phases 1 to 3      pass lockup latches on their own phase (section 8) in place of
+                                   the hold buffers that made up the partition's tree; the layout
+                                   with the latches has been timed by sign-off but not carried
+                                   through a whole sign-off run
 two-level IR check                 reads the partition at 0.54% / 0.56% in its own full-load window,
                                    above the 0.45% share that sign-off judges (0.35% / 0.37%); the
                                    difference is not traced

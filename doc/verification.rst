@@ -474,8 +474,12 @@ runs longer than 300 s.
 --------------
 
 The partition's placed netlist is simulated alone. The top's placed
-netlist is simulated with each ``fgs_grain`` replaced by a black box whose
-outputs are all unknown, so only the top's own chains are shifted there.
+netlist is simulated with each ``fgs_grain`` replaced by a model
+(``grain_stub.v``) whose chains are one register each, clocked 665 ps
+after its ``clk`` pin, and whose other outputs are all unknown. All 68
+chains are shifted there. The placed top has no clock tree yet, so the
+partition's pin stands at its phase's mux output, and the model's delay
+stands for the branch and the partition's tree of the routed top at SS.
 The kit's cell models cover RVT alone, so the check copies them once for
 each threshold with the cell names renamed. The copies give flops and
 latches a 10 ps clock-to-output delay. In a zero-delay simulation a flop
@@ -498,10 +502,17 @@ At the top, ``test_mode`` rises while ``scan_en`` is already high. The
 divider's clear is released on the second rising edge of ``test_clk``, the
 third edge sees the change to shift and starts four cycles of hold, and
 ``scan_clk[0]`` first rises on the tenth edge and then on every fourth.
-The bench drives ``scan_in`` and samples ``scan_out`` on a falling edge of
-``test_clk`` once every four cycles, between two scan clock edges. Both
-resets are held low, which also shows that ``test_mode`` keeps the
-synchronizers' clears off.
+For the top's chains and those of partition 0 the bench drives
+``scan_in`` and samples ``scan_out`` on a falling edge of ``test_clk`` once
+every four cycles, between two scan clock edges. The chains of partitions
+1 to 3 count from their phase at the lockup latches, whose clock pins
+share the partition's clock net in the placed netlist, so the bench drives
+them 50 ps after that phase rises at the partition's pin and samples them
+1.25 ns after it. Each passes its lockup latch and the model's register in one
+shift. Without the latch, or with a latch that is open while the clock is
+high, the register takes the new bit in the same shift and the chain
+measures 0. Both resets are held low, which also shows that ``test_mode``
+keeps the synchronizers' clears off.
 
 Each chain receives a pseudo-random sequence of its own for 1,264 shifts,
 which is the limit of 1,200 flops plus a window of 64 shifts. The measured
@@ -509,12 +520,18 @@ length of a chain is the smallest delay at which ``scan_out`` repeats
 ``scan_in``, or its complement, on every later shift. A chain passes when
 the measured length equals its line in ``scan_chains.txt`` and is at most
 1,200, and when ``scan_out`` carries no X or Z from the listed length on.
-A level also fails when its chain file does not list 16 chains (partition)
-or 4 (top), or when its chains hold fewer flops than the netlist has scan
+The chains through the partition model (0 to 63) must measure 1. A level
+also fails when its chain file does not list 16 chains (partition) or 4
+(top), or when its own chains hold fewer flops than the netlist has scan
 flops. A chain
 of scan flops alone inverts when its length is odd, but a reset
 synchronizer shifts as two flops and inverts once. The polarity is
 therefore measured and reported rather than predicted.
+
+The top's check was run on two bad inputs, and each failed on all 48
+latched chains (``length 0, listed 1``): the placed top of release 1.0,
+which has no lockup latches, and a copy of the new placed netlist with
+every latch replaced by the high-transparent ``DHLx1_ASAP7_75t_R``.
 
 6.2 Four-state reset
 --------------------
@@ -806,7 +823,10 @@ order file with two pins exchanged, a top pin order file with
 ``test_clk`` and ``test_mode`` exchanged and one partition chain pin moved
 by 1 um, scratch copies of the check with the SLVT limit at 0.5%, the
 partition's top layer at M5, the north order changed and a corner without
-views, and the top's clock tree database, which has no routed wires. An
+views, and the top's clock tree database, which has no routed wires. The lockup
+latch measure failed on a placed top whose ``scan_lockup_20`` was clocked
+from partition 2's latch clock net (47 on their phase, 1 wrong,
+``u_grain1/scan_in[4]``). An
 open-items list that named the failing groups turned them into misses, and
 one that named a passing group failed the run.
 

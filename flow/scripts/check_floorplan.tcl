@@ -653,6 +653,36 @@ if {$stage_number >= 5} {
         if {$from eq "NULL" || ![catch {$from getMaster}] || [$from getName] ne "scan_en"} { incr loose }
     }
     judge [expr {$loose == 0}] "scan enables from scan_en" "$loose elsewhere"
+
+    # Each chain input of a partition on another phase passes one lockup
+    # latch from its scan_in port, clocked from the partition's own mux
+    if {[info exists scan_lockup_blocks]} {
+        set latched 0
+        set wrong {}
+        foreach partition_name $scan_lockup_blocks {
+            set partition [$block findInst $partition_name]
+            set mux [source_of [[$partition findITerm clk] getNet]]
+            foreach iterm [$partition getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {![string match {scan_in*} $pin]} { continue }
+                set latch [source_of [$iterm getNet]]
+                if {$latch eq "NULL" || [catch {$latch getMaster}] || [[$latch getMaster] getName] ne $scan_lockup_cell} {
+                    lappend wrong "$partition_name/$pin"
+                    continue
+                }
+                set port  [source_of [[$latch findITerm D] getNet]]
+                set clock [source_of [[$latch findITerm CLK] getNet]]
+                if {$port eq "NULL" || ![catch {$port getMaster}] || ![string match {scan_in*} [$port getName]]
+                    || $mux eq "NULL" || $clock eq "NULL" || [$clock getName] ne [$mux getName]} {
+                    lappend wrong "$partition_name/$pin"
+                    continue
+                }
+                incr latched
+            }
+        }
+        judge [expr {$latched > 0 && [llength $wrong] == 0}] "lockup latches" \
+            "$latched on their phase, [llength $wrong] missing or wrong [lrange $wrong 0 3]"
+    }
 }
 
 # ---------------------------------------------------------------------------

@@ -44,6 +44,27 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Lockup latch clocks off the tree
+# ---------------------------------------------------------------------------
+# The chain inputs' lockup latches must close on their phase as it leaves
+# its mux, ahead of the branch's delay buffers, which the tree builder and
+# the branch padding below would put them behind. Their clock pins are taken
+# off here and hung back on the mux output once the branches stand.
+set lockup_clock_pins {}
+if {[info exists scan_lockup_cell]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $scan_lockup_cell} { continue }
+        set iterm [$inst findITerm CLK]
+        set mux [[[$iterm getNet] getFirstOutput] getInst]
+        if {[$mux getName] ni $test_grain_muxes} {
+            error "lockup latch [$inst getName] is clocked from [$mux getName], not from a partition's clock mux"
+        }
+        lappend lockup_clock_pins [list $iterm [$mux getName]]
+        $iterm disconnect
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Tree
 # ---------------------------------------------------------------------------
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr $cts_ndr \
@@ -443,6 +464,36 @@ if {[info exists test_port_mux]} {
         set target [expr {[clock_arrival [sta_pin [$port_mux getFirstOutput]]] + $core_depth}]
         delay_below $port_mux $port_pins $target $direction
         set direction [expr {-$direction}]
+    }
+    detailed_placement
+}
+
+# ---------------------------------------------------------------------------
+# Lockup latch clocks back on the muxes
+# ---------------------------------------------------------------------------
+# Each mux drives its latches through one buffer among them. Sixteen clock
+# pins on the mux itself would slow the partition's branch, which the tree
+# and the padding above have just balanced.
+if {[llength $lockup_clock_pins] > 0} {
+    set lockup_groups [dict create]
+    foreach entry $lockup_clock_pins {
+        lassign $entry iterm mux_name
+        $iterm connect [[[$block findInst $mux_name] getFirstOutput] getNet]
+        dict lappend lockup_groups $mux_name $iterm
+    }
+    dict for {mux_name iterms} $lockup_groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $iterms {
+            lassign [location_of [$iterm getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $iterms]
+        insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
+            -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+            -buffer_name lockup_clock -net_name lockup_clock_net
+        puts "lockup clocks: $count latches below $mux_name"
     }
     detailed_placement
 }

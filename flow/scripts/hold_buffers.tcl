@@ -26,6 +26,7 @@ proc is_hold {inst} { string match hold* [$inst getName] }
 
 proc unit_of {name} {
     if {[regexp {^u_grain(\d)/(\w+)} $name -> index pin]} { return "grain$index $pin" }
+    if {[string match scan_lockup_* $name]} { return "lockup latches" }
     if {[string first / $name] < 0} { return "port [regsub {\[.*} $name {}]" }
     if {[regexp {^(u_[A-Za-z0-9_]+)} $name -> unit]} { return $unit }
     return "top logic"

@@ -36,10 +36,12 @@ if {$hold_stage eq "tree"} {
 }
 stage_port_hold_credit
 
-# A pin's class: a partition, a port (scan ports apart), or the top's unit
+# A pin's class: a partition, a port (scan ports apart), the lockup latches,
+# or the top's unit
 proc pin_class {pin} {
     set name [get_full_name $pin]
     if {[regexp {^u_grain(\d)/} $name -> index]} { return "grain$index" }
+    if {[string match scan_lockup_* $name]} { return "lockup latches" }
     if {[string first / $name] < 0} {
         return [expr {[string match scan_* $name] ? "scan port" : "port"}]
     }

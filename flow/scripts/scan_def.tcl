@@ -54,9 +54,9 @@ proc is_tied {net} {
 
 # A chain is traced back from its scan_out port, where every net has one
 # driver. Buffers and inverters pass, a flop is entered by SI (or by D for
-# the reset synchronizers' stages), and at a scan mux the chain is the one
-# input that neither scan_en nor a tie cell drives. A partition's pin
-# scan_out[c] leads on from the same instance's scan_in[c].
+# the reset synchronizers' stages), a lockup latch by D, and at a scan mux
+# the chain is the one input that neither scan_en nor a tie cell drives. A
+# partition's pin scan_out[c] leads on from the same instance's scan_in[c].
 proc trace_chain {index} {
     global block hardened_blocks
     set port_out [$block findBTerm "scan_out\[$index\]"]
@@ -96,6 +96,9 @@ proc trace_chain {index} {
             }
             set elements [linsert $elements 0 [list block $name $cell $local]]
             set net [[$inst findITerm "scan_in\[$local\]"] getNet]
+        } elseif {[regexp {^DLL} $cell]} {
+            set elements [linsert $elements 0 [list latch $name $cell D]]
+            set net [[$inst findITerm D] getNet]
         } elseif {[regexp {^(SDF|DFF)} $cell]} {
             set entry [expr {[$inst findITerm SI] ne "NULL" ? "SI" : "D"}]
             set elements [linsert $elements 0 [list flop $name $cell $entry]]
@@ -188,6 +191,7 @@ set own_lengths [dict create]
 set own_scan_flops 0
 foreach index $indices {
     set flops {}
+    set latches {}
     set clocks {}
     set levels {}
     set instance "-"
@@ -200,7 +204,12 @@ foreach index $indices {
         foreach clock [dict get $clock_of $clock_pin] {
             if {$clock ni $clocks} { lappend clocks $clock }
         }
-        if {$kind eq "block"} {
+        if {$kind eq "latch"} {
+            if {[llength $flops] > 0 || [llength $latches] > 0} {
+                error "chain $index: lockup latch $name stands after the chain's first element"
+            }
+            lappend latches [list [plain $name] $cell $detail [dict get $clock_of $clock_pin]]
+        } elseif {$kind eq "block"} {
             set port "scan_in\[$detail\]"
             if {![dict exists $partition_chains $port]} {
                 error "chain $index runs through $name/$port, which no partition chain starts at"
@@ -230,7 +239,7 @@ foreach index $indices {
     if {$levels eq $level} {
         dict set own_lengths "scan_in\[$index\]" [llength $flops]
     }
-    lappend chains [list $index $levels $instance $clocks [llength $flops] $flops]
+    lappend chains [list $index $levels $instance $clocks [llength $flops] $flops $latches]
 }
 
 # ---------------------------------------------------------------------------
@@ -275,11 +284,16 @@ if {$listed != [dict size $own_lengths]} {
 set handle [open $scan_file w]
 puts $handle "# chain N level L instance I clock C scan_in P scan_out P length K, then its flops from"
 puts $handle "# scan_in to scan_out: position, instance (the netlist's name without escapes, and a"
-puts $handle "# partition's below its instance after a /), cell and scan input pin"
+puts $handle "# partition's below its instance after a /), cell and scan input pin. A lockup latch"
+puts $handle "# ahead of the first flop is listed as lockup, instance, cell, input pin and clock, and"
+puts $handle "# adds no shift"
 foreach chain $chains {
-    lassign $chain index chain_level instance clock length flops
+    lassign $chain index chain_level instance clock length flops latches
     puts $handle [format "chain %d level %s instance %s clock %s scan_in scan_in\[%d\] scan_out scan_out\[%d\] length %d" \
         $index $chain_level $instance $clock $index $index $length]
+    foreach latch $latches {
+        puts $handle [format "    lockup %s %s %s %s" {*}$latch]
+    }
     set position 0
     foreach flop $flops {
         incr position
@@ -289,5 +303,9 @@ foreach chain $chains {
 close $handle
 
 set total 0
-foreach chain $chains { incr total [lindex $chain 4] }
-puts "scan definition: [llength $chains] chains, $total flops, $scan_flops scan flops of $level's own, written to $scan_file"
+set lockups 0
+foreach chain $chains {
+    incr total [lindex $chain 4]
+    incr lockups [llength [lindex $chain 6]]
+}
+puts "scan definition: [llength $chains] chains, $total flops, $lockups lockup latches, $scan_flops scan flops of $level's own, written to $scan_file"

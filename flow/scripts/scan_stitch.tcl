@@ -322,6 +322,50 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
     lappend lengths $length
 }
+
+# ---------------------------------------------------------------------------
+# Lockup latches
+# ---------------------------------------------------------------------------
+# The chain inputs of a partition on another phase count their budget from
+# that phase at its mux, where the input may change at the rising edge, and
+# the partition's registers take the edge some 665 ps later. A latch that is
+# open while the phase is low closes at that edge and holds the old bit for
+# them. It hangs on the partition's clock net, which is still the mux
+# output, and stands in the strip above the partition's pin.
+set lockups 0
+if {[info exists scan_lockup_blocks]} {
+    set lockup_master [$db findMaster $scan_lockup_cell]
+    if {$lockup_master eq "NULL"} { error "no cell $scan_lockup_cell" }
+    foreach partition_name $scan_lockup_blocks {
+        set partition [$block findInst $partition_name]
+        if {$partition eq "NULL"} { error "no partition $partition_name for lockup latches" }
+        set clock_net [[$partition findITerm clk] getNet]
+        set above [expr {[[$partition getBBox] yMax] + round(3.0 * $dbu)}]
+        foreach iterm [$partition getITerms] {
+            if {![string match {scan_in*} [[$iterm getMTerm] getName]]} { continue }
+            set chain_net [$iterm getNet]
+            set port NULL
+            foreach bterm [$chain_net getBTerms] {
+                if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} { set port $bterm }
+            }
+            if {$port eq "NULL"} {
+                error "$partition_name/[[$iterm getMTerm] getName] is not driven by a scan_in port"
+            }
+            set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$index"]
+            set latch_net [odb::dbNet_create $block "scan_lockup_net_$index"]
+            $iterm disconnect
+            [$latch findITerm D] connect $chain_net
+            [$latch findITerm CLK] connect $clock_net
+            [$latch findITerm Q] connect $latch_net
+            $iterm connect $latch_net
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            $latch setLocation $pin_x $above
+            $latch setPlacementStatus PLACED
+            incr lockups
+        }
+    }
+    puts "scan stitch: $lockups lockup latches ($scan_lockup_cell) at the chain inputs of $scan_lockup_blocks"
+}
 global_connect
 
 # ---------------------------------------------------------------------------

@@ -61,6 +61,12 @@ set scan_max_length          1200
 set scan_exclude_clock_ports {test_clk}
 set scan_exclude_instances   {}
 
+# Partitions 1 to 3 shift on phases other than the top's, and their chain
+# inputs count their budgets from the phase at its mux, about 665 ps ahead
+# of the partition's registers at SS. Each such input gets a lockup latch.
+set scan_lockup_blocks       {u_grain1 u_grain2 u_grain3}
+set scan_lockup_cell         DLLx1_ASAP7_75t_R
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------

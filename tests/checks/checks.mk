@@ -43,8 +43,8 @@ $(CHECK_MODELS)/done: $(KIT_MODELS) $(CHECK_SRC)/checks.mk
 # Scan shift
 # ---------------------------------------------------------------------------
 
-# $(call scan_level,LEVEL,BENCH,CHAINS,MODELS): simulate the level's placed
-# netlist in shift and compare every chain with the level's chain file
+# $(call scan_level,LEVEL,BENCH,CHAINS,MODELS,OPTIONS): simulate the level's
+# placed netlist in shift and compare every chain with the level's chain file
 define scan_level
 netlist=$(SCAN_BUILD)/$(1)/6_place.v; chains=$(SCAN_BUILD)/$(1)/scan_chains.txt; \
 log=$(CHECK_DIR)/$(2).log; \
@@ -61,7 +61,7 @@ else \
         echo "scan check $(1): FAIL (simulation exit $$status)"; tail -n 5 $$log; false; \
     else \
         $(PYTHON) $(CHECK_SRC)/scan_check.py --level $(1) --chains $$chains --count $(3) \
-            --netlist $$netlist $$log; \
+            --netlist $$netlist $(5) $$log; \
     fi; \
 fi
 endef
@@ -71,7 +71,7 @@ check-scan: $(CHECK_MODELS)/done
 	@passed=0; failed=0; \
 	if $(call scan_level,fgs_grain,scan_grain_tb,16,$(SRAM_MODELS)); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); fi; \
-	if $(call scan_level,fgs_top,scan_top_tb,4,$(SRAM_MODELS) $(CHECK_SRC)/grain_stub.v); then passed=$$((passed + 1)); \
+	if $(call scan_level,fgs_top,scan_top_tb,4,$(SRAM_MODELS) $(CHECK_SRC)/grain_stub.v,--model-chains 0-63); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); fi; \
 	echo "check-scan: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -1,9 +1,18 @@
 // ===========================================================================
-// grain_stub.v - black box of fgs_grain for top-level checks
+// grain_stub.v - fgs_grain as one register a chain, for top checks
 // ===========================================================================
 
-// Every output is unknown, as a black box's would be.
-module fgs_grain (
+`timescale 1ns/1ps
+
+// Every output but scan_out is unknown, as a black box's would be. Each
+// chain is one register, clocked 665 ps after the clk pin. In the placed
+// netlist the pin still hangs on the phase's mux, and in the routed top the
+// partition's registers take the phase about that much after the mux, so a
+// chain input that changes at the phase's edge reaches the register in the
+// same cycle unless a lockup latch holds it.
+module fgs_grain #(
+    parameter real INSERTION_NS = 0.665
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -37,7 +46,15 @@ module fgs_grain (
     output wire [15:0]  stat_sets_taken
 );
 
-    assign scan_out        = 'x;
+    wire        chain_clk;
+    reg  [15:0] chain_bits;
+
+    assign #(INSERTION_NS) chain_clk = clk;
+
+    always @(posedge chain_clk)
+        chain_bits <= scan_in;
+
+    assign scan_out        = chain_bits;
     assign pix_in_ready    = 1'bx;
     assign pix_out_valid   = 1'bx;
     assign pix_out_sop     = 1'bx;

@@ -70,6 +70,11 @@ def measure(ins, outs, port_in, port_out):
     return None
 
 
+def parse_range(text):
+    first, _, last = text.partition("-")
+    return range(int(first), int(last or first) + 1)
+
+
 def count_scan_flops(netlist):
     pattern = re.compile(r"^\s*SDFH\w*\s")
     with open(netlist) as handle:
@@ -82,6 +87,8 @@ def main():
     parser.add_argument("--chains", required=True, help="scan_chains.txt of the level")
     parser.add_argument("--count", type=int, required=True, help="chains the level must have")
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--model-chains", type=parse_range, default=range(0),
+                        help="chains through a partition's model, one register each (first-last)")
     parser.add_argument("log")
     args = parser.parse_args()
 
@@ -96,12 +103,14 @@ def main():
 
     if len(chains) != args.count:
         failures.append(f"{len(chains)} chains listed, {args.count} expected")
+    own = {chain[1] for chain in chains}
+    modelled = [(index, index, index, 1) for index in args.model_chains if index not in own]
 
     row = "{:>5}  {:<12}  {:<13}  {:>6}  {:>8}  {:>5}  {:<9}  {}"
     print(row.format("chain", "scan_in", "scan_out", "listed", "measured", "limit",
                      "polarity", "result"))
     total = 0
-    for chain, port_in, port_out, flops in chains:
+    for chain, port_in, port_out, flops in chains + modelled:
         slot_in, slot_out = port_in - first, port_out - first
         if not (0 <= slot_in < width and 0 <= slot_out < width):
             failures.append(f"chain {chain}: ports outside the simulated range")
@@ -114,7 +123,8 @@ def main():
         else:
             delay, inverted = found
             measured, polarity = str(delay), "inverted" if inverted else "true"
-            total += delay
+            if (chain, port_in, port_out, flops) not in modelled:
+                total += delay
             if delay != flops:
                 problems.append(f"length {delay}, listed {flops}")
             if delay > MAX_CHAIN:
@@ -136,7 +146,7 @@ def main():
         print(f"  {failure}")
     verdict = "PASS" if not failures else "FAIL"
     plural = "" if len(failures) == 1 else "s"
-    print(f"scan check {args.level}: {verdict}, {len(chains)} chains, "
+    print(f"scan check {args.level}: {verdict}, {len(chains) + len(modelled)} chains, "
           f"{len(failures)} failure{plural}")
     return 0 if not failures else 1
 

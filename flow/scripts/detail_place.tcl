@@ -57,6 +57,12 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+
+# An input whose first load was a repair buffer of global placement is
+# left alone by buffer_ports, and the repairs above may then remove that
+# buffer (rst_n at the top, run 017). Such inputs get their buffer now.
+# Outputs are not repeated, since buffer_ports would buffer each again.
+buffer_ports -inputs
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -2,18 +2,18 @@ name,figure,value
 fgs_grain,bench_block_latency_cycles,25
 fgs_grain,bench_cycles,55747
 fgs_grain,bench_pipe_msps,10800.6
-fgs_grain,cell_area_um2,8715.38
-fgs_grain,core_area_um2,33439.3
-fgs_grain,die_area_um2,35154.4
+fgs_grain,cell_area_um2,8771.75
+fgs_grain,core_area_um2,33425.3
+fgs_grain,die_area_um2,35090
 fgs_grain,excepted_endpoints,0
 fgs_grain,exceptions,3
-fgs_grain,hold_slack_ns,0.003916
+fgs_grain,hold_slack_ns,0.00846
 fgs_grain,period_ns,0.7407
-fgs_grain,power_mw,101.501
-fgs_grain,setup_slack_ns,0.00299
+fgs_grain,power_mw,102.832
+fgs_grain,setup_slack_ns,0.004168
 fgs_grain,synth_cells,44346
 fgs_grain,timed_endpoints,76077
-fgs_grain,wire_length_um,373037
+fgs_grain,wire_length_um,401952
 fgs_top,bench_block_latency_cycles,28
 fgs_top,bench_build_cycles,18894
 fgs_top,bench_cycles,81059

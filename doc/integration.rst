@@ -16,12 +16,12 @@ the shared tables, the pixel slices, the test clock divider and the reset
 synchronizers. The function, ports and registers are given in the
 specification and the interface specification.
 
-This is release 1.0, commit c386c4a. One sign-off run from a clean
-checkout of that commit (run 014) built both levels to GDS and passed the
-whole sign-off of each level and every project check; its layouts are
-equal byte for byte to those of run 013. Every figure below names the run
-that gave it (run records in runs/), and the open items are listed in
-section 11.
+This describes release 1.1 in progress: both levels are laid out on the
+smaller outline of section 2, the partition is signed off (runs 016 and
+018), and the top is not signed off yet (run 017, section 11). Release
+1.0, commit c386c4a, is the last signed-off release, and its figures are
+in the record of run 014. Every figure below names the run that gave it
+(run records in runs/), and the open items are listed in section 11.
 
 2 Outline
 =========
@@ -33,13 +33,16 @@ top, and its width is twice the height. The figures are listed below.
 ==========================  ====================  ===============================================
 Item                        Value                 Derivation
 ==========================  ====================  ===============================================
-partition die               129.168 x 272.16 um   Midzor-FGS floorplan, section 2.1
-die height                  343.44 um             2 x 2.16 margin + 41.04 south strip + 272.16
+partition die               141.264 x 248.40 um   Midzor-FGS floorplan, section 2.1
+die height                  319.68 um             2 x 2.16 margin + 41.04 south strip + 248.40
                                                   partition + 25.92 north strip
-die width                   686.88 um             2 x 343.44
-die area, top               235,902 um2           limit 235,910 um2 (run 013)
-die area, partition         35,154 um2            limit 35,160 um2 (run 013)
+die width                   639.36 um             2 x 319.68
+die area, top               204,391 um2           limit 235,910 um2, aim 208,000 um2 (run 016)
+die area, partition         35,090 um2            limit 35,160 um2 (run 016)
 ==========================  ====================  ===============================================
+
+Release 1.0 had a die of 686.88 x 343.44 um (235,902 um2), with a
+partition of 129.168 x 272.16 um.
 
 The width is a multiple of 0.432 um and the height of 2.16 um, the steps on
 which the kit's site, rows and M4 and M5 tracks all repeat. Placed on these
@@ -57,10 +60,10 @@ tracks. Their sides are listed below, west to east along each edge.
 =====  ==================================================================  ==============
 Edge   Pins in order                                                       x (um)
 =====  ==================================================================  ==============
-south  input half (348 pins): valid, ready, sop, eos, eop and comp of      12.1 to 338.5
+south  input half (348 pins): valid, ready, sop, eos, eop and comp of      12.1 to 314.7
        ``pix_in0`` to ``pix_in3``, then samples 0 to 7, each as pipes 0
        to 3 with bits least significant first
-south  output half (348 pins): samples 0 to 7, each as pipes 0 to 3 with   348.4 to 674.8
+south  output half (348 pins): samples 0 to 7, each as pipes 0 to 3 with   324.6 to 627.3
        bits least significant first, then the control of ``pix_out0`` to
        ``pix_out3``
 north  ``reg_*``, ``test_clk``, ``test_mode``, ``scan_en``,                west column
@@ -79,9 +82,10 @@ given in ``fgs_top.pin_order.txt`` (section 9).
 ------------------
 
 VDD and VSS bumps alternate on a 50 um checkerboard centred on the die,
-14 columns by 7 rows, 49 bumps of each net, with 16 um pads. The bump of
-column i and row j stands at (18.44 + 50 i, 21.72 + 50 j) um and is VDD
-where i + j is even. The power stage writes the list as ``bumps.txt`` in
+13 columns by 7 rows, 46 VDD and 45 VSS bumps, with 16 um pads. The bump
+of column i and row j stands at (19.68 + 50 i, 9.84 + 50 j) um and is VDD
+where i + j is even. No point of the core lies more than 60.3 um from a
+bump of either net. The power stage writes the list as ``bumps.txt`` in
 the top's build folder. Each bump lands on the M9 straps of its net under
 its pad. The top's mesh is listed below, in micrometres.
 
@@ -106,19 +110,20 @@ below, in percent of 0.70 V.
 =========  ========  ==========================================  ==================
 Level      Budget    Path                                        Measured VDD / VSS
 =========  ========  ==========================================  ==================
-fgs_top    1.95%     bumps to the partitions' M6 straps          1.87% / 1.82%
-fgs_grain  0.45%     M6 straps to the cells                      0.35% / 0.37%
+fgs_top    1.95%     bumps to the partitions' M6 straps          1.36% / 1.81%
+fgs_grain  0.45%     M6 straps to the cells                      0.41% / 0.38%
 total      2.4%      at the heavier load (3.0% at 1.25 times)    see below
 =========  ========  ==========================================  ==================
 
-The level figures are sign-off's, on the layouts of run 013, at its
-workload power with every SRAM counted as accessed in every cycle. The sum
-of both levels comes from the project's two-level check of run 013, which
-takes the full load from the workload simulation with the SRAMs at their
-measured access rates. It gives 1.15% (VDD) and 1.18% (VSS) at the load,
-and 1.44% and 1.48% at 1.25 times. The budgets count from the bumps, so
-the drop of the package and of the chip's own bump connections comes on
-top of them. The sign-off run drew 427 mW for the whole block (run 013).
+The level figures are sign-off's (partition run 016, top run 017), at its
+workload power, with every SRAM counted as accessed in every cycle and the
+specification's 4 mW added to the fakeram's own Liberty power. The
+two-level figure comes from the project's check on the layouts of run 016,
+which takes both levels at the specification's full load and adds the
+drops along one supply path: 1.13% (VDD) and 1.17% (VSS) at the load,
+and 1.42% and 1.47% at 1.25 times (verification description, section 9).
+The budgets count from the bumps, so the drop of the package and of the
+chip's own bump connections comes on top of them.
 
 5 Clocks
 ========
@@ -308,28 +313,27 @@ layout must supply them.
 10.1 Results
 ------------
 
-The results of the sign-off runs of run 014 (release 1.0, commit c386c4a)
-are listed below. Its layouts are those of run 013, so figures that name
-run 013 are those of the released layouts.
+The results of the sign-off runs of release 1.1's layouts are listed
+below: the partition's whole run with ``--record`` on the layout of run
+016, which the committed scripts rebuild unchanged (run 018), and the
+top's whole run on the layout of run 017.
 
 ================================  ==================  ===================  ================================
 Figure                            fgs_grain           fgs_top              Source
 ================================  ==================  ===================  ================================
-setup slack, func, SS             +3.0 ps             +8.3 ps              sign-off, run 014
-hold slack, worst mode and        +3.9 ps             +9.5 ps              sign-off, run 014
+setup slack, func, SS             +4.2 ps             -8.0 ps (19          sign-off, runs 016 and 017
+                                                      endpoints)
+hold slack, worst mode and        +8.5 ps             +9.7 ps              sign-off, runs 016 and 017
 corner
-setup and hold, shift and         met                 met                  sign-off, run 014
+setup and hold, shift and         met                 met                  sign-off, runs 016 and 017
 capture, SS and FF
-static IR drop, VDD / VSS         0.35% / 0.37%       1.87% / 1.82%        sign-off, run 014
-power at sign-off's workload      101.5 mW            427 mW, partitions   sign-off, run 014
-                                                      included
-sustained rate per pipe           n/a                 10,800.6 Msamples/s  sign-off goals, run 014
-block latency                     n/a                 28 cycles            sign-off goals, run 014
-placed cells                      53,892              22,083               run 013
-scan flops                        11,860              3,333                run 013
-router violations                 0                   0                    run 013
-sign-off verdict                  SIGNOFF PASS        SIGNOFF PASS         sign-off, run 014
-release bars                      SIGNOFF PASS        SIGNOFF PASS         sign-off, run 014
+static IR drop, VDD / VSS         0.41% / 0.38%       1.36% / 1.81%        sign-off, runs 016 and 017
+power at sign-off's workload      102.8 mW            partitions at their  sign-off, runs 016 and 017
+                                                      own run's power
+placed cells                      54,812              18,592               runs 016 and 017
+router violations                 0                   0                    runs 016 and 017
+sign-off verdict                  SIGNOFF PASS        not signed off       sign-off, runs 016 and 017
+                                                      (section 11)
 ================================  ==================  ===================  ================================
 
 10.2 Estimates
@@ -354,22 +358,23 @@ SRAM layout in the GDS                     empty cells
 11 Open items
 =============
 
-The open-items list (signoff/pending) is empty since run 013. The items
-listed below remain open at release 1.0.
+The items listed below are open in release 1.1 and stand in
+signoff/pending with their figures.
 
 =================================  ==================================================================
 Item                               State
 =================================  ==================================================================
-hold buffers of the top            4,301 in the tree stage and 2,919 in the global-route stage,
-                                   mostly on the partitions' outputs into the top's registers, on
-                                   the partitions' chain ports and around the register port in test
-                                   (run 014, section 3); not removed at their cause
-chain inputs of phases 1 to 3      pass lockup latches on their own phase (section 8) in place of
-                                   the hold buffers that made up the partition's tree; the layout
-                                   with the latches has been timed by sign-off but not carried
-                                   through a whole sign-off run
-two-level IR check                 reads the partition at 0.54% / 0.56% in its own full-load window,
-                                   above the 0.45% share that sign-off judges (0.35% / 0.37%); the
-                                   difference is not traced
+top's setup at SS                  -8.0 ps on 19 endpoints, the pixel inputs' ready and valid into
+                                   the edge slices' control registers, which the tree clocks 50 to
+                                   110 ps ahead of the reference register (run 017)
+hold buffers of the top            4,600 against an aim of 3,600; 3,668 of them from the tree and
+                                   global-route stages, against release 1.0's 7,220 (run 018)
+latched partition scan inputs      sign-off compares the 48 partition scan inputs behind the lockup
+                                   latches with the RTL's wires and finds them unmatched, a limit of
+                                   the command; the project's equivalence proof passes the latches
+                                   as wires, and the scan shift simulation shifts through them
+scan port crossing                 top chain 65 starts on a register-port flop, so the functional
+                                   mode has a crossing from clk to reg_clk from ``scan_in[65]``
+                                   without a bound (run 018)
 SRAM views                         every SRAM figure is an estimate (section 10.2)
 =================================  ==================================================================

@@ -55,6 +55,23 @@ Run    Level       Stage        WNS (ps)   TNS (ps)  Hold      Overflow    DRC  
 015    fgs_top     global rt.   +11.9      0         +4.9      1           n/a       n/a           18,781
 015    fgs_top     route        +16.1      0         -49.5     0           0         n/a           18,781
 015    fgs_top     ECO          +16.1      0         +3.7      0           0         n/a           20,395
+016    fgs_grain   placement    +11.8      0         n/a       n/a         n/a       8,253.2       49,677
+016    fgs_grain   clock tree   -18.3      -20       +8.9      n/a         n/a       n/a           52,891
+016    fgs_grain   global rt.   +0.1       0         +3.5      8           n/a       n/a           54,812
+016    fgs_grain   route        -0.4       -0.4      +5.4      0           0         n/a           54,812
+016    fgs_grain   ECO          +4.7       0         +5.4      0           0         n/a           54,812
+016    fgs_top     placement    +30.7      0         n/a       n/a         n/a       2,063.9       13,294
+016    fgs_top     clock tree   -8.9       -54       +5.4      n/a         n/a       n/a           17,586
+016    fgs_top     global rt.   +11.3      0         +5.2      2           n/a       n/a           18,537
+016    fgs_top     route        +22.0      0         -30.7     0           0         n/a           18,537
+016    fgs_top     ECO          +14.8      0         +8.3      0           0         n/a           19,735
+017    fgs_top     global rt.   -5.0       n/a       +0.9      3           n/a       n/a           17,839
+017    fgs_top     route        -12.0      n/a       -9.1      0           0         n/a           17,839
+017    fgs_top     ECO          +4.2       0         +9.9      0           0         n/a           18,592
+018    fgs_top     clock tree   -0.5       -0.5      +5.3      n/a         n/a       n/a           16,735
+018    fgs_top     global rt.   -8.2       -71.6     -5.4      1           n/a       n/a           18,023
+018    fgs_top     route        -10.1      -93.0     -0.1      0           0         n/a           18,023
+018    fgs_top     ECO          +10.3      0         +9.1      0           0         n/a           18,696
 =====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
 
 Hold is the worst over modes and corners. Areas of placed runs are

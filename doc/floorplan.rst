@@ -358,8 +358,12 @@ wholly in the vias down to the rails. The partitions keep their power and
 the bump pitch stays 50 um, so each bump over a partition carries about
 the current that it carried in release 1.0, and the smaller die mostly
 drops bumps over the west column, which draws little. The top's grid is
-kept as in release 1.0 and its drop is analysed on the new outline before
-any strap changes. Should it have to fall, the cuts and M7 over the
+kept as in release 1.0 and its drop was analysed on the new outline before
+any strap change. The partition's full-load figure there is 0.620% (VDD)
+and 0.655% (VSS), which leaves the top 1.78% and 1.75% of the 2.40%. The
+top's drop at the partitions' pins was 0.52% at the same load, and
+sign-off read 1.36% and 1.81% against the 1.95% share (runs 016 and 017),
+so no strap was changed. Should it have to fall, the cuts and M7 over the
 partitions and the part of the drop below M7 are the levers, since M8 and
 M9 straps already cover 59% of those layers. Sign-off judges each level's
 drop from the workload's power at its locked share, and ``make
@@ -686,12 +690,12 @@ its four instances. The SRAMs (``fakeram_256x128`` and ``fakeram_256x64``)
 have no layout in the kit, so they stay empty cells in both levels' GDS,
 and integration must place the memories' own layout there.
 
-The partition's grid writes a pin on each of its 50 VDD and 50 VSS straps
+The partition's grid writes a pin on each of its 46 VDD and 46 VSS straps
 on M6. The top's grid runs its straps to the die edge and gives each strap
 a pin only 40 nm deep at its ends, which an abstract would offer as the
 only place to join the supply. ``supply_pins.tcl`` therefore turns the
-top's pins on M8 and M9 into the whole straps (62 VDD and 63 VSS on M8,
-126 of each on M9), in a copy of the database in the work folder. The
+top's pins on M8 and M9 into the whole straps (58 VDD and 58 VSS on M8,
+117 VDD and 118 VSS on M9), in a copy of the database in the work folder. The
 stubs on M7 stay as the grid wrote them. ``abstract.tcl`` then writes both
 abstracts alike, each layer in use closed over the die (M1 to M6 in the
 partition and M1 to M9 at the top), so the supply pins lie inside the

@@ -144,8 +144,10 @@ scan_clk0-3  internal  10 ns       divided from test_clk, a quarter period apart
 ===========  ========  ==========  ==============================================  ============
 
 The clock tree of ``clk`` reaches the registers, the partitions' included,
-551.4 to 685.1 ps after the pin at the slow corner and 326.3 to 415.1 ps at
-the fast corner (targets check, run 013). The Liberty views carry these
+276.6 to 707.7 ps after the pin at the slow corner and 170.2 to 438.7 ps at
+the fast corner (targets check, run 018), against 551.4 to 685.1 ps and
+326.3 to 415.1 ps at release 1.0. The lockup latches hang on their
+phase's mux, ahead of the partitions' branches. The Liberty views carry these
 delays in their arcs. In test mode ``clk`` and ``reg_clk`` reach no
 register (section 7).
 
@@ -180,7 +182,7 @@ runs with the four phases aligned. The clocks, resets, entry and exit
 sequences and the edge counts of shift and capture are given in the
 interface specification, section 7.
 
-The chains are listed below, with the lengths of run 013.
+The chains are listed below, with the lengths of run 018.
 
 =====================  ============  =========  ====================  ======
 Chains                 Level         Phase      Flops per chain       Limit

@@ -366,9 +366,10 @@ signoff/pending with their figures.
 =================================  ==================================================================
 Item                               State
 =================================  ==================================================================
-top's setup at SS                  -8.0 ps on 19 endpoints, the pixel inputs' ready and valid into
-                                   the edge slices' control registers, which the tree clocks 50 to
-                                   110 ps ahead of the reference register (run 017)
+top's setup at SS                  -2.6 ps on 2 endpoints (run 018; -8.0 ps on 19 in run 017), the
+                                   pixel inputs' ready and valid into the edge slices' control
+                                   registers, which the tree clocks 50 to 110 ps ahead of the
+                                   reference register
 hold buffers of the top            4,600 against an aim of 3,600; 3,668 of them from the tree and
                                    global-route stages, against release 1.0's 7,220 (run 018)
 latched partition scan inputs      sign-off compares the 48 partition scan inputs behind the lockup

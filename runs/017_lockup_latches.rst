@@ -48,7 +48,11 @@ and the targets check passed with the hold count listed as a miss.
 ==========
 
 A whole sign-off run of this layout, with the partition's passing run of
-run 016 beside it, gave the items below::
+run 016 beside it, took 86 minutes on 6 cores and passed 23 checks, among
+them drc, lvs, levels, the goals (die 204,391 um2, 10,801 Msamples/s a
+pipe, 28 cycles) and ir (1.36% on VDD and 1.81% on VSS against 1.95%). Its
+``record`` check failed on the figures that the outline moved (die area
+235,900 recorded, 204,391 now), and the items below failed::
 
     fail setup/func/SS: -0.007986 ns (at least 0), pix_out2_ready to
          u_edge2.u_out.single$_DFF_P_/D; 19 of 7950 endpoints miss

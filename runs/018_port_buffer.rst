@@ -62,7 +62,19 @@ exception to ``-to [get_clocks clk]``, so that the crossing's
 reference register's 892 ps. The change was taken back and the crossing
 stands in signoff/pending.
 
-4 Not run
-=========
+4 Sign-off
+==========
 
-This layout was not taken through a whole sign-off run.
+Sign-off's slack, electrical, constrained and sdc checks on this layout
+gave::
+
+    fail setup/func/SS: -0.002633 ns (at least 0), pix_out3_ready to
+         u_edge3.u_out.entry_valid[1]$_DFF_P_/D; 2 of 7950 endpoints miss
+    PASS  electrical   19 of 19 items passed
+    fail crossings/func: clk to reg_clk: no bound on the paths to
+         u_regport.rdata[14]$_DFF_P_/SI
+    PASS  sdc          31 of 31 items passed
+
+The ECO stage had read the worst path at +10.3 ps, so sign-off still reads
+the pixel inputs about 12 ps worse than the stages. This layout was not
+taken through a whole sign-off run.

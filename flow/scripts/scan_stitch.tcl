@@ -252,6 +252,34 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     set order [concat [lsort -real -decreasing -index 1 $west] [lsort -real -increasing -index 1 $east]]
 
+    # The chain inputs are timed against one clock. Where the level names
+    # it, the chain starts on the first element of the order whose flop that
+    # clock reaches, so that no chain input crosses into another domain.
+    if {[info exists scan_start_clock_ports] && [llength $order] > 0} {
+        set first -1
+        for {set position 0} {$position < [llength $order]} {incr position} {
+            set flop [$block findInst [lindex [lindex $order $position] 5]]
+            set clock_net [[$flop findITerm CLK] getNet]
+            if {![dict exists $root_cache $clock_net]} {
+                dict set root_cache $clock_net [clock_roots $clock_net]
+            }
+            set roots [dict get $root_cache $clock_net]
+            set ours 0
+            foreach port $scan_start_clock_ports {
+                if {$port in $roots} { set ours 1 }
+            }
+            if {$ours} { set first $position; break }
+        }
+        if {$first < 0} {
+            error "chain [expr {$scan_chain_first + $chain}] holds no flop on $scan_start_clock_ports"
+        }
+        if {$first > 0} {
+            set moved [lindex $order $first]
+            set order [concat [list $moved] [lreplace $order $first $first]]
+            puts "scan stitch: chain [expr {$scan_chain_first + $chain}] starts on [lindex $moved 5], moved from place $first"
+        }
+    }
+
     lassign [lindex $order end] x y
     if {[llength $order] == 0} {
         set box [$port_out getBBox]

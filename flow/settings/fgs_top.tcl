@@ -61,6 +61,10 @@ set scan_max_length          1200
 set scan_exclude_clock_ports {test_clk}
 set scan_exclude_instances   {}
 
+# The chain inputs are timed against clk, so no chain starts on a register
+# port flop, which reg_clk clocks.
+set scan_start_clock_ports   {clk}
+
 # Partitions 1 to 3 shift on phases other than the top's, and their chain
 # inputs count their budgets from the phase at its mux, about 665 ps ahead
 # of the partition's registers at SS. Each such input gets a lockup latch.

@@ -150,8 +150,10 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
-# Register clock pins below an instance, through buffers and gates
-proc clock_sinks {inst} {
+# Register clock pins below an instance, through buffers and gates. A
+# clock gate counts as a sink, or with through_gates the registers below it
+# do.
+proc clock_sinks {inst {through_gates 0}} {
     set pins {}
     set front [list $inst]
     while {[llength $front] > 0} {
@@ -164,7 +166,9 @@ proc clock_sinks {inst} {
                 set load [$iterm getInst]
                 set master [$load getMaster]
                 if {[$master isBlock]} { continue }
-                if {[$master isSequential]} {
+                if {$through_gates && [string match {ICG*} [$master getName]]} {
+                    lappend next $load
+                } elseif {[$master isSequential]} {
                     lappend pins [sta_pin $iterm]
                 } else {
                     lappend next $load
@@ -451,15 +455,19 @@ if {[info exists test_grain_muxes]} {
 
 # reg_clk is asynchronous in the functional mode, so its tree is balanced
 # alone. In test, scan_clk0 clocks the register port and the core alike,
-# and the port's branch takes the core's depth below its own mux.
+# and the port's branch takes the core's depth below its own mux. Both
+# depths are taken at the flops, below the clock gates: counted at the
+# gates, the port's read data registers, some 100 ps below their gate,
+# stood 57 ps after the core's flops in shift and took hold buffers on
+# every chain link into them (run 018).
 if {[info exists test_port_mux]} {
     estimate_parasitics -placement
     set core_mux [$block findInst $test_core_mux]
-    set core_depth [expr {[mean_arrival [clock_sinks $core_mux]]
+    set core_depth [expr {[mean_arrival [clock_sinks $core_mux 1]]
                           - [clock_arrival [sta_pin [$core_mux getFirstOutput]]]}]
     set direction 1
     foreach port_mux [mux_copies $test_port_mux] {
-        set port_pins [clock_sinks $port_mux]
+        set port_pins [clock_sinks $port_mux 1]
         if {[llength $port_pins] == 0} { continue }
         set target [expr {[clock_arrival [sta_pin [$port_mux getFirstOutput]]] + $core_depth}]
         delay_below $port_mux $port_pins $target $direction

@@ -187,7 +187,8 @@ FLOW_TEST_SDCS_fgs_top := $(FLOW_SDC_DIR)/fgs_top_shift.sdc $(FLOW_SDC_DIR)/fgs_
 flow_inputs_7_cts    = flow/scripts/cts.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc $(FLOW_TEST_SDCS_$(1)) flow/settings/$(1).tcl
 flow_inputs_8_grt    = flow/scripts/global_route.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc $(FLOW_TEST_SDCS_$(1)) flow/settings/$(1).tcl
 flow_inputs_9_drt    = flow/scripts/detail_route.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc $(FLOW_TEST_SDCS_$(1)) flow/settings/$(1).tcl
-flow_inputs_9_eco    = flow/scripts/eco.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc $(FLOW_TEST_SDCS_$(1)) flow/settings/$(1).tcl
+flow_inputs_9_eco    = flow/scripts/eco.tcl flow/scripts/port_setup_reference.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc $(FLOW_TEST_SDCS_$(1)) flow/settings/$(1).tcl \
+                       $(wildcard flow/settings/$(1)_eco.tcl)
 flow_inputs_10_final = flow/scripts/final.tcl $(FLOW_SDC_DIR)/$(1)_func.sdc $(FLOW_TEST_SDCS_$(1)) flow/settings/$(1).tcl
 
 define flow_route_stamp_rule

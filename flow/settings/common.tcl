@@ -92,6 +92,7 @@ set cts_ndr               root_only
 set cts_setup_margin      10.0
 set hold_buffer_percent   20
 set hold_repair_misses_only 0
+set eco_hold_misses_only   0
 
 # The double-clock gates (ICGx4DC and up) ask 75 to 95 ps of enable setup at
 # the slow corner, against 45 for ICGx1 to ICGx3, and their enables come

@@ -121,26 +121,14 @@ set image_resolution         0.25
 set stage_modes              {shift capture}
 set hold_margin              5.0
 
-# After routing, sign-off read hold up to 5 ps worse than the routed
-# stage's own extraction (run 010), so the ECO stage repairs hold to that
-# margin.
-set eco_hold_margin          5.0
-
-# Each port's budget counts from the register nearest the clock's mean
-# arrival. Sign-off picks it with one corner loaded, and the flow with both,
-# so the two can take different registers: in run 013 sign-off read a pixel
-# input 2.7 ps short where the flow read more than 2.3 ps to spare. The ECO
-# stage repairs setup to a margin that covers that difference.
-set eco_setup_margin         10.0
-
 # The pixel inputs' hold budget and the test modes' branches take about
 # 4,000 hold buffers, over the default cap of a fifth of the cells.
 set hold_buffer_percent      50
 
 # The tree and global-route stages pad only the ends under the hold
 # margin. Padding the ends that met it as well took 2,709 buffers for 90
-# ends at global route (run 014). The ECO stage keeps that padding, since
-# its own routing then takes a few ps back (run 015).
+# ends at global route (run 014). The ECO stage's settings stand in
+# fgs_top_eco.tcl.
 set hold_repair_misses_only  1
 
 # The routed top holds at most this many hold buffers, from every stage

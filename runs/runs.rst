@@ -72,9 +72,16 @@ Run    Level       Stage        WNS (ps)   TNS (ps)  Hold      Overflow    DRC  
 018    fgs_top     global rt.   -8.2       -71.6     -5.4      1           n/a       n/a           18,023
 018    fgs_top     route        -10.1      -93.0     -0.1      0           0         n/a           18,023
 018    fgs_top     ECO          +10.3      0         +9.1      0           0         n/a           18,696
+019    fgs_top     clock tree   -10.9      -10.9     +4.9      n/a         n/a       n/a           16,540
+019    fgs_top     global rt.   +8.6       0         -51.2     2           n/a       n/a           17,551
+019    fgs_top     route        +1.1       0         -13.9     0           0         n/a           17,551
+019    fgs_top     ECO          +2.6 (*)   0         +7.4      0           0         n/a           17,890
 =====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
 
-Hold is the worst over modes and corners. Areas of placed runs are
+Hold is the worst over modes and corners. (*) Run 019's ECO stage reads
+setup with a second reference register for the pixel inputs, the one
+nearest the slow corner's mean; its final stage reads +14.5 ps with the
+stages' own. Areas of placed runs are
 standard cells only; the SRAMs add 14,044.8 um2
 to a partition and 2,064 um2 to the top. Each run has a record of its own
 beside this table. Run 014 is the clean run of release 1.0, whose layouts

@@ -384,6 +384,9 @@ equal strips from west to east, one chain each, and each chain runs south
 on the west half of its strip and back north on the east half, since the
 scan ports lie on the north edge. A two-stage synchronizer shifts as one
 element, first stage then second, so that no chain ends on a first stage.
+At the top, whose chain inputs are timed against ``clk``, each chain starts
+on the first element of that order whose flop ``clk`` reaches, so that no
+chain input crosses into ``reg_clk`` (run 019).
 A reset synchronizer's first stage has no scan input of its own. Its scan
 mux input, tied low in the RTL, takes the chain. Where synthesis has folded
 that mux into an inverter of ``scan_en``, the stitch puts it back as an OR
@@ -578,7 +581,27 @@ below the level's ECO margins. Cells that the repair leaves alone keep
 their places and wires. New and resized cells are legalized, their nets'
 wires are removed and routed again, and the stage writes its changes to
 ``9_eco_changes.txt``. Where nothing lies below the margins it passes the
-routed design on unchanged.
+routed design on unchanged. The top's ECO settings stand in a file of their
+own (``flow/settings/fgs_top_eco.tcl``), an input of that stage alone:
+
+- The pixel inputs' budgets count from the register nearest the clock's
+  mean arrival, which the stages pick with both corners loaded and
+  sign-off with one. The ECO stage adds to each such budget a second
+  maximum delay from the register nearest the slow corner's mean
+  (``flow/scripts/port_setup_reference.tcl``), which on run 018's top was
+  sign-off's own, and repairs setup to 5 ps against it.
+- A register whose input then stays under 8 ps of setup takes its clock
+  through a ``BUFx2`` of its own, where its outputs keep 30 ps of setup and
+  its inputs 20 ps of hold in every scene (``9_eco_skew.txt``). The pixel
+  control registers stand ahead of the reference register, and their
+  input paths keep hold buffers from the tree stage.
+- Hold is padded only where it lies under 10 ps, to 10 ps.
+- A second round follows where the routed result keeps less than 6 ps of
+  hold or 5 ps of setup.
+
+In run 019 the top's ECO stage took two rounds and 339 buffers and gave
+three registers a clock buffer; sign-off then read setup at SS +3.7 ps,
+where the stage read +2.6 ps.
 
 The ports' budgets count from a reference register's clock pin. On a hold
 path between such a port and a register, sign-off's timer removes the clock
@@ -603,8 +626,10 @@ the partition, which reads a few ps worse in flat timing, and 5 ps at the
 top, where the repair may add buffers up to half the cells. At the top the
 tree and global-route stages pad only the ends under that margin. By
 default the repair also pads ends that meet it narrowly, and in release 1.0
-that took 2,709 buffers for 90 ends at global route. The ECO stage keeps
-the default, because its own routing takes a few ps of hold back. Global
+that took 2,709 buffers for 90 ends at global route. The ECO stage pads
+misses alone too, to 10 ps, since its own routing takes a few ps of hold
+back; with the default it took 673 buffers in run 018, and 339 with misses
+alone in run 019. Global
 route repairs setup first and hold after it, because its setup repair
 resizes cells on paths that met as well and so speeds some short paths. Global route
 keeps 20% of each layer (25% in the partition) for detailed routing, and

@@ -1246,6 +1246,14 @@ speeds short paths. Two attempts did not remove it at its cause; counting
 the chain budgets from the partition's registers saves 541 cells but was
 not carried through sign-off. The item stays open.
 
+Release 1.1's top pads hold misses alone at every stage, and its chain
+inputs of phases 1 to 3 pass a lockup latch. Its routed top (run 019)
+holds 3,865 hold buffers against the specification's 3,600: 2,961 from
+the tree stage, 627 from global route and 277 from the ECO stage; by class
+1,246 on the partitions' outputs into the top, 1,194 on other top paths,
+720 around the register port, 592 on the pixel inputs, 112 on the chain
+ports and 1 into the partitions. The miss is listed in signoff/pending.
+
 The two-level IR check takes the top's
 full-load window from 326 cycles of its workload and spreads each
 partition's current evenly over its supply pins.

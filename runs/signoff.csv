@@ -19,16 +19,16 @@ fgs_top,bench_build_cycles,18894
 fgs_top,bench_cycles,81059
 fgs_top,bench_eight_builds_cycles,150770
 fgs_top,bench_pipe_msps,10800.6
-fgs_top,cell_area_um2,2958.05
-fgs_top,core_area_um2,231470
-fgs_top,die_area_um2,235902
-fgs_top,excepted_endpoints,527
+fgs_top,cell_area_um2,2682.91
+fgs_top,core_area_um2,200266
+fgs_top,die_area_um2,204391
+fgs_top,excepted_endpoints,517
 fgs_top,exceptions,24
-fgs_top,hold_slack_ns,0.009512
+fgs_top,hold_slack_ns,0.007257
 fgs_top,max_delays_ns,7.2221
 fgs_top,period_ns,0.7407
-fgs_top,power_mw,426.791
-fgs_top,setup_slack_ns,0.008335
+fgs_top,power_mw,432.243
+fgs_top,setup_slack_ns,0.003678
 fgs_top,synth_cells,9775
-fgs_top,timed_endpoints,25238
-fgs_top,wire_length_um,476111
+fgs_top,timed_endpoints,25382
+fgs_top,wire_length_um,451351

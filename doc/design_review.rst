@@ -250,7 +250,8 @@ that covers each.
      - minor
      - The buffers are counted by class and stage, and the targets check
        holds the total to 3,600. A miss stays listed with its classes.
-     - ``make hold-classes`` and the targets check, run 015.
+     - ``make hold-classes`` and the targets check, run 015; 3,865 in the
+       routed top of run 019, listed as a miss.
    * - R21
      - The floorplan keeps release 1.0's top grid and sets no target for
        the top on the new outline.

@@ -16,12 +16,13 @@ the shared tables, the pixel slices, the test clock divider and the reset
 synchronizers. The function, ports and registers are given in the
 specification and the interface specification.
 
-This describes release 1.1 in progress: both levels are laid out on the
-smaller outline of section 2, the partition is signed off (runs 016 and
-018), and the top is not signed off yet (run 017, section 11). Release
-1.0, commit c386c4a, is the last signed-off release, and its figures are
-in the record of run 014. Every figure below names the run that gave it
-(run records in runs/), and the open items are listed in section 11.
+This describes release 1.1: both levels are laid out on the smaller
+outline of section 2 and were rebuilt and taken through sign-off from a
+clean checkout in run 020. The partition is signed off; the top's sign-off stands open on
+one item of its equivalence checks, a limit of the command (section 11).
+Release 1.0, commit c386c4a, is the last release with both levels signed
+off, and its figures are in the record of run 014. Every figure below names
+the run that gave it (run records in runs/), and the open items are listed in section 11.
 
 2 Outline
 =========
@@ -115,13 +116,13 @@ fgs_grain  0.45%     M6 straps to the cells                      0.41% / 0.38%
 total      2.4%      at the heavier load (3.0% at 1.25 times)    see below
 =========  ========  ==========================================  ==================
 
-The level figures are sign-off's (partition run 016, top run 017), at its
+The level figures are sign-off's (both levels, run 020), at its
 workload power, with every SRAM counted as accessed in every cycle and the
 specification's 4 mW added to the fakeram's own Liberty power. The
-two-level figure comes from the project's check on the layouts of run 016,
+two-level figure comes from the project's check on the layouts of run 020,
 which takes both levels at the specification's full load and adds the
-drops along one supply path: 1.13% (VDD) and 1.17% (VSS) at the load,
-and 1.42% and 1.47% at 1.25 times (verification description, section 9).
+drops along one supply path: 1.135% (VDD) and 1.173% (VSS) at the load,
+and 1.418% and 1.467% at 1.25 times (verification description, section 9).
 The budgets count from the bumps, so the drop of the package and of the
 chip's own bump connections comes on top of them.
 
@@ -144,8 +145,8 @@ scan_clk0-3  internal  10 ns       divided from test_clk, a quarter period apart
 ===========  ========  ==========  ==============================================  ============
 
 The clock tree of ``clk`` reaches the registers, the partitions' included,
-276.6 to 707.7 ps after the pin at the slow corner and 170.2 to 438.7 ps at
-the fast corner (targets check, run 018), against 551.4 to 685.1 ps and
+276.5 to 699.7 ps after the pin at the slow corner and 167.7 to 430.5 ps at
+the fast corner (targets check, run 019), against 551.4 to 685.1 ps and
 326.3 to 415.1 ps at release 1.0. The lockup latches hang on their
 phase's mux, ahead of the partitions' branches. The Liberty views carry these
 delays in their arcs. In test mode ``clk`` and ``reg_clk`` reach no
@@ -182,7 +183,7 @@ runs with the four phases aligned. The clocks, resets, entry and exit
 sequences and the edge counts of shift and capture are given in the
 interface specification, section 7.
 
-The chains are listed below, with the lengths of run 018.
+The chains are listed below, with the lengths of run 019.
 
 =====================  ============  =========  ====================  ======
 Chains                 Level         Phase      Flops per chain       Limit
@@ -315,27 +316,24 @@ layout must supply them.
 10.1 Results
 ------------
 
-The results of the sign-off runs of release 1.1's layouts are listed
-below: the partition's whole run with ``--record`` on the layout of run
-016, which the committed scripts rebuild unchanged (run 018), and the
-top's whole run on the layout of run 017.
+The results of the whole sign-off runs of release 1.1, both made with
+``--record`` by one ``make signoff`` from a clean checkout (run 020), are
+listed below.
 
 ================================  ==================  ===================  ================================
 Figure                            fgs_grain           fgs_top              Source
 ================================  ==================  ===================  ================================
-setup slack, func, SS             +4.2 ps             -8.0 ps (19          sign-off, runs 016 and 017
-                                                      endpoints)
-hold slack, worst mode and        +8.5 ps             +9.7 ps              sign-off, runs 016 and 017
+setup slack, func, SS             +4.2 ps             +3.7 ps              sign-off, run 020
+hold slack, worst mode and        +8.5 ps             +7.3 ps              sign-off, run 020
 corner
-setup and hold, shift and         met                 met                  sign-off, runs 016 and 017
+setup and hold, shift and         met                 met                  sign-off, run 020
 capture, SS and FF
-static IR drop, VDD / VSS         0.41% / 0.38%       1.36% / 1.81%        sign-off, runs 016 and 017
-power at sign-off's workload      102.8 mW            partitions at their  sign-off, runs 016 and 017
-                                                      own run's power
-placed cells                      54,812              18,592               runs 016 and 017
-router violations                 0                   0                    runs 016 and 017
-sign-off verdict                  SIGNOFF PASS        not signed off       sign-off, runs 016 and 017
-                                                      (section 11)
+static IR drop, VDD / VSS         0.41% / 0.38%       1.36% / 1.81%        sign-off, run 020
+power at sign-off's workload      102.8 mW            432.2 mW             sign-off, run 020
+placed cells                      54,812              17,890               run 020
+router violations                 0                   0                    run 020
+sign-off verdict                  SIGNOFF PASS        SIGNOFF OPEN: equiv  sign-off, run 020
+                                                      and rtl (section 11)
 ================================  ==================  ===================  ================================
 
 10.2 Estimates
@@ -366,18 +364,12 @@ signoff/pending with their figures.
 =================================  ==================================================================
 Item                               State
 =================================  ==================================================================
-top's setup at SS                  -2.6 ps on 2 endpoints (run 018; -8.0 ps on 19 in run 017), the
-                                   pixel inputs' ready and valid into the edge slices' control
-                                   registers, which the tree clocks 50 to 110 ps ahead of the
-                                   reference register
-hold buffers of the top            4,600 against an aim of 3,600; 3,668 of them from the tree and
-                                   global-route stages, against release 1.0's 7,220 (run 018)
+hold buffers of the top            3,865 against an aim of 3,600: 2,961 from the tree stage, 627
+                                   from global route and 277 from the ECO stage, against release
+                                   1.0's 8,095 (run 019)
 latched partition scan inputs      sign-off compares the 48 partition scan inputs behind the lockup
                                    latches with the RTL's wires and finds them unmatched, a limit of
                                    the command; the project's equivalence proof passes the latches
                                    as wires, and the scan shift simulation shifts through them
-scan port crossing                 top chain 65 starts on a register-port flop, so the functional
-                                   mode has a crossing from clk to reg_clk from ``scan_in[65]``
-                                   without a bound (run 018)
 SRAM views                         every SRAM figure is an estimate (section 10.2)
 =================================  ==================================================================

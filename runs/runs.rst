@@ -85,5 +85,6 @@ stages' own. Areas of placed runs are
 standard cells only; the SRAMs add 14,044.8 um2
 to a partition and 2,064 um2 to the top. Each run has a record of its own
 beside this table. Run 014 is the clean run of release 1.0, whose layouts
-equal those of run 013; the attempts on copies of the top that its record
+equal those of run 013, and run 020 that of release 1.1, whose layouts
+equal those of runs 016 and 019; the attempts on copies of the top that its record
 describes are not listed here.

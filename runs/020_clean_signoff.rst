@@ -126,7 +126,20 @@ the pattern write enable stuck at 1, and the offset band's advance stuck at
 0). The benches stand in the lock as at release 1.0, so these stay listed
 as weaknesses of the benches here and are not mended in this release.
 
-The top's release run was not made: the release bars fail any open item,
-and the top keeps two (``equiv`` and ``rtl``, above).
+``make signoff-top RELEASE=1`` then ran the top's whole sign-off under
+the release bars on 8 cores, in about 76 minutes. The release bars fail
+any open item, and the top keeps two (``equiv`` and ``rtl``, above); every
+other check passed, the record's 20 figures among them::
+
+    PASS  drc          3 of 3 items passed, 4235 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL fgs_top (not signed off): 28 passed; failed: equiv, rtl;
+         not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.1 therefore has a partition that passes its release run and a
+top that fails its release run on the two items that signoff/pending gives
+as a limit of the command.
 
 

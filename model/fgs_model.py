@@ -350,6 +350,10 @@ class Pipe:
                     raise ModelError("bank %d named again while it may be building" % bank)
                 self.built[bank] = False
                 self.queued[bank] = param.descriptors[bank]
+        # a used bank that nothing would build is queued as well
+        for bank in param.used_banks():
+            if not self.built[bank] and self.queued[bank] is None:
+                self.queued[bank] = param.descriptors[bank]
         self.next = param
         self.flag = True
 

@@ -838,8 +838,9 @@ def case_regs():
     case.write(window(3) + COMMIT, 0xFFFFFFFE)
     case.check(window(3) + PIPE_STATUS, 0x107FF)
 
-    case.note("commit with unbuilt banks: flag set, not ready")
+    case.note("commit of a set whose used banks are unbuilt and outside its mask: they are built")
     case.commit(0)
+    case.wait_built(0, compute=False)
     case.check(window(0) + PIPE_STATUS, 0x107FF)
     for h in range(64):
         case.check(window(0) + CURRENT + h)

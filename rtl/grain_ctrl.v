@@ -115,12 +115,18 @@ module grain_ctrl (
     reg  [7:0]   built;
     reg  [191:0] desc;
     reg  [2:0]   build_bank;
+    wire [7:0]   remarked;
+    wire [7:0]   missing;
     wire [7:0]   marked;
     wire [7:0]   launched;
     wire [7:0]   owned;
     wire [7:0]   finished;
 
-    assign marked   = nxt_mask & {8{nxt_rise}};
+    // A used bank that is neither built, queued nor being built would hold
+    // the set for good, so it joins the rebuild mask at the flag rise.
+    assign remarked = nxt_mask & {8{nxt_rise}};
+    assign missing  = nxt_used & ~built & ~queued & ~owned & {8{nxt_rise}};
+    assign marked   = remarked | missing;
     assign launched = (8'd1 << pick) & {8{launch}};
     assign owned    = (8'd1 << build_bank) & {8{owning}};
     assign finished = (8'd1 << build_bank) & {8{gen_done}};
@@ -198,7 +204,7 @@ module grain_ctrl (
     // -----------------------------------------------------------------------
 
     // banks marked in this cycle already count as queued
-    assign bank_ready     = built & ~marked;
+    assign bank_ready     = built & ~remarked;
     assign gen_start      = start_q;
     assign gen_bank       = build_bank;
     assign gen_seed       = seed_q;

@@ -73,7 +73,8 @@ module grain_ctrl_props (
     reg  [191:0]   ref_desc;
 
     wire [7:0]     needed    = nxt_valid ? nxt_used : cur_used;
-    wire [7:0]     marked    = nxt_mask & {8{nxt_rise}};
+    wire [7:0]     missing   = nxt_used & ~built & ~queued & ~gen_owns;
+    wire [7:0]     marked    = (nxt_mask | missing) & {8{nxt_rise}};
     wire [1:0]     eops_next = ref_eops + {1'b0, eop_enter} - {1'b0, \release };
     wire           sop_next  = (ref_sop_open | pic_enter) & ~eop_enter;
     wire [7:0]     protect   = cur_used | ref_old_used | ref_used_before;
@@ -278,6 +279,11 @@ module grain_ctrl_props (
             assert (stat_built == built);
             assert (desc == ref_desc);
 
+            // while the flag stands, nothing that the set uses is left unbuilt
+            // with no build to come
+            if (nxt_valid && !nxt_rise)
+                assert ((nxt_used & ~(built | queued | gen_owns)) == 8'd0);
+
             if (quiet != 3'd0)
                 assert ({1'b0, quiet} + since_event == 4'd7);
             else
@@ -295,6 +301,7 @@ module grain_ctrl_props (
             cover (gen_done && stat_building && queued[gen_bank]);
             cover (take && stat_pic_ready && past_nxt_used != 8'd0);
             cover ((gen_owns & cur_used) != 8'd0 && !ref_released);
+            cover (nxt_rise && (nxt_used & ~nxt_mask & ~built & ~queued & ~gen_owns) != 8'd0);
         end
     end
 

@@ -53,7 +53,10 @@ module fgs_grain #(
     // -----------------------------------------------------------------------
 
     wire          adv;
+    wire          adv_back;
     wire          out_hold;
+    wire          head_open;
+    wire          nxt_ready;
     wire          take_req;
     wire          pic_enter;
     wire          eop_enter;
@@ -127,7 +130,10 @@ module fgs_grain #(
         .pix_in_comp  (pix_in_comp),
         .pix_in_data  (pix_in_data),
         .out_hold     (out_hold),
+        .head_open    (head_open),
+        .nxt_ready    (nxt_ready),
         .adv          (adv),
+        .adv_back     (adv_back),
         .pic_enter    (pic_enter),
         .eop_enter    (eop_enter),
         .take_req     (take_req),
@@ -187,6 +193,7 @@ module fgs_grain #(
         .rst_n         (rst_n),
         .scan_en       (scan_en),
         .adv           (adv),
+        .adv_back      (adv_back),
         .cmp_valid     (cmp_valid),
         .cmp_any       (cmp_any),
         .cmp_end       (cmp_end),
@@ -209,6 +216,7 @@ module fgs_grain #(
         .row_valid     (row_valid),
         .row_bits      (row_bits),
         .out_hold      (out_hold),
+        .head_open     (head_open),
         .set_release   (set_release),
         .pix_out_valid (pix_out_valid),
         .pix_out_ready (pix_out_ready),
@@ -255,6 +263,7 @@ module fgs_grain #(
         .bank_ready   (bank_ready),
         .nxt_valid    (nxt_valid),
         .nxt_rise     (nxt_rise),
+        .nxt_ready    (nxt_ready),
         .nxt_used     (nxt_used),
         .nxt_mask     (nxt_mask),
         .nxt_desc     (nxt_desc),

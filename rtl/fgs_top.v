@@ -133,6 +133,7 @@ module fgs_top (
     wire [511:0] gauss_rdata;
     wire [3:0]   stat_next_valid;
     wire [3:0]   stat_pic_ready;
+    wire [3:0]   first_inside;
     wire [3:0]   stat_building;
     wire [31:0]  stat_built;
     wire [63:0]  stat_sets_taken;
@@ -194,6 +195,7 @@ module fgs_top (
         .table_rdata      (table_rdata),
         .commit_start     (commit_start),
         .copy_busy        (copy_busy),
+        .first_inside     (first_inside),
         .gauss_addr_write (gauss_addr_write),
         .gauss_data_write (gauss_data_write),
         .gauss_addr       (gauss_table_addr),
@@ -289,7 +291,8 @@ module fgs_top (
         .grain_out_eop   (grain_out_eop[0]),
         .grain_out_comp  (grain_out_comp[1:0]),
         .grain_out_data  (grain_out_data[79:0]),
-        .pic_ready       (stat_pic_ready[0])
+        .pic_ready       (stat_pic_ready[0]),
+        .first_inside    (first_inside[0])
     );
 
     top_edge u_edge1 (
@@ -325,7 +328,8 @@ module fgs_top (
         .grain_out_eop   (grain_out_eop[1]),
         .grain_out_comp  (grain_out_comp[3:2]),
         .grain_out_data  (grain_out_data[159:80]),
-        .pic_ready       (stat_pic_ready[1])
+        .pic_ready       (stat_pic_ready[1]),
+        .first_inside    (first_inside[1])
     );
 
     top_edge u_edge2 (
@@ -361,7 +365,8 @@ module fgs_top (
         .grain_out_eop   (grain_out_eop[2]),
         .grain_out_comp  (grain_out_comp[5:4]),
         .grain_out_data  (grain_out_data[239:160]),
-        .pic_ready       (stat_pic_ready[2])
+        .pic_ready       (stat_pic_ready[2]),
+        .first_inside    (first_inside[2])
     );
 
     top_edge u_edge3 (
@@ -397,7 +402,8 @@ module fgs_top (
         .grain_out_eop   (grain_out_eop[3]),
         .grain_out_comp  (grain_out_comp[7:6]),
         .grain_out_data  (grain_out_data[319:240]),
-        .pic_ready       (stat_pic_ready[3])
+        .pic_ready       (stat_pic_ready[3]),
+        .first_inside    (first_inside[3])
     );
 
     // -----------------------------------------------------------------------

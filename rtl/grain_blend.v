@@ -7,6 +7,7 @@ module grain_blend (
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         adv,
+    input  wire         adv_back,
 
     input  wire         cmp_valid,
     input  wire         cmp_any,
@@ -34,6 +35,7 @@ module grain_blend (
     input  wire [84:0]  row_bits,
 
     output reg          out_hold,
+    output wire         head_open,
     output reg          set_release,
 
     output reg          pix_out_valid,
@@ -259,7 +261,9 @@ module grain_blend (
 
     // The grain row register is followed by eight rows of delay, so that a
     // block's row meets the same row of the next block. A further eight
-    // entries keep the last column for the block after.
+    // entries keep the last column for the block after. The grain register
+    // belongs to the input half of the pipe, the delay rows and everything
+    // behind them to the output half.
     wire        grain_clk;
     reg  [63:0] grain_word;
     reg         grain_first;
@@ -285,7 +289,7 @@ module grain_blend (
 
             fgs_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (adv),
+                .enable      (adv_back),
                 .test_enable (scan_en),
                 .gclk        (row_clk)
             );
@@ -307,9 +311,15 @@ module grain_blend (
     always @(posedge clk) begin
         if (!rst_n) begin
             grain_first <= 1'b0;
-            delay_first <= 7'd0;
         end else if (adv) begin
             grain_first <= fetch_valid & fetch_first;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            delay_first <= 7'd0;
+        end else if (adv_back) begin
             delay_first <= {delay_first[5:0], grain_first};
         end
     end
@@ -337,7 +347,7 @@ module grain_blend (
 
     fgs_clock_gate u_gate_this (
         .clk         (clk),
-        .enable      (adv & delay_first[6]),
+        .enable      (adv_back & delay_first[6]),
         .test_enable (scan_en),
         .gclk        (this_clk)
     );
@@ -357,6 +367,9 @@ module grain_blend (
     wire       this_left  = this_fields[1];
     wire       this_end   = this_fields[0];
     wire       next_left  = next_fields[1];
+
+    // the block at the deblock stage waits for its neighbour's grain
+    assign head_open = ~this_end;
 
     // -----------------------------------------------------------------------
     // Deblock
@@ -402,7 +415,7 @@ module grain_blend (
 
     fgs_clock_gate u_gate_filter (
         .clk         (clk),
-        .enable      (adv),
+        .enable      (adv_back),
         .test_enable (scan_en),
         .gclk        (filter_clk)
     );
@@ -458,7 +471,7 @@ module grain_blend (
     // while its row waits, and the spare entry's gate opens whenever a new
     // row could meet a waiting one; a spare loaded without need is never
     // used, since out_hold stays low.
-    wire        new_row    = adv & row_valid;
+    wire        new_row    = adv_back & row_valid;
     wire [84:0] blend_bits = {row_bits[84:80], blend_data};
     wire        load_spare = new_row & pix_out_valid & ~pix_out_ready;
     wire        out_wait   = pix_out_valid & ~pix_out_ready;

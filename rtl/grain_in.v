@@ -16,7 +16,10 @@ module grain_in (
     input  wire [79:0] pix_in_data,
 
     input  wire        out_hold,
+    input  wire        head_open,
+    input  wire        nxt_ready,
     output wire        adv,
+    output wire        adv_back,
     output reg         pic_enter,
     output reg         eop_enter,
     output wire        take_req,
@@ -32,20 +35,24 @@ module grain_in (
     output wire [84:0] row_bits
 );
 
-    // Rows travel as {sop, eos, eop, comp, data}. A row leaves the line in
-    // step with its grain in the last multiply stage, and the last row pushed
-    // reaches the output register after as many empty pushes.
+    // Rows travel as {sop, eos, eop, comp, data}, and a row leaves the line
+    // in step with its grain in the last multiply stage. The line's first
+    // FRONT stages move with the input half of the pipe, the rest with the
+    // output half, and a row in stage FRONT meets its grain row in the
+    // grain register.
     localparam [4:0] DEPTH = 5'd23;
+    localparam [4:0] FRONT = 5'd12;
 
     // -----------------------------------------------------------------------
     // Input register and skid entry
     // -----------------------------------------------------------------------
 
     reg         in_valid;
-    reg  [84:0] in_bits;
+    reg  [85:0] in_bits;
     reg         skid_valid;
-    reg  [84:0] skid_bits;
+    reg  [85:0] skid_bits;
     reg  [2:0]  accept_row;
+    reg         claimed;
 
     wire        accept     = pix_in_valid & pix_in_ready;
     wire        push_real  = adv & in_valid;
@@ -58,7 +65,14 @@ module grain_in (
     // nothing that is used, since its valid flag stays low.
     wire        open_in    = in_free & (skid_valid | pix_in_ready);
     wire        open_skid  = pix_in_ready & ~in_free;
-    wire [84:0] pin_bits   = {pix_in_sop, pix_in_eos, pix_in_eop, pix_in_comp, pix_in_data};
+
+    // A picture's set is fixed as its first row enters: it is marked to
+    // take the waiting set if that set is ready and no picture ahead of it
+    // has been marked. The mark rides with the row to the block sum, and
+    // leaves sop itself off the mark's logic, since it reaches the pin late.
+    wire        take_mark  = (accept_row == 3'd0) & nxt_ready & ~claimed;
+    wire        claim      = accept & pix_in_sop & take_mark;
+    wire [85:0] pin_bits   = {take_mark, pix_in_sop, pix_in_eos, pix_in_eop, pix_in_comp, pix_in_data};
     wire        in_next    = ~in_free | skid_valid | accept;
     wire        skid_next  = skid_valid ? ~in_free : load_skid;
 
@@ -70,6 +84,7 @@ module grain_in (
             accept_row   <= 3'd0;
             pic_enter    <= 1'b0;
             eop_enter    <= 1'b0;
+            claimed      <= 1'b0;
         end else begin
             in_valid     <= in_next;
             skid_valid   <= skid_next;
@@ -77,6 +92,7 @@ module grain_in (
             accept_row   <= accept_row + {2'd0, accept};
             pic_enter    <= accept & pix_in_sop & (accept_row == 3'd0);
             eop_enter    <= accept & pix_in_eop & (accept_row == 3'd7);
+            claimed      <= claim | (claimed & ~take_req);
         end
     end
 
@@ -109,34 +125,39 @@ module grain_in (
     // Advance
     // -----------------------------------------------------------------------
 
-    // With no row waiting, the pipeline may only run on empty slots once the
-    // last block pushed has closed its stripe. Inside a stripe every block
-    // waits for its right-hand neighbour.
-    reg  [2:0] push_row;
-    reg        stripe_closed;
-    reg  [4:0] flush_count;
+    // The input half runs on empty slots at any block boundary while no row
+    // waits, so that a block's neighbour reaches the lookup without the
+    // block after it. The output half moves when the row at the line's
+    // FRONT stage comes with it, or, with that stage empty, when the block
+    // at the deblock stage closes its stripe and needs no neighbour. A
+    // bubble therefore enters the output half only behind such a block, and
+    // the two blocks on either side of an edge stay eight rows apart there.
+    reg  [2:0]     push_row;
+    reg  [4:0]     flush_count;
+    reg  [DEPTH:1] line_valid;
 
-    wire       in_sop   = in_bits[84] & (push_row == 3'd0);
-    wire       in_end   = (in_bits[83] | in_bits[82]) & (push_row == 3'd7);
-    wire       in_eop   = in_bits[82] & (push_row == 3'd7);
-    wire       drain_ok = stripe_closed & (push_row == 3'd0) & (flush_count != DEPTH);
+    wire       in_sop     = in_bits[84] & (push_row == 3'd0);
+    wire       in_end     = (in_bits[83] | in_bits[82]) & (push_row == 3'd7);
+    wire       in_eop     = in_bits[82] & (push_row == 3'd7);
+    wire       drain_ok   = (push_row == 3'd0) & (flush_count != DEPTH);
+    wire       front_go   = in_valid | drain_ok;
+    wire       tail_valid = line_valid[FRONT];
+    wire       back_busy  = |line_valid[DEPTH:FRONT+1];
+    wire       head_wait  = line_valid[FRONT+8] & head_open;
 
-    assign adv = ~out_hold & (in_valid | drain_ok);
+    assign adv_back = ~out_hold & (tail_valid ? front_go : (back_busy & ~head_wait));
+    assign adv      = front_go & ~(tail_valid & out_hold);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            push_row      <= 3'd0;
-            stripe_closed <= 1'b1;
-            flush_count   <= DEPTH;
+            push_row    <= 3'd0;
+            flush_count <= DEPTH;
         end else if (adv) begin
             if (in_valid) begin
                 push_row    <= push_row + 3'd1;
                 flush_count <= 5'd0;
             end else begin
                 flush_count <= flush_count + 5'd1;
-            end
-            if (in_valid && push_row == 3'd7) begin
-                stripe_closed <= in_end;
             end
         end
     end
@@ -161,6 +182,7 @@ module grain_in (
     reg         sum_valid;
     reg  [1:0]  sum_comp;
     reg         sum_sop;
+    reg         sum_take;
 
     wire [12:0] pair_sum [0:3];
 
@@ -191,6 +213,7 @@ module grain_in (
         if (push_real && push_row == 3'd0) begin
             sum_comp <= in_bits[81:80];
             sum_sop  <= in_sop;
+            sum_take <= in_bits[85];
         end
     end
 
@@ -201,7 +224,7 @@ module grain_in (
     reg  [15:0] block_sum;
     wire        sum_last = sum_valid & (sum_row == 3'd7);
 
-    assign take_req = adv & sum_last & sum_sop;
+    assign take_req = adv & sum_last & sum_sop & sum_take;
     assign blk_mean = block_sum[15:6];
 
     always @(posedge clk) begin
@@ -231,8 +254,6 @@ module grain_in (
     // Sample delay line
     // -----------------------------------------------------------------------
 
-    reg  [DEPTH:1] line_valid;
-
     genvar stage;
     generate
         for (stage = 1; stage <= DEPTH; stage = stage + 1) begin : g_line
@@ -241,14 +262,14 @@ module grain_in (
 
             fgs_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (adv),
+                .enable      ((stage <= FRONT) ? adv : adv_back),
                 .test_enable (scan_en),
                 .gclk        (stage_clk)
             );
 
             if (stage == 1) begin : g_head
                 always @(posedge stage_clk) begin
-                    bits <= in_bits;
+                    bits <= in_bits[84:0];
                 end
             end else begin : g_body
                 always @(posedge stage_clk) begin
@@ -261,8 +282,11 @@ module grain_in (
     always @(posedge clk) begin
         if (!rst_n) begin
             line_valid <= {DEPTH{1'b0}};
-        end else if (adv) begin
-            line_valid <= {line_valid[DEPTH-1:1], in_valid};
+        end else begin
+            if (adv)
+                line_valid[FRONT:1] <= {line_valid[FRONT-1:1], in_valid};
+            if (adv_back)
+                line_valid[DEPTH:FRONT+1] <= line_valid[DEPTH-1:FRONT];
         end
     end
 

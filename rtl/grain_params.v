@@ -13,6 +13,7 @@ module grain_params (
     input  wire [7:0]    bank_ready,
     output wire          nxt_valid,
     output wire          nxt_rise,
+    output wire          nxt_ready,
     output wire [7:0]    nxt_used,
     output wire [7:0]    nxt_mask,
     output wire [191:0]  nxt_desc,
@@ -153,9 +154,14 @@ module grain_params (
     reg  valid_q;
     reg  rise_q;
     reg  take_q;
+    wire ready_now;
     wire take_now;
 
-    assign take_now = take_req & valid_q & ~|(next_used & ~bank_ready);
+    // take_req comes only from a picture that was marked at its first row
+    // while ready_now was high, and no bank of the set loses its built flag
+    // until the take, so the take does not fail.
+    assign ready_now = valid_q & ~|(next_used & ~bank_ready);
+    assign take_now  = take_req & ready_now;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -235,6 +241,7 @@ module grain_params (
 
     assign nxt_valid  = valid_q;
     assign nxt_rise   = rise_q;
+    assign nxt_ready  = ready_now;
     assign nxt_used   = next_used;
     assign nxt_mask   = next_mask;
     assign nxt_desc   = next_desc;

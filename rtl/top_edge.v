@@ -35,7 +35,8 @@ module top_edge (
     input  wire        grain_out_eop,
     input  wire [1:0]  grain_out_comp,
     input  wire [79:0] grain_out_data,
-    input  wire        pic_ready
+    input  wire        pic_ready,
+    output wire        first_inside
 );
 
     // -----------------------------------------------------------------------
@@ -62,6 +63,33 @@ module top_edge (
             between <= between_next;
         end
     end
+
+    // -----------------------------------------------------------------------
+    // First row in transit
+    // -----------------------------------------------------------------------
+
+    // A picture's set is fixed when its first row enters the partition, so
+    // a commit's copy waits while a first row that has moved at the pins is
+    // still in the slice or the row register. Rows of one picture are at
+    // least eight apart, and the path holds three, so one count serves.
+    reg  [1:0] inside;
+    reg  [1:0] first_left;
+    wire       enter = grain_in_valid & grain_in_ready;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            inside     <= 2'd0;
+            first_left <= 2'd0;
+        end else begin
+            inside <= inside + {1'b0, accept} - {1'b0, enter};
+            if (picture_start)
+                first_left <= inside + 2'd1 - {1'b0, enter};
+            else if (enter && first_left != 2'd0)
+                first_left <= first_left - 2'd1;
+        end
+    end
+
+    assign first_inside = first_left != 2'd0;
 
     // -----------------------------------------------------------------------
     // Slices

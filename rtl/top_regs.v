@@ -20,6 +20,7 @@ module top_regs (
     input  wire [63:0] table_rdata,
     output wire        commit_start,
     input  wire        copy_busy,
+    input  wire [3:0]  first_inside,
     output wire        gauss_addr_write,
     output wire        gauss_data_write,
     input  wire [7:0]  gauss_addr,
@@ -83,6 +84,7 @@ module top_regs (
     reg        table_wait;
     reg        gauss_wait;
     reg        commit_wait;
+    reg        copy_pending;
     reg        gauss_refused;
     reg  [3:0] pipe_refused;
 
@@ -95,17 +97,19 @@ module top_regs (
     wire commit_req  = write_start & is_commit & wdata_bit0;
     wire gauss_write = write_start & is_gauss_data;
     wire pipe_refuse = (next_write | commit_req) & next_locked;
+    wire commit_take = commit_req & ~next_locked;
 
     assign table_read       = read_start & (is_next | is_current);
     assign table_write      = next_write & access_addr[0] & ~next_locked;
     assign stage_write      = next_write & ~access_addr[0] & ~next_locked;
     assign table_addr       = {pipe, offset[6:1]};
-    assign commit_start     = commit_req & ~next_locked;
+    // the copy waits while a picture's first row is on its way to the partition
+    assign commit_start     = copy_pending & ~first_inside[pipe];
     assign gauss_addr_write = write_start & is_gauss_addr;
     assign gauss_data_write = gauss_write & ~gauss_busy;
 
-    wire wait_start  = table_read | commit_start | gauss_data_write;
-    wire commit_done = commit_wait & ~copy_busy & next_valid[pipe];
+    wire wait_start  = table_read | commit_take | gauss_data_write;
+    wire commit_done = commit_wait & ~copy_pending & ~copy_busy & next_valid[pipe];
     wire done_next   = (access_start & ~wait_start) | table_wait | (gauss_wait & gauss_data_done) | commit_done;
 
     always @(posedge clk) begin
@@ -114,6 +118,7 @@ module top_regs (
             table_wait    <= 1'b0;
             gauss_wait    <= 1'b0;
             commit_wait   <= 1'b0;
+            copy_pending  <= 1'b0;
             gauss_refused <= 1'b0;
             pipe_refused  <= 4'b0000;
         end else begin
@@ -123,10 +128,14 @@ module top_regs (
                 gauss_wait <= 1'b1;
             else if (gauss_data_done)
                 gauss_wait <= 1'b0;
-            if (commit_start)
+            if (commit_take)
                 commit_wait <= 1'b1;
             else if (commit_done)
                 commit_wait <= 1'b0;
+            if (commit_take)
+                copy_pending <= 1'b1;
+            else if (commit_start)
+                copy_pending <= 1'b0;
             if (gauss_write & gauss_busy)
                 gauss_refused <= 1'b1;
             else if (write_start & is_status & wdata_bit0)

@@ -99,26 +99,22 @@ set_output_delay {*}[at_mean_arrival reg_clk] -min 0    $reg_outputs
 
 # reg_clk and clk are asynchronous. Each crossing goes through a two-stage
 # synchronizer (request, done) or is held data behind a clock gate that a
-# synchronized signal opens (access fields, read data). The bound keeps each
-# crossing within one clk period, and no hold check applies between the
-# clocks.
+# synchronized signal opens (access fields, which the port registers take
+# with the request, and read data). The bound keeps each crossing within one
+# clk period, and no hold check applies between the clocks.
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-
-# The access fields come straight from the pins, at most 2.5 ns after the
-# reg_clk edge that launches them, and are held until reg_ack. The core
-# takes them at least two clk cycles after the next reg_clk edge, so their
-# bound is one reg_clk period from the launching edge.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports {reg_write reg_addr* reg_wdata*}] -to [get_clocks clk]
 
 # ---------------------------------------------------------------------------
 # Asynchronous resets
 # ---------------------------------------------------------------------------
 
 # rst_n and reg_rst_n assert at once through the synchronizers' clears and
-# release through their two stages, so hold does not apply. rst_n runs from
+# release through their two stages, so hold does not apply. rst_n also
+# reaches the register port as the data input of a plain two-stage
+# synchronizer on reg_clk, which the same bound covers. rst_n runs from
 # the north centre to the core synchronizer and to the pin-gate copies at
 # both ends of the south edge, about 700 um, and is bound to two clk cycles.
 # The copies may then leave reset a cycle or two apart, which is harmless,

@@ -34,8 +34,13 @@ module top_regport (
 
     reg        ack;
     reg [31:0] rdata;
+    reg        port_write;
+    reg [11:0] port_addr;
+    reg [31:0] port_wdata;
     wire       rdata_clk;
-    wire       take_result = request & done_seen & core_up;
+    wire       fields_port_clk;
+    wire       take_request = ~request & reg_req & ~ack & ~done_seen;
+    wire       take_result  = request & done_seen & core_up;
 
     fgs_sync u_done_sync (
         .clk (port_clk),
@@ -45,8 +50,9 @@ module top_regport (
 
     // A new request waits until the core has dropped done, which it does
     // only after finishing any access that a port reset cut short. core_up
-    // is rst_n synchronized here. A done that was raised before a core reset
-    // is not taken, and the core carries the access out again.
+    // is rst_n through two stages of port_clk. A done that was raised before
+    // the port saw a core reset is not taken, and the core carries the
+    // access out again.
     always @(posedge port_clk) begin
         if (!port_rst_n) begin
             request <= 1'b0;
@@ -55,12 +61,28 @@ module top_regport (
             if (request)
                 request <= ~take_result;
             else
-                request <= reg_req & ~ack & ~done_seen;
+                request <= take_request;
             if (take_result)
                 ack <= 1'b1;
             else if (!reg_req)
                 ack <= 1'b0;
         end
+    end
+
+    // The fields are taken with the request, so that the core carries out
+    // the access that the bus showed then, also after a port reset has
+    // released the master from holding it.
+    fgs_clock_gate u_fields_port_gate (
+        .clk         (port_clk),
+        .enable      (take_request),
+        .test_enable (scan_en),
+        .gclk        (fields_port_clk)
+    );
+
+    always @(posedge fields_port_clk) begin
+        port_write <= reg_write;
+        port_addr  <= reg_addr;
+        port_wdata <= reg_wdata;
     end
 
     fgs_clock_gate u_rdata_gate (
@@ -91,8 +113,8 @@ module top_regport (
         .q   (request_seen)
     );
 
-    // reg_write, reg_addr and reg_wdata are held by the master until it
-    // sees reg_ack, so they are stable whenever start is asserted.
+    // The port's fields change only as a request is taken, so they are
+    // stable whenever start is asserted.
     fgs_clock_gate u_fields_gate (
         .clk         (core_clk),
         .enable      (start),
@@ -101,9 +123,9 @@ module top_regport (
     );
 
     always @(posedge fields_clk) begin
-        access_write <= reg_write;
-        access_addr  <= reg_addr;
-        access_wdata <= reg_wdata;
+        access_write <= port_write;
+        access_addr  <= port_addr;
+        access_wdata <= port_wdata;
     end
 
     // cut marks an access whose request fell before it finished (port

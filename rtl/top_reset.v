@@ -65,15 +65,16 @@ module top_reset (
         .rst_n     (port_sync_n)
     );
 
-    // rst_n in the port domain, so that the register port acknowledges
-    // nothing from the moment a core reset asserts.
-    fgs_reset_sync u_core_port_sync (
-        .clk       (port_clk),
-        .arst_n    (rst_n),
-        .test_mode (test_mode),
-        .scan_en   (scan_en),
-        .scan_in   (1'b0),
-        .rst_n     (core_port_sync_n)
+    // rst_n in the port domain. The port uses it as data, so both of its
+    // edges pass two stages: an asynchronous clear here would meet the
+    // port's registers at any point of a reg_clk cycle. test_mode holds it
+    // high, so that rst_n reaches no register in test mode.
+    wire core_port_raw_n = rst_n | test_mode;
+
+    fgs_sync u_core_port_sync (
+        .clk (port_clk),
+        .d   (core_port_raw_n),
+        .q   (core_port_sync_n)
     );
 
     // -----------------------------------------------------------------------

@@ -435,13 +435,8 @@ case file on disk differs from what the model gives. The unit tests run with
 5 Points settled by the model
 =============================
 
-The specification leaves the points below open or states them twice in
-different ways. The model settles each one as given.
+The model settles the points below as given.
 
-#. Block k takes pattern columns from (ox + 8 (k mod 4)) mod 64, and the word
-   half is chosen with g = (ox/8 + (k mod 4)) mod 8, because the two
-   formulas of section 2.7 differ by 32 columns for k mod 8 >= 4 and only
-   the first keeps each area on one 32-column window.
 #. A block with no matching interval has grain 0, and its neighbours' deblock
    filters against that 0, because no bank is named and the default bank
    may be unbuilt.

@@ -136,8 +136,8 @@ hold uncertainty in the constraints.
 Clock        Pin       Period      Relation                                        Modes
 ===========  ========  ==========  ==============================================  ============
 clk          clk       740.7 ps    asynchronous to reg_clk                         func
-reg_clk      reg_clk   5 ns        asynchronous to clk, crossings synchronized     func
-                                   inside
+reg_clk      reg_clk   5 ns        at most 200 MHz, with any phase and frequency   func
+                                   relation to clk, crossings synchronized inside
 test_clk     test_clk  2.5 ns      used in test mode alone, idle in func           shift,
                                                                                    capture
 scan_clk0-3  internal  10 ns       divided from test_clk, a quarter period apart   shift,
@@ -155,10 +155,12 @@ register (section 7).
 6 Resets
 ========
 
-Both resets assert asynchronously and release through two-stage
-synchronizers inside the block, so the chip may release them at any time
-of its clocks.
-They are listed below.
+Both resets assert asynchronously in their own domains and release through
+two-stage synchronizers inside the block, so the chip may release them at
+any time of its clocks. The register port sees ``rst_n`` through a
+synchronizer on ``reg_clk`` for its assertion as well, so ``rst_n`` may also
+assert at any time of ``reg_clk`` (interface specification, section 6). The
+resets are listed below.
 
 =========  ======  =================  ================================================
 Reset      Level   Minimum low time   Domain

@@ -32,7 +32,8 @@ pix_out<p>_eos            out  1
 pix_out<p>_eop            out  1
 pix_out<p>_comp           out  2
 pix_out<p>_data           out  80
-reg_clk                   in   1      register port clock, 200 MHz, asynchronous to clk
+reg_clk                   in   1      register port clock, at most 200 MHz, with any
+                                      phase and frequency relation to clk
 reg_rst_n                 in   1      register port reset, active low
 reg_req                   in   1      request
 reg_ack                   out  1      acknowledge
@@ -46,6 +47,9 @@ scan_en                   in   1      1 shift, 0 capture
 scan_in                   in   68     chain inputs: 16k to 16k+15 partition k, 64 to 67 top
 scan_out                  out  68     chain outputs, numbered as scan_in
 ========================  ===  =====  ===========================================
+
+In functional mode either ``clk`` or ``reg_clk`` may stop low. A row or
+register access in flight then completes once the clock runs again.
 
 While ``test_mode`` is high the registers take the scan phases, and every
 output follows the data of the scan chains. Section 7 gives the clocks,
@@ -65,9 +69,15 @@ section 2.1, describes.
 
 With the source always valid and the sink always ready, each pipe passes one
 row per cycle (10,800 Msamples/s), across stripe and picture ends, as long
-as no bank that a picture needs is being built. A block's first output row
-leaves at most 28 cycles after its first input row moved, with the rows of
-the block and of the next block of the stripe moving back to back.
+as no bank that a picture needs is being built.
+
+A block's first output row leaves at most 28 cycles after its first input row
+moved, when the rows of the block and of the next block of the stripe move
+back to back, with the sink ready in every cycle since the pipe was last
+empty. The source may then pause at any block boundary without holding that
+row back. A pause of the source inside a block stops the pipe's input half
+(specification, section 3.3), and it can hold back the output of the two
+blocks before it until the source goes on.
 
 2.2 Picture admission
 ---------------------
@@ -87,20 +97,23 @@ banks as they stand.
 
 The port uses a four-phase handshake on ``reg_clk``. The master raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them
-until it sees ``reg_ack`` high. The port raises ``reg_ack`` once the access is
-done; after a read ``reg_rdata`` is valid while ``reg_ack`` is high. The master
-then lowers ``reg_req`` and the port lowers ``reg_ack``. A new request may be
-raised only after ``reg_ack`` has been seen low. Each access is carried out
-once, in the ``clk`` domain. ``reg_rdata`` has no defined value after a
-write. Status bits that follow the partitions (building, pic_ready, built
-banks, the next flag) are sampled through a register and may lag the
-partition by a cycle.
+until it sees ``reg_ack`` high. The port registers the three fields at the
+``reg_clk`` edge at which it takes ``reg_req``, and the core carries the
+access out with those registered values. The port raises ``reg_ack`` once the
+access is done, and after a read ``reg_rdata`` is valid while ``reg_ack`` is
+high. The master then lowers ``reg_req`` and the port lowers ``reg_ack``. A
+new request may be raised only after ``reg_ack`` has been seen low. Each
+access is carried out once, in the ``clk`` domain. ``reg_rdata`` has no
+defined value after a write. Status bits that follow the partitions (building,
+pic_ready, built banks, the next flag) are sampled through a register and may
+lag the partition by a cycle.
 
 3.2 Register map
 ----------------
 
 Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
-The global registers are listed below.
+Bits outside a register's fields read 0 and ignore writes. The global
+registers are listed below.
 
 =======  ==========  ===  ====================================================
 Address  Name        Acc  Function
@@ -118,7 +131,7 @@ Address        Name          Acc  Function
 =============  ============  ===  =============================================
 B+0x00-0x3F    NEXT          RW   next set: B+2w is word w bits 31:0, B+2w+1 bits 63:32
 B+0x40-0x7F    CURRENT       RO   the last committed set, in the same order
-B+0x80         COMMIT        WO   bit 0: copy NEXT to the partition and to CURRENT
+B+0x80         COMMIT        WO   bit 0: copy NEXT to the partition and to CURRENT; reads 0
 B+0x81         PIPE_STATUS   RW   [0] next flag; [1] building; [2] pic_ready; [10:3] built banks; [16] refused (sticky, write 1 to clear)
 B+0x82         SETS_TAKEN    RO   [15:0] count of sets taken by the pipe
 =============  ============  ===  =============================================
@@ -139,11 +152,21 @@ then advances by one, wrapping at 255. GAUSS_DATA reads return 0.
 ----------
 
 A write of 1 to COMMIT copies the 32 words of NEXT to the partition, in order,
-and to CURRENT. A write with bit 0 clear has no effect and is not refused. The write is acknowledged after the partition's next flag has
-been seen set. The set is then taken by the first picture that reaches the
-lookup with all of the set's used banks built (specification, section 2.10),
-and it is in force for every picture whose first row moves after the
-acknowledge.
+and to CURRENT. A write with bit 0 clear has no effect and is not refused.
+The top starts the copy only while no first row of a picture is on its way
+from the pins to the partition. A commit written while such a row is on its
+way therefore waits, and its copy starts once the row has entered the
+partition. The write is acknowledged after the partition's next flag has
+been seen set.
+
+The set is taken by the first picture whose first row enters the partition
+while the flag is set and every bank that the set uses is built
+(specification, section 2.10). No commit written after a picture's first
+row has moved at the pins changes that picture's set, wherever the row then
+waits (in the top's slices, the partition's skid or a stalled pipeline). The
+set is in force for every picture that follows an ``eop`` or a reset and
+whose first row moves after the acknowledge. A picture without an ``eop``
+before it takes the set only if its banks are built.
 
 4 Meetings on one resource
 ==========================
@@ -154,8 +177,8 @@ below.
 ======================================  =====================================================
 Case                                    Outcome
 ======================================  =====================================================
-NEXT write or COMMIT while the pipe's   Acknowledged without effect; PIPE_STATUS[16] is set.
-copy runs or its next flag is set
+NEXT write or COMMIT while the pipe's   Acknowledged without effect (the shared staging
+copy runs or its next flag is set       register unchanged); PIPE_STATUS[16] is set.
 GAUSS_DATA write while any pipe is      Acknowledged without effect (staging and count
 building                                unchanged); STATUS[0] is set.
 Register access against a commit copy   The access waits for the copy; the order is free.
@@ -163,8 +186,12 @@ on the parameter table
 Generator reads on the Gaussian table   Round robin between pipes; one read per cycle.
 Commit against a picture start          Pictures whose first row moves before the copy starts
                                         use the old set, and those that move after the
-                                        acknowledge use the new one; a picture in between may
-                                        use either, and SETS_TAKEN tells which.
+                                        acknowledge take the new one as section 3.4 gives.
+                                        A picture in between may use either. Those that use
+                                        the new set follow every one that uses the old, and
+                                        SETS_TAKEN counts the take.
+COMMIT against the take of the          Refused or carried out, since the order is free.
+waiting set                             PIPE_STATUS[16] tells which.
 Rebuild against blending                A bank that the current set uses is rebuilt only
                                         after the current set is released at the end of its
                                         picture. No output depends on the cycle in which a
@@ -198,12 +225,22 @@ test_mode   held low                 Clears the test clock divider.
 After a core reset the current set of every pipe is all zero: no interval
 matches and both limits are 0, so every output sample is 0 until a set has
 been committed and taken. While a domain is in reset its ports accept
-nothing. A register access that
-meets an ``rst_n`` assertion is carried out after ``rst_n`` is released, on
-the reset state, and then acknowledged. An access cut by ``reg_rst_n`` may or
-may not take effect; after ``reg_rst_n`` is released the port accepts a new
-request once the core has finished the old one. A reset of one domain alone
-leaves the other domain's state as it is.
+nothing. A reset of one domain alone leaves the other domain's state as it
+is.
+
+The register port sees ``rst_n`` through a two-stage synchronizer clocked by
+``reg_clk``, for its assertion as for its release, and no asynchronous clear
+from ``rst_n`` reaches the port's registers. A register access that meets an
+``rst_n`` assertion is acknowledged with its result if the port took the
+result before the synchronizer showed the reset. Otherwise it is carried out
+after ``rst_n`` is released, on the reset state, and then acknowledged.
+Either way it is acknowledged once. The pic_ready bit (PIPE_STATUS[2]) is 0
+in reset and may still read 0 in an access carried out as ``rst_n`` ends.
+
+An access cut by ``reg_rst_n`` may or may not take effect, and if it does,
+it uses the fields that the port registered with its request (section 3.1).
+After ``reg_rst_n`` is released the port accepts a new request once the core
+has finished the old one.
 
 7 Test mode
 ===========
@@ -260,14 +297,15 @@ pulse short.
 7.2 Shift and capture
 ---------------------
 
-``scan_en`` changes only while ``test_clk`` is stopped. When ``test_clk``
-starts again, a phase that rose on the last edge before the stop stays high
-for one more cycle, so that no pulse is shorter than 5 ns, and every other
-phase falls or stays low. The divider then holds all phases low, and the new
-pattern's first rising edge comes with the eighth rising edge of
-``test_clk`` after the change. The phase edges are listed below, counted in
-rising edges of ``test_clk`` after a change of ``scan_en``, with n = 0, 1,
-2 and so on.
+``scan_en`` changes only while ``test_clk`` is stopped. It is compared with
+its level at the last rising edge of ``test_clk``, so a pulse that ends while
+``test_clk`` is stopped is no change. When ``test_clk`` starts again, a phase
+that rose on the last edge before the stop stays high for one more cycle, so
+that no pulse is shorter than 5 ns, and every other phase falls or stays low.
+The divider then holds all phases low, and the new pattern's first rising edge
+comes with the eighth rising edge of ``test_clk`` after the change. The phase
+edges are listed below, counted in rising edges of ``test_clk`` after a change
+of ``scan_en``, with n = 0, 1, 2 and so on.
 
 =============  ==========================  ===================================
 scan_en        Phase k rises on edge       Effect
@@ -286,14 +324,16 @@ are given in the Midzor-FGS integration notes, section 8.
 7.3 Resets
 ----------
 
-The clear of every reset synchronizer is the reset pin ORed with
-``test_mode``. While ``test_mode`` is high, ``rst_n`` and ``reg_rst_n``
-therefore reach no register and their level has no effect. Both stages of
-each synchronizer and the registers of the reset pipelines into the
-partitions lie on the top's chains. In capture the first stage of a
-synchronizer takes 1, the second stage takes the first, and each pipeline
-register takes the one before it, so the reset state of a domain during a
-capture is the one that the chains loaded.
+Every reset synchronizer takes its reset pin ORed with ``test_mode``. The
+synchronizers of ``rst_n`` in the core domain and of ``reg_rst_n`` take it as
+their clear. The register port's synchronizer of ``rst_n`` (section 6) has no
+clear and takes it as the data input of its first stage. While ``test_mode``
+is high, ``rst_n`` and ``reg_rst_n`` therefore reach no register and their
+level has no effect. Both stages of each synchronizer and the registers of the
+reset pipelines into the partitions lie on the top's chains. In capture the
+first stage of a synchronizer takes 1, the second stage takes the first, and
+each pipeline register takes the one before it, so the reset state of a domain
+during a capture is the one that the chains loaded.
 
 The divider has a clear of its own. It holds the divider and all four
 phases low while ``test_mode`` is low, asserts at once when ``test_mode``

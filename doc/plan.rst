@@ -238,9 +238,11 @@ the input sample and lo, hi the luma or chroma limits of the set.
 
 Each pipe holds a current set, which blocks use, and a next set with a valid
 flag. A commit copies the next set from the top's table into the partition
-word by word. The copy's first word clears the flag and its last word sets
-it. When the flag rises, the banks in the new set's rebuild mask count as
-unbuilt and are queued for a build with the new set's descriptors.
+word by word, at the times that the interface specification, section 3.4,
+gives. The copy's first word clears the flag and its last word sets it. When
+the flag rises, the banks in the new set's rebuild mask count as unbuilt and
+are queued for a build with the new set's descriptors, and so is every bank
+that the new set uses and that is neither built, queued nor being built.
 
 * A queued bank that the current set does not use is built at once.
 * A queued bank that the current set uses is built once the current set is
@@ -248,13 +250,15 @@ unbuilt and are queued for a build with the new set's descriptors.
   grain row, stalls included, and stays released until the next picture's
   first row enters the partition. A build of such a bank starts no earlier
   than eight cycles after both the release and the flag's rise, and only if
-  no picture has started in those cycles.
+  no picture's first row has entered the partition in those cycles.
 * Banks are built one at a time in ascending order. While a bank is being
   built, its port belongs to the generator alone and no block reads it.
-* A picture starts when its first block reaches the interval lookup. It takes
-  the next set as current if the flag is set and every bank that the next set
-  uses is built; the flag is then cleared and the count of sets taken rises.
-  Otherwise the picture keeps the current set and the next set waits.
+* A picture is marked to take the next set if, when its first row enters the
+  partition, the flag is set, every bank that the next set uses is built and
+  no picture ahead of it has already been marked to take that set. A marked
+  picture takes the set as current when its first block reaches the interval
+  lookup. The flag is then cleared and the count of sets taken rises. Any
+  other picture keeps the current set.
 * The pipe admits the first row of a picture only while every bank used by
   the set that it would take is built (status ``pic_ready``). The top's input
   slice holds the row at the pin until then, so the hold never counts against
@@ -357,22 +361,42 @@ stat_built           out  8      bank built flags
 stat_sets_taken      out  16     count of sets taken, wraps
 ===================  ===  =====  ==================================================
 
-Every output is driven by a register. The partition has at most one
-``gauss_req`` outstanding, waits for ``gauss_rvalid`` before the next, and
-raises ``stat_building`` at least four cycles before its first request of a
-build. The top issues a copy only while ``stat_next_valid`` is low.
+Every output is driven by a register. ``stat_built`` and ``stat_pic_ready``
+follow a rise of ``stat_next_valid`` one cycle later. The partition has at
+most one ``gauss_req`` outstanding, waits for ``gauss_rvalid`` before the
+next, and raises ``stat_building`` at least four cycles before its first
+request of a build. The top issues a copy only while ``stat_next_valid`` is
+low.
 
 3.3 Pipeline and latency budget
 -------------------------------
 
-A block's first output row must leave at most 28 cycles after its first row
-is accepted at the top's pins, with the sink ready and rows arriving back to
-back. Deblocking block n's last column needs block n+1's first grain column,
-so block n+1's mean and lookup lie on this path. Block n+1's row 0 grain is
-read from all eight banks in the cycle in which its lookup is registered, and
-the eight-way select follows the SRAM output in the next cycle. Its rows 1 to
-7 are read from the chosen bank alone. The budget counts stages from block
-n's first row to its first output row, as listed below.
+The partition's pipeline has two halves, each of which advances on its own.
+The input half holds the partition input register and skid, the row sum and
+block accumulate, the interval compare, the offsets, the bank reads and
+select, the grain row register and the first 12 stages of the sample delay
+line. The output half holds the eight-row grain delay, the deblock, the
+scale, the add, round and clip, the output register and the last 11 stages
+of the sample line.
+
+Deblocking block n's last column needs block n+1's first grain column, so
+block n+1's mean and lookup lie on the latency path. Block n+1's row 0 grain
+is read from all eight banks in the cycle in which its lookup is registered,
+and the eight-way select follows the SRAM output in the next cycle. Its rows
+1 to 7 are read from the chosen bank alone.
+
+The input half moves with the source's rows and stops when the source pauses
+inside a block. At any block boundary it may also run on empty slots, and it
+stops after 23 of them. The output half moves only when the block at its
+deblock stage has the next block's grain row at hand or needs none, as the
+last block of a stripe does. Each block therefore waits only for its own
+right-hand neighbour, and a bubble enters the output half only behind a block
+that needs no neighbour.
+
+The latency limit of the interface specification, section 2.1, is 28 cycles
+from a block's first row at the top's pins to its first output row. The
+budget counts stages from block n's first row to its first output row, as
+listed below.
 
 ============================================  ======
 Stage                                         Cycles
@@ -393,10 +417,10 @@ total                                          28
 ============================================  ======
 
 No cycle of margin remains. The last block of a stripe does not wait for a
-neighbour. The partition stalls as a whole when its output slice is full.
-A bank's output is undefined after a cycle without a read, so each stage
-behind an SRAM keeps a second entry that takes the output in the first stall
-cycle; the generator does the same behind the transpose buffer.
+neighbour. A full output slice stops the output half. A bank's output is
+undefined after a cycle without a read, so each stage behind an SRAM keeps a
+second entry that takes the output in the first stall cycle; the generator
+does the same behind the transpose buffer.
 
 3.4 Memories
 ------------

@@ -417,7 +417,8 @@ total                                          28
 ============================================  ======
 
 No cycle of margin remains. The last block of a stripe does not wait for a
-neighbour. A full output slice stops the output half. A bank's output is
+neighbour. A full output slice stops the output half, and the input half
+once its last stage holds a row. A bank's output is
 undefined after a cycle without a read, so each stage behind an SRAM keeps a
 second entry that takes the output in the first stall cycle; the generator
 does the same behind the transpose buffer.

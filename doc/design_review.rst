@@ -267,3 +267,145 @@ that covers each.
      - minor
      - Corrected from the floorplan stage's log.
      - The floorplan check and ``make handoff``, run 015.
+
+3 Release 1.2 repairs
+=====================
+
+The repairs of release 1.2 change the rebuild queue and the set of a
+picture (specification, section 2.10), the pipeline's advance (section
+3.3) and the register port under resets (interface specification,
+sections 2.1, 3.1, 3.4, 4 and 6). The changed sections were reviewed while
+the repairs went through layout, by working cases through them against the
+requirements. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R23
+     - Stripe Y0 ends with block M, and the source pauses inside block P
+       of the next stripe. Read literally, the output half could keep
+       moving behind M and take repeats or gaps of block N's rows.
+     - serious
+     - The output half takes a row from the input half only in a cycle in
+       which the input half advances, and the input half runs on empty
+       slots only at a block boundary, so a block's rows enter the output
+       half back to back (specification, section 3.3). The RTL was built
+       that way. The text was incomplete.
+     - ``stalls`` and the partition's back-pressure runs, whose sources
+       pause inside blocks. ``latency_gap`` checks pauses at a block
+       boundary.
+   * - R24
+     - The next picture's first row enters about nine cycles before the
+       eop block's last read. The text let the set be released for that
+       picture, so a commit could rebuild a bank that it reads.
+     - serious
+     - The set is not released when a first row has entered since the
+       eop (specification, section 2.10). The rebuild control already
+       worked so. The text was ambiguous.
+     - ``make formal`` (the release against picture starts), ``rebuild``.
+   * - R25
+     - clk stops just after the flag is seen set. The COMMIT's
+       acknowledge could come before the pins' admission sees the new
+       pic_ready.
+     - serious
+     - No change. The acknowledge's done register and the input slice's
+       ready register load on the same clk edge, both from the
+       partition's status of the cycle before. A first row that moves
+       after the acknowledge therefore meets the new pic_ready.
+     - ``admission`` and ``commit_bind``.
+   * - R26
+     - A marked one-block picture is followed at once by a second picture
+       that enters before the take. The seed and the intervals could come
+       from different sets.
+     - serious
+     - No change. The set, seed included, becomes current at the marked
+       picture's first block. The offset generators load the seed at that
+       block too. The second picture is not marked and keeps the set that
+       the take has made current.
+     - ``commit_race`` and ``commit_bind``.
+   * - R27
+     - A block with eop and without eos would wait for a neighbour.
+     - minor
+     - No change. Section 2.1 sets eos with eop, and the partition ends a
+       stripe on either flag.
+     - ``pictures``.
+   * - R28
+     - "Built at once" and "in ascending order" disagree when a lower bank
+       waits for the release.
+     - minor
+     - The lowest bank of those that may start is built first
+       (specification, section 2.10).
+     - ``rebuild``, ``make formal``.
+   * - R29
+     - The copy's start and a first row's entry into the partition are
+       internal events, and the same edge is not decided.
+     - minor
+     - No change. The window between the copy's start and the acknowledge
+       is the one in which a picture may use either set (interface
+       specification, section 4). Section 3.4 gives when the copy starts.
+     - ``commit_bind``.
+   * - R30
+     - A core reset after the acknowledge clears the set, against
+       "in force for every picture ... after the acknowledge".
+     - minor
+     - The set is in force until a later set is taken or rst_n clears the
+       pipe (interface specification, section 3.4).
+     - ``resets``.
+   * - R31
+     - With reg_clk slower than about 84 MHz or stopped, an rst_n pulse of
+       16 clk cycles can pass unseen by the register port.
+     - serious
+     - rst_n's minimum low time is 16 clk cycles and at least 2 reg_clk
+       cycles (interface specification, section 6).
+     - ``resets`` at 16 clk cycles with reg_clk at 200 MHz, which exceeds
+       2 reg_clk cycles. No run slows reg_clk.
+   * - R32
+     - A Gaussian fourth-quarter write finished just before rst_n is
+       carried out again after the release.
+     - serious
+     - No change beyond R31. The port takes a result at most two reg_clk
+       edges after rst_n asserts. The core leaves reset at least three clk
+       cycles after the release, by when the port's request has fallen in
+       the core's domain.
+     - By reasoning. ``resets`` and the register port's four-state check
+       cover the reset at the taking edge, not this sequence.
+   * - R33
+     - A master that holds reg_req through reg_rst_n has its access taken
+       again after the release.
+     - minor
+     - The master lowers reg_req while reg_rst_n is asserted (interface
+       specification, section 6).
+     - ``cut_write``.
+   * - R34
+     - Both resets together: "acknowledged once" and "may or may not take
+       effect" disagree.
+     - minor
+     - Such an access follows the rule of reg_rst_n (interface
+       specification, section 6).
+     - ``resets``.
+   * - R35
+     - A commit copy could reach a partition that its reset pipeline still
+       holds in reset.
+     - minor
+     - No change. The top's logic and the four partitions leave reset on
+       the same clk edge, through reset pipelines of equal depth, and no
+       copy starts before it.
+     - ``resets``.
+   * - R36
+     - A pause inside a block can hold back rows of more than the two
+       blocks before it.
+     - minor
+     - Interface specification, section 2.1, says "the blocks before it".
+     - ``stalls``.
+   * - R37
+     - PIPE_STATUS[16] tells a refused COMMIT from a carried-out one only if
+       it was clear before.
+     - minor
+     - Interface specification, section 4, says so.
+     - ``regs``.

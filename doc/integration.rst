@@ -165,7 +165,8 @@ resets are listed below.
 =========  ======  =================  ================================================
 Reset      Level   Minimum low time   Domain
 =========  ======  =================  ================================================
-rst_n      low     16 clk cycles      core domain and the four partitions
+rst_n      low     16 clk cycles and  core domain and the four partitions
+                   2 reg_clk cycles
 reg_rst_n  low     4 reg_clk cycles   register port handshake
 =========  ======  =================  ================================================
 

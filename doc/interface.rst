@@ -76,8 +76,8 @@ moved, when the rows of the block and of the next block of the stripe move
 back to back, with the sink ready in every cycle since the pipe was last
 empty. The source may then pause at any block boundary without holding that
 row back. A pause of the source inside a block stops the pipe's input half
-(specification, section 3.3), and it can hold back the output of the two
-blocks before it until the source goes on.
+(specification, section 3.3), and it can hold back the output of the blocks
+before it until the source goes on.
 
 2.2 Picture admission
 ---------------------
@@ -163,10 +163,11 @@ The set is taken by the first picture whose first row enters the partition
 while the flag is set and every bank that the set uses is built
 (specification, section 2.10). No commit written after a picture's first
 row has moved at the pins changes that picture's set, wherever the row then
-waits (in the top's slices, the partition's skid or a stalled pipeline). The
-set is in force for every picture that follows an ``eop`` or a reset and
-whose first row moves after the acknowledge. A picture without an ``eop``
-before it takes the set only if its banks are built.
+waits (in the top's slices, the partition's skid or a stalled pipeline). Until
+a later set is taken or ``rst_n`` clears the pipe, the set is in force for
+every picture that follows an ``eop`` or a reset and whose first row moves
+after the acknowledge. A picture without an ``eop`` before it takes the set
+only if its banks are built.
 
 4 Meetings on one resource
 ==========================
@@ -191,7 +192,8 @@ Commit against a picture start          Pictures whose first row moves before th
                                         the new set follow every one that uses the old, and
                                         SETS_TAKEN counts the take.
 COMMIT against the take of the          Refused or carried out, since the order is free.
-waiting set                             PIPE_STATUS[16] tells which.
+waiting set                             PIPE_STATUS[16], cleared before the COMMIT, tells
+                                        which.
 Rebuild against blending                A bank that the current set uses is rebuilt only
                                         after the current set is released at the end of its
                                         picture. No output depends on the cycle in which a
@@ -214,7 +216,8 @@ The resets and their minimum lengths are listed below.
 ==========  =======================  ================================================================
 Reset       Minimum low time         Effect
 ==========  =======================  ================================================================
-rst_n       16 clk cycles            Clears the core domain: pipes, sets, built flags, staging,
+rst_n       16 clk cycles, and at    Clears the core domain: pipes, sets, built flags, staging,
+            least 2 reg_clk cycles
                                      GAUSS_ADDR, sticky bits. Rows in flight are lost. Table
                                      contents are kept. ``pix_in<p>_ready`` and
                                      ``pix_out<p>_valid`` fall at once.
@@ -234,13 +237,17 @@ from ``rst_n`` reaches the port's registers. A register access that meets an
 ``rst_n`` assertion is acknowledged with its result if the port took the
 result before the synchronizer showed the reset. Otherwise it is carried out
 after ``rst_n`` is released, on the reset state, and then acknowledged.
-Either way it is acknowledged once. The pic_ready bit (PIPE_STATUS[2]) is 0
+Either way it is acknowledged once, since the port sees the reset before
+the core leaves it: this is what the 2 ``reg_clk`` cycles of the minimum
+low time are for. The pic_ready bit (PIPE_STATUS[2]) is 0
 in reset and may still read 0 in an access carried out as ``rst_n`` ends.
 
 An access cut by ``reg_rst_n`` may or may not take effect, and if it does,
 it uses the fields that the port registered with its request (section 3.1).
-After ``reg_rst_n`` is released the port accepts a new request once the core
-has finished the old one.
+The master, reset with the port, lowers ``reg_req`` while ``reg_rst_n`` is
+asserted. After ``reg_rst_n`` is released the port accepts a new request
+once the core has finished the old one. An access that meets both resets
+follows the rule of ``reg_rst_n``: it may or may not take effect.
 
 7 Test mode
 ===========

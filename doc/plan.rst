@@ -247,11 +247,13 @@ that the new set uses and that is neither built, queued nor being built.
 * A queued bank that the current set does not use is built at once.
 * A queued bank that the current set uses is built once the current set is
   released. The set is released when the block carrying eop has read its last
-  grain row, stalls included, and stays released until the next picture's
-  first row enters the partition. A build of such a bank starts no earlier
+  grain row, stalls included, unless the next picture's first row has
+  entered the partition since that eop, and it stays released until such a
+  row enters. A build of such a bank starts no earlier
   than eight cycles after both the release and the flag's rise, and only if
   no picture's first row has entered the partition in those cycles.
-* Banks are built one at a time in ascending order. While a bank is being
+* Banks are built one at a time, the lowest of those that may start first.
+  While a bank is being
   built, its port belongs to the generator alone and no block reads it.
 * A picture is marked to take the next set if, when its first row enters the
   partition, the flag is set, every bank that the next set uses is built and
@@ -389,9 +391,12 @@ The input half moves with the source's rows and stops when the source pauses
 inside a block. At any block boundary it may also run on empty slots, and it
 stops after 23 of them. The output half moves only when the block at its
 deblock stage has the next block's grain row at hand or needs none, as the
-last block of a stripe does. Each block therefore waits only for its own
-right-hand neighbour, and a bubble enters the output half only behind a block
-that needs no neighbour.
+last block of a stripe does. It takes a row from the input half only in a
+cycle in which the input half advances too, and the input half never runs
+on an empty slot inside a block, so the rows of a block enter the output
+half back to back. Each block therefore waits only for its own right-hand
+neighbour, and a bubble enters the output half only behind a block that
+needs no neighbour.
 
 The latency limit of the interface specification, section 2.1, is 28 cycles
 from a block's first row at the top's pins to its first output row. The

@@ -120,8 +120,9 @@ Op  Action
 ==  ==============================================================================
 
 Comment lines between operations name the step that follows. Reads compare
-only the defined fields of a register, because the interface specification
-does not say what its other bits read.
+only the defined fields of a register, under the line's mask, so the bits
+outside the fields, which read 0 (interface specification, section 3.2), are
+not compared.
 
 2.2 Pixel rows
 --------------
@@ -336,9 +337,11 @@ mask must be built with ``stat_building`` low, ``stat_pic_ready`` high and
 sets.
 
 The runs are listed below. Full-rate runs also check every block's latency
-against 26 cycles (the specification's limit, section 3.3, less the top's two
-slices) and the rate of every picture of 256 rows or more over its middle
-three quarters.
+against 26 cycles and the rate of every picture of 256 rows or more over its
+middle three quarters. The 26 cycles are the specification's 28 (section
+3.3) less the top's input and output slices. The row register by the
+partition is not taken off, so this check leaves one cycle of slack, and the
+bound of 28 cycles at the top's pins is checked by the top's runs.
 
 =================================================  =============================
 Run                                                Flow
@@ -444,9 +447,6 @@ The model settles the points below as given.
    rejects a ``sop`` block while a stripe is still open.
 #. Before the first commit the current set is all zero, so its limits clip
    every sample to 0. No case sends pixels before a commit.
-#. A refused NEXT write leaves the shared staging register unchanged, as the
-   interface specification's "without effect" is read to include it.
-#. A COMMIT write with bit 0 clear does nothing.
 #. NEXT and CURRENT live in the parameter table, whose contents survive
    ``rst_n`` and are unknown after power-up, so no case reads a half before
    writing it.

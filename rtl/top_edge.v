@@ -72,18 +72,18 @@ module top_edge (
     // a commit's copy waits while a first row that has moved at the pins is
     // still in the slice or the row register. Rows of one picture are at
     // least eight apart, and the path holds three, so one count serves.
-    reg  [1:0] inside;
+    reg  [1:0] transit;
     reg  [1:0] first_left;
     wire       enter = grain_in_valid & grain_in_ready;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            inside     <= 2'd0;
+            transit    <= 2'd0;
             first_left <= 2'd0;
         end else begin
-            inside <= inside + {1'b0, accept} - {1'b0, enter};
+            transit <= transit + {1'b0, accept} - {1'b0, enter};
             if (picture_start)
-                first_left <= inside + 2'd1 - {1'b0, enter};
+                first_left <= transit + 2'd1 - {1'b0, enter};
             else if (enter && first_left != 2'd0)
                 first_left <= first_left - 2'd1;
         end

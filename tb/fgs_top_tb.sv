@@ -26,6 +26,7 @@ module fgs_top_tb;
     // register map
     localparam logic [11:0] A_ID         = 12'h000;
     localparam logic [11:0] A_GAUSS_ADDR = 12'h001;
+    localparam logic [11:0] A_GAUSS_DATA = 12'h002;
     localparam logic [11:0] A_STATUS     = 12'h003;
     localparam logic [11:0] W_CURRENT    = 12'h040;
     localparam logic [11:0] W_COMMIT     = 12'h080;
@@ -214,8 +215,8 @@ module fgs_top_tb;
     longint      cycle;
 
     bit          src_on    [PIPES];
-    int          src_mode;                  // 0 always valid, 1 gaps
-    int          snk_mode;                  // 0 always ready, 1 stalls
+    int          src_mode;                  // 0 always valid, 1 gaps, 2 one pause
+    int          snk_mode;                  // 0 always ready, 1 stalls, 2 one cycle in 7
     bit          race_hold;
     int          allow_pic [PIPES];
     longint      allow_at  [PIPES];
@@ -229,6 +230,11 @@ module fgs_top_tb;
     longint      pic_move_cycle [PIPES*MAX_PICS];
     realtime     pic_move_time  [PIPES*MAX_PICS];
     longint      blk_in_cycle   [PIPES*MAX_ROWS/8];
+    longint      blk_out_cycle  [PIPES*MAX_ROWS/8];
+    longint      last_in_cycle  [PIPES];
+    bit          src_hold  [PIPES*MAX_ROWS];
+    int          pause_row [PIPES];
+    int          pause_len [PIPES];
 
     int          snk_idx   [PIPES];
     int          snk_stall [PIPES];
@@ -519,6 +525,8 @@ module fgs_top_tb;
         blk = idx / 8;
         if (src_mode == 0)
             return 0;
+        if (src_mode == 2)
+            return idx == pause_row[p] ? pause_len[p] : 0;
         if (blk < 32)
             return (idx % 8 == (blk + 3*p + 5) % 8) ? 1 + (blk * 11 + p * 5) % 30 : 0;
         case (rand32(8 + p) % 16)
@@ -604,6 +612,7 @@ module fgs_top_tb;
                 end
                 src_idx[p]++;
                 moved[p]++;
+                last_in_cycle[p] = cycle;
             end
 
             if (in_valid[p] !== 1'b1 || in_moved || renew) begin
@@ -616,6 +625,8 @@ module fgs_top_tb;
                 end
                 if (present && race_hold && src_idx[p] % 8 == 0 && row[84] === 1'b1 &&
                     (pic_moved[p] >= allow_pic[p] || cycle < allow_at[p]))
+                    present = 0;
+                if (present && src_hold[p*MAX_ROWS + src_idx[p]])
                     present = 0;
                 if (present && src_gap[p] > 0) begin
                     src_gap[p]--;
@@ -643,6 +654,8 @@ module fgs_top_tb;
                     if (idx > 0 && idx % 8 == 0 && in_rows[p*MAX_ROWS + idx][84] === 1'b1)
                         snk_pic[p]++;
                     check_row(p, idx, row);
+                    if (idx % 8 == 0)
+                        blk_out_cycle[p*(MAX_ROWS/8) + idx / 8] = cycle;
                     if (lat_on && idx % 8 == 0) begin
                         int latency;
                         latency = int'(cycle - blk_in_cycle[p*(MAX_ROWS/8) + idx / 8]);
@@ -665,6 +678,8 @@ module fgs_top_tb;
                 out_ready[p] <= 1'b0;
             end else if (snk_mode == 0) begin
                 out_ready[p] <= 1'b1;
+            end else if (snk_mode == 2) begin
+                out_ready[p] <= cycle % 7 == 0;
             end else if (snk_stall[p] > 0) begin
                 snk_stall[p]--;
                 out_ready[p] <= 1'b0;
@@ -1483,6 +1498,448 @@ module fgs_top_tb;
     endtask
 
     // =======================================================================
+    // Reference model
+    // =======================================================================
+
+    // The function of the specification, section 2, for the runs that make
+    // their own pictures and sets. Banks are built when a run says so, and
+    // each picture blends with the set that the run names for it. Loops run
+    // over flat indices with bounds that are not constants, because
+    // Verilator copies the body of every loop that it can count, and the
+    // copies of nested loops made the bench's build many times larger.
+    localparam int MODEL_SETS = 4;
+
+    localparam int COSINE [64] = '{
+         0, 90, 90, 90, 90, 90, 90, 89, 89, 88, 88, 87, 87, 86, 85, 84,
+        84, 83, 82, 81, 80, 79, 78, 76, 75, 74, 73, 71, 70, 69, 67, 66,
+        64, 62, 61, 59, 57, 56, 54, 52, 50, 48, 47, 45, 43, 41, 39, 37,
+        35, 33, 30, 28, 26, 24, 22, 20, 18, 15, 13, 11,  9,  7,  4,  2};
+
+    logic [127:0] model_table   [256];
+    logic [63:0]  model_sets    [MODEL_SETS*32];
+    int           model_basis   [64*64];
+    int           model_coef    [64*64];
+    int           model_mid     [64*64];
+    int           model_pattern [8*64*64];
+    bit           model_built   [8];
+    int           model_pic_set [MAX_PICS];
+
+    int           stripe_len;
+    int           stripe_first [64];
+    int           stripe_comp  [64];
+    int           stripe_scale [64];
+    int           stripe_set   [64];
+    int           stripe_bank  [64];
+    logic [15:0]  stripe_area  [64];
+    int           stripe_band  [64];
+    int           stripe_grain [64*64];
+    int           stripe_soft  [64*64];
+
+    function automatic logic [15:0] model_step(input logic [15:0] state);
+        return {state[14:0], state[15] ^ state[14] ^ state[12] ^ state[3]};
+    endfunction
+
+    function automatic logic [15:0] model_seed(input logic [15:0] seed_value);
+        return seed_value == 16'h0 ? 16'h1 : seed_value;
+    endfunction
+
+    function automatic int round_shift(input int value, input int bits);
+        return (value + (1 << (bits - 1))) >>> bits;
+    endfunction
+
+    function automatic int clip(input int value, input int low, input int high);
+        return value < low ? low : value > high ? high : value;
+    endfunction
+
+    task automatic model_init();
+        for (int index = 0; index < 64*64; index++) begin
+            int k;
+            int m;
+            k = index / 64;
+            m = (2 * (index % 64) + 1) * k % 256;
+            if (k == 0)
+                model_basis[index] = 64;
+            else if (m < 64)
+                model_basis[index] = COSINE[m];
+            else if (m < 128)
+                model_basis[index] = -COSINE[128 - m];
+            else if (m < 192)
+                model_basis[index] = -COSINE[m - 128];
+            else
+                model_basis[index] = COSINE[256 - m];
+        end
+        for (int w = 0; w < 256; w++)
+            model_table[w] = 'x;
+        for (int b = 0; b < 8; b++)
+            model_built[b] = 0;
+    endtask
+
+    function automatic logic [31:0] set_half(input int s, input int half);
+        logic [63:0] word;
+        word = model_sets[s*32 + half / 2];
+        return half % 2 == 0 ? word[31:0] : word[63:32];
+    endfunction
+
+    function automatic logic [31:0] descriptor(input int s, input int bank);
+        return set_half(s, 48 + bank);
+    endfunction
+
+    task automatic model_build(input int bank, input logic [31:0] desc);
+        int          horizontal;
+        int          vertical;
+        logic [15:0] state;
+        bit          unknown;
+
+        horizontal = 4 * (int'(desc[3:0]) + 1);
+        vertical   = 4 * (int'(desc[7:4]) + 1);
+        state      = model_seed(desc[23:8]);
+        unknown    = 0;
+        for (int h = 0; h < horizontal; h++) begin
+            state = model_step(state);
+            for (int v = 0; v < vertical; v++) begin
+                int          index;
+                logic [11:0] entry;
+                index = (8 * int'(state[7:0]) + v) % 2048;
+                entry = model_table[index / 8][16 * (index % 8) +: 12];
+                if ($isunknown(entry))
+                    unknown = 1;
+                model_coef[64*v + h] = int'($signed(entry));
+            end
+        end
+        model_coef[0] = 0;
+        if (unknown)
+            fail($sformatf("model: bank %0d reads a Gaussian word that the run did not write", bank));
+
+        // vertical pass, then horizontal
+        for (int index = 0; index < 64 * horizontal; index++) begin
+            int y;
+            int h;
+            int sum;
+            y   = index / horizontal;
+            h   = index % horizontal;
+            sum = 0;
+            for (int v = 0; v < vertical; v++)
+                sum += model_coef[64*v + h] * model_basis[64*v + y];
+            model_mid[64*y + h] = round_shift(sum, 9);
+        end
+        for (int index = 0; index < 64*64; index++) begin
+            int sum;
+            sum = 0;
+            for (int h = 0; h < horizontal; h++)
+                sum += model_mid[64*(index / 64) + h] * model_basis[64*h + index % 64];
+            model_pattern[4096*bank + index] = clip(round_shift(sum, 9), -128, 127);
+        end
+        model_built[bank] = 1;
+    endtask
+
+    // Scale and bank of the first interval that holds the mean; bank -1 for none
+    task automatic model_lookup(input int s, input int comp, input int mean,
+                                output int scale, output int bank);
+        logic [63:0] control;
+        int          count;
+        control = model_sets[s*32 + 28];
+        count   = int'(control[20 + 5*comp +: 5]);
+        if (count > 16)
+            count = 16;
+        scale = 0;
+        bank  = -1;
+        for (int i = 0; i < count; i++) begin
+            logic [31:0] interval;
+            interval = set_half(s, 16*comp + i);
+            if (mean >= int'(interval[9:0]) && mean <= int'(interval[19:10])) begin
+                scale = int'(interval[27:20]);
+                bank  = int'(interval[30:28]);
+                break;
+            end
+        end
+    endtask
+
+    // Grain rows, deblock, scale and blend of the open stripe into out_rows
+    // (kind 0) or outb_rows (kind 1)
+    task automatic model_close_stripe(input int p, input int kind);
+        for (int j = 0; j < 8 * stripe_len; j++) begin
+            int k;
+            int line;
+            int group;
+            k     = j / 8;
+            line  = (int'(stripe_area[k][8:3]) + 8 * stripe_band[k] + j % 8) % 64;
+            group = (int'(stripe_area[k][2:0]) + k % 4) % 8;
+            for (int x = 0; x < 8; x++)
+                stripe_grain[8*j + x] = stripe_bank[k] < 0 ? 0 :
+                                        model_pattern[4096*stripe_bank[k] + 64*line + 8*group + x];
+        end
+        for (int j = 0; j < 64 * stripe_len; j++)
+            stripe_soft[j] = stripe_grain[j];
+        for (int j = 0; j < 8 * (stripe_len - 1); j++) begin
+            int left;
+            int right;
+            int l1, l0, r0, r1;
+            left  = 64 * (j / 8) + 8 * (j % 8);
+            right = left + 64;
+            l1 = stripe_grain[left + 6];
+            l0 = stripe_grain[left + 7];
+            r0 = stripe_grain[right];
+            r1 = stripe_grain[right + 1];
+            stripe_soft[left + 7] = (l1 + 2*l0 + r0 + 2) >>> 2;
+            stripe_soft[right]    = (l0 + 2*r0 + r1 + 2) >>> 2;
+        end
+        for (int j = 0; j < 8 * stripe_len; j++) begin
+            logic [63:0] control;
+            logic [63:0] limits;
+            logic [87:0] row;
+            int          k;
+            int          shift;
+            int          rounding;
+            int          low;
+            int          high;
+            k        = j / 8;
+            control  = model_sets[stripe_set[k]*32 + 28];
+            limits   = model_sets[stripe_set[k]*32 + 29];
+            shift    = int'(control[19:16]);
+            rounding = shift > 0 ? 1 << (shift - 1) : 0;
+            low      = stripe_comp[k] == 0 ? int'(limits[9:0])   : int'(limits[29:20]);
+            high     = stripe_comp[k] == 0 ? int'(limits[19:10]) : int'(limits[39:30]);
+            row      = in_rows[p*MAX_ROWS + stripe_first[k] + j % 8];
+            for (int x = 0; x < 8; x++) begin
+                int noise;
+                noise = (stripe_soft[8*j + x] * stripe_scale[k] + rounding) >>> shift;
+                row[10*x +: 10] = 10'(clip(int'(row[10*x +: 10]) + noise, low, high));
+            end
+            if (kind == 0)
+                out_rows [p*MAX_ROWS + stripe_first[k] + j % 8] = row;
+            else
+                outb_rows[p*MAX_ROWS + stripe_first[k] + j % 8] = row;
+        end
+        stripe_len = 0;
+    endtask
+
+    // Expected output of the stream of pipe p, picture j blending with set
+    // model_pic_set[j]
+    task automatic model_stream(input int p, input int kind);
+        logic [15:0] state [3];
+        logic [15:0] saved [3];
+        int          stripes [3];
+        logic [15:0] area;
+        int          picture;
+        int          s;
+        int          comp;
+        int          total;
+
+        picture    = -1;
+        s          = 0;
+        area       = 0;
+        comp       = 0;
+        total      = 0;
+        stripe_len = 0;
+        for (int c = 0; c < 3; c++) begin
+            state[c]   = 1;
+            saved[c]   = 1;
+            stripes[c] = 0;
+        end
+        for (int r = 0; r < in_count[p]; r++) begin
+            logic [87:0] row;
+            int          scale;
+            int          bank;
+            int          position;
+
+            row = in_rows[p*MAX_ROWS + r];
+            if (r % 8 == 0) begin
+                if (row[84]) begin
+                    logic [63:0] control;
+                    picture++;
+                    s = model_pic_set[picture];
+                    control = model_sets[s*32 + 28];
+                    for (int c = 0; c < 3; c++) begin
+                        state[c]   = model_seed(control[15:0] ^ 16'(c << 14));
+                        saved[c]   = state[c];
+                        stripes[c] = 0;
+                    end
+                end
+                comp  = row[81:80] == 2'd3 ? 2 : int'(row[81:80]);
+                total = 0;
+            end
+            for (int x = 0; x < 8; x++)
+                total += int'(row[10*x +: 10]);
+            if (r % 8 != 7)
+                continue;
+
+            model_lookup(s, comp, total >> 6, scale, bank);
+            position = stripe_len;
+            if (position % 4 == 0) begin
+                if (position == 0) begin
+                    if (stripes[comp] == 0)
+                        saved[comp] = state[comp];
+                    else
+                        state[comp] = saved[comp];
+                end
+                state[comp] = model_step(state[comp]);
+                area = state[comp];
+            end
+
+            if (bank >= 0 && !model_built[bank])
+                fail($sformatf("model: pipe %0d block %0d reads bank %0d, which the run did not build", p, r / 8, bank));
+            stripe_bank[position]  = bank;
+            stripe_area[position]  = area;
+            stripe_band[position]  = stripes[comp];
+            stripe_first[position] = r - 7;
+            stripe_comp[position]  = comp;
+            stripe_scale[position] = scale;
+            stripe_set[position]   = s;
+            stripe_len++;
+
+            if (row[83]) begin
+                model_close_stripe(p, kind);
+                stripes[comp] = (stripes[comp] + 1) % 4;
+            end
+        end
+    endtask
+
+    // =======================================================================
+    // Synthetic pictures and sets
+    // =======================================================================
+
+    task automatic clear_stream(input int p);
+        in_count[p]  = 0;
+        out_count[p] = 0;
+        pic_count[p] = 0;
+        for (int i = 0; i < MAX_ROWS; i++)
+            src_hold[p*MAX_ROWS + i] = 0;
+    endtask
+
+    // Pictures of stripes of blocks around random levels, so that block
+    // means fall on both sides of 512. With four stripes or more the last
+    // two are Cb and Cr, and the others luma.
+    task automatic add_pictures(input int p, input int pictures, input int stripes, input int blocks);
+        int level;
+        level = 0;
+        for (int i = 0; i < 8 * blocks * stripes * pictures; i++) begin
+            logic [87:0] row;
+            int          stripe;
+            bit          stripe_end;
+            bit          picture_end;
+
+            stripe      = i / (8 * blocks) % stripes;
+            stripe_end  = i % (8 * blocks) == 8 * blocks - 1;
+            picture_end = i % (8 * blocks * stripes) == 8 * blocks * stripes - 1;
+            if (i % 8 == 0)
+                level = rand_range(p, 40, 980);
+            row = '0;
+            for (int x = 0; x < 8; x++)
+                row[10*x +: 10] = 10'(clip(level + rand_range(p, -60, 60), 0, 1023));
+            row[81:80] = stripes < 4 || stripe < stripes - 2 ? 2'd0 : 2'(stripe - stripes + 3);
+            row[84]    = i % (8 * blocks * stripes) == 0;
+            row[83]    = stripe_end;
+            row[82]    = picture_end;
+            in_rows[p*MAX_ROWS + in_count[p]] = row;
+            in_count[p]++;
+        end
+    endtask
+
+    task automatic close_stream(input int p);
+        in_rows [p*MAX_ROWS + in_count[p]] = 88'h1 << 87;
+        out_rows[p*MAX_ROWS + in_count[p]] = 88'h1 << 87;
+        out_count[p] = in_count[p];
+        index_pictures(p);
+    endtask
+
+    // Set s: component c has intervals [0, 511] on bank low_bank and
+    // [512, 1023] on bank high_bank; the slots past the count name bank 5.
+    task automatic make_set(input int s, input int low_bank, input int high_bank,
+                            input logic [7:0] mask, input logic [15:0] seed_value,
+                            input int shift, input logic [63:0] limits);
+        for (int c = 0; c < 3; c++)
+            for (int w = 0; w < 8; w++) begin
+                logic [31:0] halves [2];
+                for (int h = 0; h < 2; h++) begin
+                    int i;
+                    i = 2*w + h;
+                    halves[h] = 32'h0;
+                    if (i == 0)
+                        halves[h] = {1'b0, 3'(low_bank), 8'(40 + 30*c), 10'd511, 10'd0};
+                    else if (i == 1)
+                        halves[h] = {1'b0, 3'(high_bank), 8'(90 - 20*c), 10'd1023, 10'd512};
+                    else
+                        halves[h] = {1'b0, 3'd5, 8'(i), 10'd1023, 10'd0};
+                end
+                model_sets[s*32 + 8*c + w] = {halves[1], halves[0]};
+            end
+        for (int w = 0; w < 4; w++) begin
+            logic [31:0] halves [2];
+            for (int h = 0; h < 2; h++) begin
+                int bank;
+                bank = 2*w + h;
+                // H = V = 8 keeps each build near 1,300 cycles
+                halves[h] = {8'h00, 16'(16'h3A51 * (bank + 1) + 16'(s * 16'h1F3)), 4'd1, 4'd1};
+            end
+            model_sets[s*32 + 24 + w] = {halves[1], halves[0]};
+        end
+        model_sets[s*32 + 28] = {21'h0, mask, 5'd2, 5'd2, 5'd2, 4'(shift), seed_value};
+        model_sets[s*32 + 29] = limits;
+        model_sets[s*32 + 30] = 64'h0;
+        model_sets[s*32 + 31] = 64'h0;
+    endtask
+
+    function automatic logic [63:0] pack_limits(input int luma_min, input int luma_max,
+                                                input int chroma_min, input int chroma_max);
+        return {24'h0, 10'(chroma_max), 10'(chroma_min), 10'(luma_max), 10'(luma_min)};
+    endfunction
+
+    // Gaussian words from a fixed sequence: entries within +-256, and the
+    // four unused bits of each entry filled
+    task automatic make_table();
+        for (int w = 0; w < 256; w++)
+            for (int k = 0; k < 8; k++) begin
+                logic [15:0] entry;
+                entry = 16'(rand32(15));
+                entry[11:0] = 12'(int'(entry[11:0] % 513) - 256);
+                model_table[w][16*k +: 16] = entry;
+            end
+    endtask
+
+    // Write Gaussian words into the design: all 256, or those that the
+    // builds of the banks in mask of set s read
+    task automatic write_table(input bit every, input int s, input logic [7:0] mask);
+        bit wanted [256];
+        for (int w = 0; w < 256; w++)
+            wanted[w] = every;
+        for (int b = 0; b < 8; b++)
+            if (mask[b]) begin
+                logic [31:0] desc;
+                logic [15:0] state;
+                int          vertical;
+                desc     = descriptor(s, b);
+                vertical = 4 * (int'(desc[7:4]) + 1);
+                state    = model_seed(desc[23:8]);
+                for (int h = 0; h < 4 * (int'(desc[3:0]) + 1); h++) begin
+                    state = model_step(state);
+                    for (int v = 0; v < vertical; v += 8)
+                        wanted[((8 * int'(state[7:0]) + v) % 2048) / 8] = 1;
+                end
+            end
+        for (int w = 0; w < 256; w++)
+            if (wanted[w]) begin
+                if (w == 0 || !wanted[w - 1])
+                    reg_wr(A_GAUSS_ADDR, 32'(w));
+                for (int q = 0; q < 4; q++)
+                    reg_wr(A_GAUSS_DATA, model_table[w][32*q +: 32]);
+            end
+    endtask
+
+    task automatic write_set(input int p, input int s);
+        for (int half = 0; half < 64; half++)
+            reg_wr(window(p, 12'(half)), set_half(s, half));
+    endtask
+
+    task automatic commit_set(input int p, input string what);
+        logic [31:0] value;
+        reg_wr(window(p, W_COMMIT), 1);
+        read_status(p, value);
+        if (value[0] !== 1'b1 || value[16] !== 1'b0)
+            fail($sformatf("pipe %0d: COMMIT of %s acknowledged, PIPE_STATUS 0x%08h (flag clear or refused)",
+                           p, what, value));
+    endtask
+
+    // =======================================================================
     // Tests
     // =======================================================================
 
@@ -2136,6 +2593,58 @@ module fgs_top_tb;
     endtask
 
     // =======================================================================
+    // Sets, latency and cut accesses
+    // =======================================================================
+
+    // Set 0 names banks 0 and 3 in every component, and its rebuild mask
+    // names bank 0 alone. After reset bank 3 is neither built nor queued,
+    // so the pipe must build it from the set's own descriptor when the flag
+    // rises, or the set holds the pipe for good.
+    localparam longint BUILD_BOUND = 20000;
+
+    task automatic test_unmasked_bank();
+        logic [31:0] value;
+        logic [15:0] taken;
+        longint      start;
+
+        model_init();
+        make_table();
+        make_set(0, 0, 3, 8'h01, 16'h5A5A, 6, pack_limits(16, 1000, 24, 1010));
+        clear_stream(0);
+        add_pictures(0, 2, 4, 6);
+        close_stream(0);
+        model_build(0, descriptor(0, 0));
+        model_build(3, descriptor(0, 3));
+        model_pic_set[0] = 0;
+        model_pic_set[1] = 0;
+        model_stream(0, 0);
+
+        power_up();
+        write_table(1, 0, 8'h00);
+        write_set(0, 0);
+        commit_set(0, "a set that uses bank 3 outside its rebuild mask");
+        start = cycle;
+        start_streams();
+        while (!outputs_done() && cycle - start <= BUILD_BOUND)
+            @(posedge clk);
+        read_status(0, value);
+        if (!outputs_done()) begin
+            fail($sformatf("pipe 0: %0d of %0d output rows %0d cycles after the COMMIT acknowledge, %0d input rows moved, PIPE_STATUS 0x%08h (flag %b, pic_ready %b, built %08b)",
+                           snk_idx[0], out_count[0], BUILD_BOUND, moved[0], value, value[0], value[2], value[10:3]));
+        end else begin
+            note($sformatf("pictures done %0d cycles after the COMMIT acknowledge, PIPE_STATUS 0x%08h",
+                           cycle - start, value));
+            if (value[10:3] !== 8'b0000_1001 || value[2] !== 1'b1 || value[0] !== 1'b0)
+                fail($sformatf("pipe 0 after both pictures: PIPE_STATUS 0x%08h, expected built 00001001, pic_ready 1, flag 0",
+                               value));
+            read_taken(0, taken);
+            if (taken !== 16'd1)
+                fail($sformatf("pipe 0: SETS_TAKEN %0d after both pictures, expected 1", taken));
+            clk_cycles(64);
+        end
+    endtask
+
+    // =======================================================================
     // Main
     // =======================================================================
 
@@ -2206,6 +2715,8 @@ module fgs_top_tb;
             rate_t0[p]    = 0.0;
             rate_t1[p]    = 0.0;
             bt_pending[p] = 0;
+            pause_row[p]  = -1;
+            pause_len[p]  = 0;
         end
         for (int i = 0; i < PIPES*64; i++) begin
             next_mirror[i] = '0;
@@ -2257,6 +2768,8 @@ module fgs_top_tb;
                 test_resets();
             "testclk":
                 test_testclk();
+            "unmasked_bank":
+                test_unmasked_bank();
             default:
                 fail($sformatf("unknown test %s", test_name));
         endcase

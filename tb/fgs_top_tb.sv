@@ -2644,6 +2644,62 @@ module fgs_top_tb;
         end
     endtask
 
+    // A stripe of three luma blocks: blocks 0 and 1 back to back, a pause
+    // of the source, then block 2 with eos and eop. Block 0 has its
+    // neighbour in full, so its first output row may not wait for block 2.
+    task automatic test_latency_gap();
+        int pauses [5];
+
+        pauses = '{1, 2, 7, 30, 360};
+        model_init();
+        make_table();
+        make_set(0, 2, 2, 8'h04, 16'hC0DE, 5, pack_limits(0, 1023, 0, 1023));
+        model_build(2, descriptor(0, 2));
+
+        power_up();
+        write_table(0, 0, 8'h04);
+        write_set(0, 0);
+        commit_set(0, "the latency set");
+
+        src_mode = 2;
+        foreach (pauses[n]) begin
+            longint first [3];
+            longint lead;
+            longint tail;
+
+            restart_streams();
+            clear_stream(0);
+            add_pictures(0, 1, 1, 3);
+            close_stream(0);
+            model_pic_set[0] = 0;
+            model_stream(0, 0);
+            pause_row[0] = 16;
+            pause_len[0] = pauses[n];
+            start_streams();
+            wait_outputs(5000, $sformatf("stripe with a pause of %0d cycles", pauses[n]));
+
+            for (int b = 0; b < 3; b++)
+                first[b] = blk_in_cycle[b];
+            if (first[1] - first[0] != 8 || first[2] - first[1] != 8 + pauses[n] ||
+                last_in_cycle[0] - first[2] != 7)
+                fail($sformatf("pause of %0d cycles: input blocks moved at +0, +%0d and +%0d, last row at +%0d, planned +8, +%0d and +%0d",
+                               pauses[n], first[1] - first[0], first[2] - first[0],
+                               last_in_cycle[0] - first[0], 8 + pauses[n], 15 + pauses[n]));
+            lead = blk_out_cycle[0] - first[0];
+            tail = blk_out_cycle[2] - first[2];
+            note($sformatf("pause of %0d cycles: first output rows of blocks 0 and 2 after %0d and %0d cycles",
+                           pauses[n], lead, tail));
+            if (lead > LATENCY_LIMIT)
+                fail($sformatf("pause of %0d cycles before block 2: block 0's first output row left %0d cycles after its first input row, limit %0d",
+                               pauses[n], lead, LATENCY_LIMIT));
+            if (tail > LATENCY_LIMIT)
+                fail($sformatf("pause of %0d cycles before block 2: block 2's first output row left %0d cycles after its first input row, limit %0d",
+                               pauses[n], tail, LATENCY_LIMIT));
+        end
+        src_mode = 0;
+        clk_cycles(64);
+    endtask
+
     // =======================================================================
     // Main
     // =======================================================================
@@ -2770,6 +2826,8 @@ module fgs_top_tb;
                 test_testclk();
             "unmasked_bank":
                 test_unmasked_bank();
+            "latency_gap":
+                test_latency_gap();
             default:
                 fail($sformatf("unknown test %s", test_name));
         endcase

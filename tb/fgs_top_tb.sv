@@ -2700,6 +2700,148 @@ module fgs_top_tb;
         clk_cycles(64);
     endtask
 
+    // Picture P's first row moves at the pins before the COMMIT of set 1,
+    // so P must blend with set 0 and the picture after it with set 1. Set 1
+    // is set 0 with no rebuild and every limit at 801, so that every sample
+    // it blends is 801.
+    localparam int BIND_LEVEL = 801;
+    localparam int BIND_PAUSE = 300;
+
+    task automatic test_commit_bind();
+        model_init();
+        make_table();
+        make_set(0, 1, 2, 8'h06, 16'h1D2C, 6, pack_limits(4, 1019, 8, 1015));
+        for (int w = 0; w < 32; w++)
+            model_sets[32 + w] = model_sets[w];
+        model_sets[32 + 28][42:35] = 8'h00;
+        model_sets[32 + 29] = pack_limits(BIND_LEVEL, BIND_LEVEL, BIND_LEVEL, BIND_LEVEL);
+        model_build(1, descriptor(0, 1));
+        model_build(2, descriptor(0, 2));
+
+        power_up();
+        write_table(0, 0, 8'h06);
+        for (int slow = 0; slow < 2; slow++)
+            commit_bind(1 + slow, slow);
+    endtask
+
+    // Pictures 0, P and 2 on pipe p. Without slow, NEXT is written after
+    // P's first row has moved, and the source pauses until BIND_PAUSE cycles
+    // after the COMMIT request, so that the copy lands inside the pause
+    // however long the writes take. With slow, the sink is ready one cycle
+    // in seven and P's first row moves while the pipe is backed up, so NEXT
+    // is written during picture 0 and the COMMIT follows P's first row at
+    // once. Picture 2 waits at the pins until the acknowledge, so that only
+    // P's set is open.
+    task automatic commit_bind(input int p, input bit slow);
+        string       name;
+        int          expected [3];
+        int          p_row;
+        int          next_row;
+        logic [15:0] taken_before;
+        logic [15:0] taken_after;
+        logic [31:0] value;
+        longint      moved_at;
+        longint      request_at;
+        longint      ack_at;
+        longint      start;
+
+        name     = slow ? "slow sink" : "source pause";
+        expected = '{0, 0, 1};
+        restart_streams();
+        for (int q = 0; q < npipes; q++)
+            clear_stream(q);
+        add_pictures(p, 3, 4, 6);
+        close_stream(p);
+        // kind 1 is P blended with set 1, for the report
+        for (int kind = 0; kind < 2; kind++) begin
+            for (int j = 0; j < 3; j++)
+                model_pic_set[j] = kind == 1 && j == 1 ? 1 : expected[j];
+            model_stream(p, kind);
+        end
+        for (int s = 0; s < 2; s++)
+            for (int j = 0; j < 3; j++)
+                pic_match[(s*PIPES + p) * MAX_PICS + j] = 1;
+        pair_check = 1;
+
+        write_set(p, 0);
+        commit_set(p, "set 0");
+        snk_mode = slow ? 2 : 0;
+        p_row    = pic_row[p*MAX_PICS + 1];
+        next_row = pic_row[p*MAX_PICS + 2];
+        if (!slow)
+            src_hold[p*MAX_ROWS + p_row + 1] = 1;
+        src_hold[p*MAX_ROWS + next_row] = 1;
+        start_streams();
+
+        start = cycle;
+        while (moved[p] < 64 && cycle - start <= POLL_LIMIT)
+            @(posedge clk);
+        read_taken(p, taken_before);
+        if (slow) begin
+            for (int half = 56; half < 60; half++)
+                reg_wr(window(p, 12'(half)), set_half(1, half));
+            if (pic_moved[p] >= 2)
+                fail($sformatf("%s: P's first row moved before NEXT was written", name));
+        end
+        while (pic_moved[p] < 2 && cycle - start <= POLL_LIMIT)
+            @(posedge clk);
+        if (pic_moved[p] < 2) begin
+            fail($sformatf("%s: first row of picture P on pipe %0d not moved after %0d cycles",
+                           name, p, POLL_LIMIT));
+            halt();
+            return;
+        end
+        moved_at = pic_move_cycle[p*MAX_PICS + 1];
+
+        request_at = -1;
+        fork
+            if (!slow) begin
+                wait (request_at >= 0);
+                wait_cycle(request_at + BIND_PAUSE);
+                src_hold[p*MAX_ROWS + p_row + 1] = 0;
+            end
+            begin
+                if (!slow)
+                    for (int half = 56; half < 60; half++)
+                        reg_wr(window(p, 12'(half)), set_half(1, half));
+                request_at = cycle;
+                reg_wr(window(p, W_COMMIT), 1);
+                ack_at = cycle;
+                src_hold[p*MAX_ROWS + next_row] = 0;
+            end
+        join
+        note($sformatf("%s: pipe %0d, P's first row moved %0d cycles before the COMMIT request, acknowledge %0d cycles after it",
+                       name, p, request_at - moved_at, ack_at - request_at));
+
+        wait_outputs(POLL_LIMIT, name);
+        read_taken(p, taken_after);
+        read_status(p, value);
+        if (taken_after !== taken_before + 16'd1)
+            fail($sformatf("%s: pipe %0d SETS_TAKEN went from %0d to %0d over one COMMIT", name, p,
+                           taken_before, taken_after));
+        if (value[16] !== 1'b0)
+            fail($sformatf("%s: pipe %0d refused a write (PIPE_STATUS 0x%08h)", name, p, value));
+
+        for (int j = 0; j < 3; j++) begin
+            int slot;
+            slot = p * MAX_PICS + j;
+            if (!pic_match[slot]) begin
+                int          idx;
+                logic [87:0] expect_row;
+                idx = pic_bad_row[slot];
+                expect_row = out_rows[p*MAX_ROWS + idx];
+                fail($sformatf("%s: pipe %0d picture %0d%s differs from its blend with set %0d at row %0d (block %0d row %0d): expected %s, got %s;%s%s",
+                               name, p, j, j == 1 ? " (P)" : "", expected[j], idx, idx / 8, idx % 8,
+                               row_text(expect_row), row_text(pic_bad_act[slot]),
+                               sample_diff(expect_row[79:0], pic_bad_act[slot][79:0]),
+                               j == 1 && pic_match[(PIPES + p) * MAX_PICS + j] ? "; it matches its blend with set 1" : ""));
+            end
+        end
+        pair_check = 0;
+        snk_mode   = 0;
+        clk_cycles(64);
+    endtask
+
     // =======================================================================
     // Main
     // =======================================================================
@@ -2828,6 +2970,8 @@ module fgs_top_tb;
                 test_unmasked_bank();
             "latency_gap":
                 test_latency_gap();
+            "commit_bind":
+                test_commit_bind();
             default:
                 fail($sformatf("unknown test %s", test_name));
         endcase

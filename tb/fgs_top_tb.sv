@@ -2842,6 +2842,85 @@ module fgs_top_tb;
         clk_cycles(64);
     endtask
 
+    // A GAUSS_ADDR write cut by reg_rst_n 0 to 2.5 ns after the reg_clk edge
+    // that takes its request. The master is reset with the port: it drops
+    // reg_req and from then on shows a write of another value, which is no
+    // access. The register must read its old value or the cut write's.
+    localparam int CUTS = 40;
+
+    task automatic test_cut_write();
+        logic [31:0] value;
+        bit          cut;
+        longint      rc, ac;
+        realtime     rt, at;
+        int          kept;
+        int          landed;
+        int          wrong;
+        string       first_wrong;
+
+        power_up();
+        kept   = 0;
+        landed = 0;
+        wrong  = 0;
+        for (int k = 0; k < CUTS; k++) begin
+            real        after;
+            logic [7:0] old_value;
+            logic [7:0] new_value;
+            logic [7:0] bus_value;
+
+            after     = 2.5 * (k + 0.5) / CUTS;
+            old_value = 8'(8'h11 * (k % 15 + 1)) ^ 8'(k / 15);
+            new_value = ~old_value;
+            bus_value = old_value ^ 8'h5A;
+            reg_wr(A_GAUSS_ADDR, {24'h0, old_value});
+
+            reg_lock();
+            fork
+                reg_raw(1, A_GAUSS_ADDR, {24'h0, new_value}, -1, 0, 0, value, cut, rc, ac, rt, at);
+                begin
+                    wait (reg_req === 1'b1);
+                    @(posedge reg_clk);
+                    #(after);
+                    reg_rst_n = 1'b0;
+                    reg_write = 1'b1;
+                    reg_addr  = A_GAUSS_ADDR;
+                    reg_wdata = {24'h0, bus_value};
+                    #(5.0 * 4);
+                    reg_rst_n = 1'b1;
+                end
+            join
+            if (!cut)
+                fail($sformatf("GAUSS_ADDR write meant to be cut %0.3f ns after its request edge was acknowledged", after));
+            reg_raw(0, A_GAUSS_ADDR, 0, -1, 0, 0, value, cut, rc, ac, rt, at);
+            reg_unlock();
+
+            if (cut) begin
+                fail("read after reg_rst_n cut");
+            end else if (value[7:0] === old_value) begin
+                kept++;
+            end else if (value[7:0] === new_value) begin
+                landed++;
+            end else begin
+                string text;
+                text = $sformatf("write of 0x%02h cut %0.3f ns after its request edge reads 0x%02h%s, expected 0x%02h or 0x%02h",
+                                 new_value, after, value[7:0],
+                                 value[7:0] === bus_value ? " (the bus after the reset)" : "",
+                                 old_value, new_value);
+                note({"GAUSS_ADDR ", text});
+                if (wrong == 0)
+                    first_wrong = text;
+                wrong++;
+            end
+        end
+        note($sformatf("%0d cut writes: %0d kept the old value, %0d landed, %0d neither", CUTS, kept, landed, wrong));
+        if (wrong > 0)
+            fail($sformatf("GAUSS_ADDR after a write cut by reg_rst_n holds neither value in %0d of %0d cuts; first: %s",
+                           wrong, CUTS, first_wrong));
+        reg_rd(A_ID, value);
+        if (value !== ID_VALUE)
+            fail($sformatf("ID read after the cut writes returned 0x%08h", value));
+    endtask
+
     // =======================================================================
     // Main
     // =======================================================================
@@ -2972,6 +3051,8 @@ module fgs_top_tb;
                 test_latency_gap();
             "commit_bind":
                 test_commit_bind();
+            "cut_write":
+                test_cut_write();
             default:
                 fail($sformatf("unknown test %s", test_name));
         endcase

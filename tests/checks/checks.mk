@@ -112,3 +112,32 @@ check-xreset:
 	else failed=$$((failed + 1)); fi; \
 	echo "check-xreset: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------
+# Four-state core reset at a register result
+# ---------------------------------------------------------------------------
+
+# The top's RTL with rst_n unknown around the reg_clk edges at which the
+# port takes a read's result, swept over clk phases
+XPORT_LOG := $(CHECK_DIR)/xport_top_tb.log
+
+.PHONY: check-xport
+check-xport:
+	@mkdir -p $(CHECK_DIR)
+	@{ echo +incdir+$(CHECK_SRC); \
+	  printf '%s\n' $(KIT_MODELS) $(SRAM_MODELS) \
+	      $(patsubst rtl/%,$(CHECK_RTL)/%,$(call json_files,$(fgs_top_JSON))) $(CHECK_SRC)/xport_top_tb.sv; \
+	} > $(CHECK_DIR)/xport_top_tb.f
+	@start=$$(date +%s); \
+	timeout $(CHECK_TIMEOUT) $(call sim_run,$(CHECK_DIR)/xport_top_tb.f,xport_top_tb,,$(SIM_SEED)) > $(XPORT_LOG) 2>&1; \
+	status=$$?; \
+	echo "fgs_top: port reset simulation $$(( $$(date +%s) - start )) s, log $(XPORT_LOG)"; \
+	grep -E '^  [^ ]' $(XPORT_LOG); \
+	verdict=$$(grep "^xport check fgs_top: " $(XPORT_LOG) | tail -n 1); \
+	if [ $$status -eq 0 ] && [ "$${verdict%%,*}" = "xport check fgs_top: PASS" ]; then \
+	    echo "$$verdict"; \
+	else \
+	    echo "$${verdict:-xport check fgs_top: FAIL (no verdict, simulation exit $$status)}"; \
+	    [ -n "$$verdict" ] || tail -n 5 $(XPORT_LOG); \
+	    false; \
+	fi

@@ -108,6 +108,7 @@ help:
 	@echo "make formal         bounded proofs of the rebuild control and test clocks"
 	@echo "make check-scan     shift through every chain of the placed netlists"
 	@echo "make check-xreset   four-state reset check of both levels"
+	@echo "make check-xport    four-state check of the register port against rst_n at a result"
 	@echo "make spef           SPEF views of both routed levels"
 	@echo "make flat-timing    flat timing of the routed hierarchy, every mode and corner"
 	@echo "make check-targets  routed levels against the targets sign-off does not measure"
@@ -154,10 +155,11 @@ KIT_MODELS  := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*
 SRAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 
 # The runs of one bench: the lines under its '# BENCH_TOP' heading
-bench_lines = awk -v bench=$(1) '/^\#/ { section = $$2; next } NF && section == bench' $(RUNS_FILE)
+bench_lines = awk -v bench=$(1) '/^\#/ { section = ($$3 == "" ? $$2 : $$2 "_" $$3); next } NF && section == bench' $(RUNS_FILE)
 
-# $(call bench_runs,LEVEL,BENCH_TOP,PERIOD_NS): one simulation for each run
-# of the bench; a run passes on BENCH PASS without BENCH FAIL
+# $(call bench_runs,LEVEL,BENCH_TOP,PERIOD_NS[,SECTION]): one simulation for
+# each run of the bench, or of a section of the run list other than the
+# bench's own; a run passes on BENCH PASS without BENCH FAIL
 # A run that fails is a miss only while signoff/pending lists it under
 # sim_BENCH_RUN, and a listed run that passes fails, so the row comes out.
 PENDING := signoff/pending
@@ -166,11 +168,11 @@ define bench_runs
 @mkdir -p $(SIM_DIR)/$(1)
 @printf '%s\n' $(KIT_MODELS) $(SRAM_MODELS) $(call json_files,$($(1)_JSON)) \
     $(call json_bench,$($(1)_JSON),files) > $(SIM_DIR)/$(1)/files.f
-@$(call bench_lines,$(2)) > $(SIM_DIR)/$(1)/runs.txt
+@$(call bench_lines,$(or $(4),$(2))) > $(SIM_DIR)/$(1)/$(or $(4),runs).txt
 @status=0; count=0; \
 while IFS= read -r args; do \
     count=$$((count + 1)); \
-    log=$(SIM_DIR)/$(1)/run$$count.log; \
+    log=$(SIM_DIR)/$(1)/$(if $(4),$(4)_)run$$count.log; \
     key="sim_$(2)_$$(echo $$args | sed -e 's/^+test=//' -e 's/[ +=]\+/_/g')"; \
     listed=$$(grep -c "^$$key " $(PENDING) || true); \
     if $(call sim_run,$(SIM_DIR)/$(1)/files.f,$(2),$$args +period_ns=$(3),$(SIM_SEED)) > $$log 2>&1 \
@@ -182,8 +184,8 @@ while IFS= read -r args; do \
     else \
         echo "FAIL $(2) $$args ($$log)"; status=1; \
     fi; \
-done < $(SIM_DIR)/$(1)/runs.txt; \
-if [ $$count -eq 0 ]; then echo "no run of $(2) in $(RUNS_FILE)"; status=1; fi; \
+done < $(SIM_DIR)/$(1)/$(or $(4),runs).txt; \
+if [ $$count -eq 0 ]; then echo "no run of $(or $(4),$(2)) in $(RUNS_FILE)"; status=1; fi; \
 exit $$status
 endef
 
@@ -195,6 +197,7 @@ include tests/checks/ir_total.mk
 .PHONY: sim sim-grain runs-check
 sim:
 	$(call bench_runs,fgs_top,fgs_top_tb,0.7407)
+	$(call bench_runs,fgs_top,fgs_top_tb,0.7407,fgs_top_tb_extra)
 
 sim-grain:
 	$(call bench_runs,fgs_grain,fgs_grain_tb,0.7407)
@@ -210,6 +213,11 @@ runs-check:
 	        || exit 1; \
 	    echo "$$json: plusargs match $(RUNS_FILE)"; \
 	done
+	@$(call bench_lines,fgs_top_tb_extra) | $(PYTHON) -c 'import sys, tomllib; \
+	runs = sys.stdin.read().splitlines(); benches = tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []); \
+	listed = [arg for bench in benches if bench["top"] == "fgs_top_tb" for arg in bench["plusargs"]]; \
+	sys.exit(0 if runs and runs == listed else sys.argv[1] + ": extra bench plusargs differ from the fgs_top_tb extra runs in $(RUNS_FILE)")' signoff/fgs_top.toml
+	@echo "signoff/fgs_top.toml: extra bench plusargs match $(RUNS_FILE)"
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -366,7 +374,7 @@ signoff-top: power-sources-check
 # checks. Every step runs, and any that fails fails the target.
 # After it, 'make signoff-grain signoff-top RELEASE=1' is the release run.
 SIGNOFF_STEPS := flow-route-fgs_grain signoff-grain flow-route-fgs_top signoff-top \
-                 check-scan check-xreset spef flat-timing check-targets check-ir-total handoff
+                 check-scan check-xreset check-xport spef flat-timing check-targets check-ir-total handoff
 
 signoff:
 	@failed=0; \
@@ -550,7 +558,7 @@ route-check: route-check-grain route-check-top
 # CI runs two lanes side by side, each step after the other: the function
 # checks, and synthesis with the layout of both levels through routing and
 # the checks that read it. Each lane's log is printed when both have ended.
-CI_FUNCTION := lock runs-check model-test cases-check formal sim-grain sim check-xreset bench-signoff
+CI_FUNCTION := lock runs-check model-test cases-check formal sim-grain sim check-xreset check-xport bench-signoff
 CI_LAYOUT   := synth-grain synth-top flow-route-fgs_grain route-check-grain flow-route-fgs_top \
                power-sources-check route-check-top flow-check check-targets spef flat-timing check-ir-total check-scan early equiv
 

@@ -548,7 +548,14 @@ wires estimated on M5, and a bound of 30 ps on skew. The SRAMs' clock pins
 are taken off the net before the tree is built and hung on the register
 tree afterwards, each behind a buffer of its own beside the pin, since the
 tree builder would give them a tree that reaches them well before the
-registers.
+registers. In the partition each SRAM takes the nearest leaf. At the top
+each table takes the leaf above most of the registers that drive its
+inputs, traced through clock gates and through the tree builder's copies
+of the clock mux, which are merged back later in the stage. The nearest
+leaf there stood 27 ps later at FF than the Gaussian table's staging
+registers, and the tree stage then padded both tables' write data, with
+7,388 hold buffers against 4,149 with each table on its registers' leaf
+(run 021).
 
 At the top the tree builder balances every branch in the functional mode,
 where all branches start at ``clk``. The stage then fixes the test clock

@@ -70,10 +70,11 @@ if {[info exists scan_lockup_cell]} {
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -apply_ndr $cts_ndr \
     {*}[hook_tree_options $cts_max_skew]
 
-# A leaf net qualifies when buffers alone lead back to the macro's old net.
-proc ungated_leaf {net root} {
+# A leaf net qualifies when buffers alone lead back to the macro's old net,
+# or to one of the given nets that stand for it.
+proc ungated_leaf {net root {copies {}}} {
     set steps 0
-    while {$net ne $root} {
+    while {$net ne $root && [lsearch -exact $copies $net] < 0} {
         set driver NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver $iterm }
@@ -97,19 +98,137 @@ foreach net [$block getNets] {
     if {$registers > 0 && $driver ne "NULL"} { lappend leaf_nets [list $net $driver] }
 }
 
+# The nets driven by copies of a net's driver: cells of the same master
+# whose inputs take the same nets
+proc clock_driver_copies {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set original [$driver getInst]
+    set inputs {}
+    foreach iterm [$original getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs [[$iterm getMTerm] getName] [$iterm getNet] }
+    }
+    set first [lindex $inputs 1]
+    if {$first eq "" || $first eq "NULL"} { return {} }
+    set copies {}
+    foreach iterm [$first getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $original || [$inst getMaster] ne [$original getMaster]} { continue }
+        set same 1
+        foreach {pin input} $inputs {
+            if {[[$inst findITerm $pin] getNet] ne $input} { set same 0 }
+        }
+        if {!$same} { continue }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend copies [$output getNet] }
+        }
+    }
+    return $copies
+}
+
+# The registers that drive a macro's inputs, through at most a few gates
+proc macro_sources {macro} {
+    set sources {}
+    set nets {}
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        if {[[$iterm getNet] getSigType] ne "SIGNAL"} { continue }
+        lappend nets [$iterm getNet]
+    }
+    set seen {}
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} { continue }
+            set inst [$driver getInst]
+            if {[dict exists $seen [$inst getName]]} { continue }
+            dict set seen [$inst getName] 1
+            if {[[$inst getMaster] isSequential]} {
+                lappend sources $inst
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+            }
+        }
+        set nets $next
+    }
+    return $sources
+}
+
+# The leaf net above a register: its clock net, followed up through clock
+# buffers and clock gates until a net of the candidate list. The nets below
+# a clock gate may still be typed as signals here, so the walk goes by pin.
+proc leaf_above {register candidates} {
+    set iterm [$register findITerm CLK]
+    if {$iterm eq "NULL"} { return {} }
+    set net [$iterm getNet]
+    for {set steps 0} {$net ne "NULL" && $steps < 8} {incr steps} {
+        if {[dict exists $candidates [$net getName]]} { return [$net getName] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return {} }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match {BUF*} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match {ICG*} $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return {}
+        }
+    }
+    return {}
+}
+
 # Each macro gets a buffer of its own beside its clock pin, driven by the
 # chosen leaf's parent net, so it stands at the leaf buffers' depth and
-# leaves their registers' slew alone.
+# leaves their registers' slew alone. With macro_clock_leaf set to sources
+# the leaf is the one above most of the registers that drive the macro's
+# inputs, so that the macro's clock meets theirs; the nearest leaf of the
+# tree can stand hundreds of picoseconds away from them in depth.
 foreach entry $macro_clock_pins {
     lassign $entry iterm root
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set best NULL
-    set best_distance 1e12
+    set candidates {}
     foreach leaf $leaf_nets {
         lassign $leaf net driver
+        if {[ungated_leaf $net $root]} { dict set candidates [$net getName] $driver }
+    }
+
+    # A source register behind a clock gate votes for the ungated net that
+    # feeds the gate.
+    # The tree builder's copies of the clock mux are merged back only later
+    # in this stage, so a copy's output stands for the old net here.
+    set votes {}
+    if {$macro_clock_leaf eq "sources"} {
+        set copies [clock_driver_copies $root]
+        set branches {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} { continue }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} { continue }
+            if {[ungated_leaf $net $root $copies]} { dict set branches [$net getName] $driver }
+        }
+        foreach register [macro_sources [$iterm getInst]] {
+            set leaf [leaf_above $register $branches]
+            if {$leaf ne {}} { dict incr votes $leaf }
+        }
+        if {[dict size $votes]} {
+            set candidates [dict filter $branches script {name driver} {dict exists $votes $name}]
+        }
+    }
+    set most 0
+    dict for {leaf count} $votes {
+        if {$count > $most} { set most $count }
+    }
+    set best NULL
+    set best_distance 1e12
+    dict for {name driver} $candidates {
+        if {$most > 0 && (![dict exists $votes $name] || [dict get $votes $name] < $most)} { continue }
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance && [ungated_leaf $net $root]} {
+        if {$distance < $best_distance} {
             set best $driver
             set best_distance $distance
         }
@@ -129,7 +248,8 @@ foreach entry $macro_clock_pins {
         -load_pins [get_pins [string map {[ \\[ ] \\]} [$macro getName]]/$macro_clock_pin] \
         -location [list $buffer_x [expr {double($pin_y) / $dbu}]] \
         -buffer_name macro_clock_buffer -net_name macro_clock_net
-    puts [format "macro clock: %s beside the leaf %s" [$macro getName] [$leaf_buffer getName]]
+    puts [format "macro clock: %s beside the leaf %s (%d of its source registers below it)" \
+        [$macro getName] [$leaf_buffer getName] $most]
 }
 detailed_placement
 

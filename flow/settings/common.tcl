@@ -105,6 +105,7 @@ set repair_area_per_period 10
 set macro_clock_pattern   fakeram_*
 set macro_clock_pin       clk
 set macro_buffer_offset   3.0
+set macro_clock_leaf      nearest
 
 # ---------------------------------------------------------------------------
 # Global route

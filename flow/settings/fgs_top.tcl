@@ -121,6 +121,11 @@ set image_resolution         0.25
 set stage_modes              {shift capture}
 set hold_margin              5.0
 
+# The two tables take the leaf above their input registers. The nearest
+# leaf put the Gaussian table's clock 27 ps after its staging registers' at
+# FF, and the tree stage then took 7,388 hold buffers against 4,149.
+set macro_clock_leaf         sources
+
 # The pixel inputs' hold budget and the test modes' branches take about
 # 4,000 hold buffers, over the default cap of a fifth of the cells.
 set hold_buffer_percent      50

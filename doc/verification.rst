@@ -424,6 +424,49 @@ six-block stream. The interface specification (section 1) tells the fabric
 to ignore the outputs in test mode, but in capture without a shift they
 follow the functional logic, which is what the run relies on.
 
+3.5 Repair runs
+---------------
+
+Four runs of the top bench check the rules of the specification, section
+2.10 and 3.3, and of the interface specification, sections 2.1, 4 and 6,
+that the release 1.2 repairs stand for. They use no case file. The bench
+builds their pictures and sets and checks every output row against a
+reference model of the specification, section 2, inside the bench. They
+stand in a section of their own in the run list, since the bench's own
+runs are at sign-off's limit of twelve, and sign-off runs them as an
+extra bench of the same top for its coverage and mutant checks. The runs
+are listed below, each with what failed on the RTL before the repairs.
+
+==================  ============================================  ===========================================
+Run                 Checks                                        Before the repairs
+==================  ============================================  ===========================================
+``unmasked_bank``   pipe 0 after rst_n and the full Gaussian      0 of 384 rows 20,000 cycles after the
+                    table, one set whose intervals name banks 0   acknowledge, PIPE_STATUS 0x00000009
+                    and 3 with mask 0x01: both banks built
+                    (0x09), both pictures through, flag clear,
+                    SETS_TAKEN 1, every row as the model gives
+``latency_gap``     a stripe of three blocks, blocks 0 and 1      block 0's first row after 29, 30, 35, 58
+                    back to back, then a pause of 1, 2, 7, 30     and 388 cycles
+                    or 360 cycles: block 0's and block 2's
+                    first output rows within 28 cycles
+``commit_bind``     a COMMIT of a set that needs no build right   P blended with the new set (every sample
+                    after picture P's first row moved, with the   801) in both cases
+                    source paused and with the sink ready one
+                    cycle in seven: P keeps the old set, the
+                    picture after it takes the new one,
+                    SETS_TAKEN rises by one
+``cut_write``       a GAUSS_ADDR write cut by reg_rst_n 0 to      the bus's value after the reset in 28 of
+                    2.5 ns after the edge that takes the          40 cuts
+                    request, the master driving another write
+                    after the reset: the read gives the old or
+                    the written value, in 40 cuts
+==================  ============================================  ===========================================
+
+``latency_gap`` pauses only at a block boundary, as the interface
+specification, section 2.1, allows. ``cut_write`` writes the same address
+before and after the reset, so only the data differs between the two
+accesses.
+
 4 Regeneration
 ==============
 
@@ -456,10 +499,12 @@ The model settles the points below as given.
 6 Scan and reset checks
 =======================
 
-Two checks stand beside the testbenches. ``make check-scan`` shifts a
-pattern through every scan chain of the placed netlists, and
+Three checks stand beside the testbenches. ``make check-scan`` shifts a
+pattern through every scan chain of the placed netlists,
 ``make check-xreset`` runs the RTL from an all-unknown state through the
-shortest resets. Their benches and scripts are in ``tests/checks``. Each
+shortest resets, and ``make check-xport`` makes ``rst_n`` unknown at the
+register port's edges (section 6.4). Their benches and scripts are in
+``tests/checks``. Each
 check prints a verdict line for each level and a closing line that counts
 the levels passed and failed. It exits non-zero on any failure, and also
 when an input file is missing, a line cannot be parsed or a simulation
@@ -598,6 +643,27 @@ RTL copy without the reset of the partition's ``pix_out_valid``.
 The shift has no cell or wire delays beyond the 10 ps of the flops, so
 hold on the chains is left to timing sign-off. Capture and the partitions' chains inside the top are not
 simulated, and the divider's own flops lie on no chain.
+
+6.4 Four-state register port check
+----------------------------------
+
+``make check-xport`` simulates the RTL of ``fgs_top`` in four states at six
+phases of ``clk`` against ``reg_clk``. At each phase a clean read of
+GAUSS_ADDR first finds the ``reg_clk`` edge at which the port takes the
+result. The read is then repeated with ``rst_n`` unknown for 0.15 ns on
+either side of that edge, of each of the three edges before it and of the
+one after it, then low for 16 ``clk`` cycles and high again, 30 windows in
+all. ``reg_ack`` must never be unknown, the port's request and acknowledge
+registers must stay known, and the access must end with one rise of
+``reg_ack``, with the read's value or the reset value. A first stage of a
+synchronizer that takes the unknown would resolve within its cycle on
+silicon, so a checker bound into ``fgs_sync`` replaces an unknown
+``stage1`` after its clock edge by a random 0 or 1. On the RTL before the
+repairs the check failed in 6 of 30 windows, every one at the taking edge
+(request unknown, acknowledge 0), and it passes on release 1.2's RTL, on
+which the windows three edges early read the reset value and the others
+the data. The check names the port's request and acknowledge registers,
+so it must follow a rename of either.
 
 7 Flat timing of the hierarchy
 ==============================

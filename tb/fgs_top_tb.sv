@@ -1504,9 +1504,10 @@ module fgs_top_tb;
     // The function of the specification, section 2, for the runs that make
     // their own pictures and sets. Banks are built when a run says so, and
     // each picture blends with the set that the run names for it. Loops run
-    // over flat indices with bounds that are not constants, because
-    // Verilator copies the body of every loop that it can count, and the
-    // copies of nested loops made the bench's build many times larger.
+    // over flat indices with bounds that are not constants, because the
+    // two-state build in Verilator copies the body of every loop that it
+    // can count, and the copies of nested loops made the build many times
+    // larger.
     localparam int MODEL_SETS = 4;
 
     localparam int COSINE [64] = '{

@@ -1189,17 +1189,22 @@ component
 ======================================  =========  ===========  ===========================================
 
 Sign-off's function checks (lock, design, bench, mutants and coverage) were
-run on these benches, one level at a time, with the results listed below.
-Both levels cover every line and branch of their RTL.
+run on these benches, one level at a time, with the results listed below
+(release 1.2: the partition in the clean run 022, the top in the CI lane's
+run on the same commit). Both levels cover every line and branch of their
+RTL. The control draw leaves out the mutants that sign-off finds
+equivalent or sets aside.
 
 =========  ==============  ======================  ==============================
 Level      All modules     Control logic           Survivors
 =========  ==============  ======================  ==============================
-fgs_grain  27 of 30 (90%)  19 of 20 (95%)          ``pat_we``, ``hold[1]``, the
-                                                   clock of ``g_current_gate[11]``
-                                                   and ``band``, all of section
+fgs_grain  27 of 30 (90%)  18 of 20 (90%)          ``pat_we``, ``hold[1]``, the
+                                                   clock of ``g_current_gate[11]``,
+                                                   ``band`` and the reset of
+                                                   ``capture``, all of section
                                                    10.2
-fgs_top    30 of 30        20 of 20                none
+fgs_top    29 of 30        20 of 20                ``flush_count[3]`` of partition
+                                                   2 (section 10.2)
 =========  ==============  ======================  ==============================
 
 The multiplexer and divider mutants change only test mode, and the RTL has
@@ -1220,16 +1225,17 @@ took in all four pipes.
 
 The reasons are given below, one mutant at a time.
 
-``flush_count[3]`` stuck at 1. The count of empty advances after a stripe
-closes stops the pipeline once it reaches 23, the depth of the delay line.
-With bit 3 forced the count never reads 23, so an idle pipeline keeps
-advancing empty slots until the next row arrives. After 23 empty advances
-every valid flag of the delay line, the row sum, the lookup and the blender
-is already 0, so further advances move only data registers (the delay line's
-rows, the grain words, and the filter and lane registers). The output
-register and its valid take a row only with a valid row. The first block of
-the next stripe reads none of those registers, because column 0 of a
-stripe's first block and column 7 of its last block are never filtered.
+``flush_count[3]`` stuck at 1 (in the partition's draw and, for
+partition 2, in the top's). The count of the input half's empty advances
+at a block boundary stops that half once it reaches 23. With bit 3 forced
+the count never reads 23, so an idle input half keeps advancing empty
+slots until the next row arrives. After 12 empty advances every valid flag
+of the input half (its line stages, the row sum, the lookup and the read
+path) is already 0, so further advances move only its data registers. The
+output half moves on its own condition (specification, section 3.3), takes
+a row from the input half only when the input half's last line stage holds
+one, and reads the grain register only beside such a row, so no output
+changes.
 
 ``pat_we`` stuck at 1. A bank is written only while the generator owns it,
 so the mutant writes the owned bank in every cycle of its build, at the
@@ -1257,6 +1263,12 @@ interval compare, which registers a result only for a valid block, and the
 lookup holds no valid block in the take cycle, since the picture's first
 block enters it on the next edge. The mutant moves a load by half a cycle,
 which a simulation without delays cannot show at the ports.
+
+Reset of ``capture`` in the generator's accumulate stage left out. The
+register takes ``valid_acc & last_acc``, and the same reset clears
+``valid_acc``, so from the second cycle of any reset it reads 0 in both
+versions. ``rst_n`` lasts at least 16 cycles (interface specification,
+section 6), so the first cycle's difference has gone before the reset ends.
 
 ``band`` of component 0 not loaded. At a picture start whose first block is
 chroma, the luma band state is no longer loaded with the picture's seed.

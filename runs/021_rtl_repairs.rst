@@ -102,12 +102,14 @@ buffers, ECO stage             913              244
 setup, global route, SS        -57.9 ps         +0.7 ps
 setup, final stage, SS         +4.7 ps          +6.2 ps
 hold, final stage, worst mode  -35.1 ps         +9.2 ps
+setup, sign-off, SS            +5.1 ps          +5.4 ps
+hold, sign-off, worst mode     +4.7 ps          +7.7 ps
 =============================  ===============  ===============
 
 The first layout's final stage read -35.1 ps of hold in shift and capture
 at FF on partition 0's chain outputs (``scan_out[13]``), but sign-off's
-timing passed on that layout (setup +5.1 ps, hold +4.7 ps), so the
-layout's own reading was pessimistic there.
+timing check passed on that layout, so the layout's own reading was
+pessimistic there. Both sign-off rows come from ``--only slack`` runs.
 
 The rest of the tree stage's rise comes from the register port's new
 field registers, whose pins' hold need is now timed on ``reg_clk`` (45

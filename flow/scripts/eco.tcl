@@ -26,6 +26,7 @@ global_route
 hook_extract
 stage_port_hold_credit
 stage_port_setup_reference
+stage_port_hold_reference
 stage_report 9_eco "routed"
 
 proc worst_over_scenes {kind} {
@@ -149,9 +150,44 @@ set eco_done 0
 set hold_now $hold_before
 set setup_now $setup_before
 file delete $build_dir/9_eco_changes.txt $build_dir/9_eco_skew.txt
+
+# Inputs whose port buffer a repair of an earlier stage removed: no load
+# of the port's net is a buffer
+proc unbuffered_inputs {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} { continue }
+        set net [$bterm getNet]
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] == 0} { continue }
+        set buffered 0
+        foreach iterm [$net getITerms] {
+            if {[string match {BUF*} [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+        }
+        if {!$buffered} { lappend found $bterm }
+    }
+    return $found
+}
+
+# A buffer beside the port takes every load of its net
+proc buffer_input {bterm cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        lappend loads [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -buffer_cell $cell -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name port_buffer -net_name port_buffer_net
+}
+set unbuffered [expr {[info exists eco_port_buffer] ? [unbuffered_inputs] : {}}]
+puts "eco: [llength $unbuffered] inputs without their port buffer: [lmap bterm $unbuffered {$bterm getName}]"
+
 while {$eco_done < $eco_rounds} {
     if {$eco_done == 0} {
-        set wanted [expr {$hold_now < $eco_hold_margin || $setup_now < $eco_setup_margin}]
+        set wanted [expr {$hold_now < $eco_hold_margin || $setup_now < $eco_setup_margin
+                          || [llength $unbuffered] > 0}]
     } else {
         set wanted [expr {$hold_now < $eco_hold_floor || $setup_now < $eco_setup_floor}]
     }
@@ -162,6 +198,13 @@ while {$eco_done < $eco_rounds} {
     global_route -start_incremental
     set before [placement_snapshot]
     set before_count [dict get [cell_counts] placed]
+
+    # Every input meets a buffer of its own, as at placement
+    if {$eco_done == 1} {
+        foreach bterm $unbuffered {
+            buffer_input $bterm $eco_port_buffer
+        }
+    }
 
     if {$setup_now < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal

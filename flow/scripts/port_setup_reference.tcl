@@ -70,3 +70,49 @@ proc stage_port_setup_reference {} {
     }
     return $added
 }
+
+# Hold has the same cause in the other direction: sign-off counts each
+# input's minimum delay from the register nearest the corner's own mean,
+# and read the pixel inputs' hold up to 14 ps worse than the ECO stage at
+# SS, TT and FF (run 022). stage_port_hold_reference adds, for each
+# functional minimum input delay that counts from a mean arrival, the same
+# value from the register nearest the mean at each loaded corner, so that
+# hold reads the earliest of the references. Called by the ECO stage alone,
+# where the level's ECO settings ask for it (port_hold_reference).
+proc stage_port_hold_reference {} {
+    if {![info exists ::port_hold_reference] || !$::port_hold_reference} { return }
+    if {[llength [info commands ::clock_arrival::sinks]] == 0} {
+        error "port hold reference: the SDC's clock arrival procs are missing"
+    }
+    if {[llength $::stage_modes] > 0} { set_mode func }
+
+    set handle [open $::sdc_file r]
+    set text [read $handle]
+    close $handle
+    set delays [regexp -all -inline \
+        {set_input_delay\s+\{\*\}\[at_mean_arrival\s+(\w+)\]\s+-min\s+([0-9.]+)\s+\$(\w+)} $text]
+    if {[llength $delays] == 0} {
+        error "port hold reference: no minimum input delay from a mean arrival in $::sdc_file"
+    }
+
+    set added 0
+    foreach {match clock_name budget variable} $delays {
+        if {![info exists ::$variable]} {
+            error "port hold reference: the SDC's port list $variable is not set"
+        }
+        set found [::clock_arrival::sinks $clock_name]
+        foreach corner $::stage_corners {
+            if {![dict exists $found $corner]} {
+                error "port hold reference: no register of $clock_name at the $corner corner"
+            }
+            set reference [psr_nearest [dict get $found $corner]]
+            set_input_delay -clock $clock_name -reference_pin $reference -min $budget -add_delay [set ::$variable]
+            puts [format "port hold reference: %s inputs of %s, %s ps from %s (%.1f ps at the %s corner)" \
+                [llength [set ::$variable]] $clock_name $budget [get_full_name $reference] \
+                [dict get [dict get $found $corner] $reference] $corner]
+            incr added [llength [set ::$variable]]
+        }
+    }
+    return $added
+}
+

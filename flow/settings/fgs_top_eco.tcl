@@ -45,3 +45,13 @@ set eco_skew_hold_need       20.0
 set eco_rounds               2
 set eco_hold_floor           6.0
 set eco_setup_floor          5.0
+
+# Hold at the ports likewise, from the register nearest each corner's mean
+# (port_setup_reference.tcl): sign-off read the pixel inputs' hold at -13.7
+# ps where the ECO stage had read 10 ps and more (run 022).
+set port_hold_reference      1
+
+# The tree stage's setup repair removed the port buffer of pix_out3_ready
+# (run 022), which sign-off's electrical check asks for. The ECO stage puts
+# one back on every input whose net reaches no buffer.
+set eco_port_buffer          BUFx2_ASAP7_75t_R

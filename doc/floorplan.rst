@@ -749,14 +749,14 @@ the partition, from the functional constraints without their
 corner a session. The top reads the partition's view of the same corner.
 The partition's views and abstract are written again from its routed
 database and must equal those in its build folder, which the top was laid
-out against and sign-off read. The clock-to-output delay of
-``pix_out0_valid`` at the smallest load and slew is listed below, in ps.
+out against and sign-off read. The rising clock-to-output delay of the
+partition's ``pix_out_valid`` at the smallest load and slew, in release
+1.2's views (run 022), is listed below, in ps.
 
 =========  ========  =========  ======
 Level      SS        TT         FF
 =========  ========  =========  ======
-fgs_grain  356.7     269.1      220.5
-fgs_top    779.0     582.8      468.6
+fgs_grain  343.1     255.4      205.4
 =========  ========  =========  ======
 
 The layout tool leaves exceptions with ``-to`` or ``-through`` out of a

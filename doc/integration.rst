@@ -16,10 +16,12 @@ the shared tables, the pixel slices, the test clock divider and the reset
 synchronizers. The function, ports and registers are given in the
 specification and the interface specification.
 
-This describes release 1.1: both levels are laid out on the smaller
-outline of section 2 and were rebuilt and taken through sign-off from a
-clean checkout in run 020. The partition is signed off; the top's sign-off stands open on
-one item of its equivalence checks, a limit of the command (section 11).
+This describes release 1.2: both levels are laid out on the outline of
+section 2 and were rebuilt and taken through sign-off from a clean
+checkout in run 022, and the top's routed database then went through the
+ECO stage and sign-off again in run 023. The partition is signed off; the
+top's sign-off stands open on one item of each of its equivalence checks,
+a limit of the command (section 11).
 Release 1.0, commit c386c4a, is the last release with both levels signed
 off, and its figures are in the record of run 014. Every figure below names
 the run that gave it (run records in runs/), and the open items are listed in section 11.
@@ -111,18 +113,18 @@ below, in percent of 0.70 V.
 =========  ========  ==========================================  ==================
 Level      Budget    Path                                        Measured VDD / VSS
 =========  ========  ==========================================  ==================
-fgs_top    1.95%     bumps to the partitions' M6 straps          1.36% / 1.81%
-fgs_grain  0.45%     M6 straps to the cells                      0.41% / 0.38%
+fgs_top    1.95%     bumps to the partitions' M6 straps          1.36% / 1.80%
+fgs_grain  0.45%     M6 straps to the cells                      0.38% / 0.33%
 total      2.4%      at the heavier load (3.0% at 1.25 times)    see below
 =========  ========  ==========================================  ==================
 
-The level figures are sign-off's (both levels, run 020), at its
+The level figures are sign-off's (runs 022 and 023), at its
 workload power, with every SRAM counted as accessed in every cycle and the
 specification's 4 mW added to the fakeram's own Liberty power. The
-two-level figure comes from the project's check on the layouts of run 020,
+two-level figure comes from the project's check on the layouts of run 023,
 which takes both levels at the specification's full load and adds the
-drops along one supply path: 1.135% (VDD) and 1.173% (VSS) at the load,
-and 1.418% and 1.467% at 1.25 times (verification description, section 9).
+drops along one supply path: 1.124% (VDD) and 1.147% (VSS) at the load,
+and 1.405% and 1.433% at 1.25 times (verification description, section 9).
 The budgets count from the bumps, so the drop of the package and of the
 chip's own bump connections comes on top of them.
 
@@ -145,8 +147,8 @@ scan_clk0-3  internal  10 ns       divided from test_clk, a quarter period apart
 ===========  ========  ==========  ==============================================  ============
 
 The clock tree of ``clk`` reaches the registers, the partitions' included,
-276.5 to 699.7 ps after the pin at the slow corner and 167.7 to 430.5 ps at
-the fast corner (targets check, run 019), against 551.4 to 685.1 ps and
+212.4 to 702.9 ps after the pin at the slow corner and 127.3 to 439.3 ps at
+the fast corner (targets check, run 023), against 551.4 to 685.1 ps and
 326.3 to 415.1 ps at release 1.0. The lockup latches hang on their
 phase's mux, ahead of the partitions' branches. The Liberty views carry these
 delays in their arcs. In test mode ``clk`` and ``reg_clk`` reach no
@@ -186,7 +188,7 @@ runs with the four phases aligned. The clocks, resets, entry and exit
 sequences and the edge counts of shift and capture are given in the
 interface specification, section 7.
 
-The chains are listed below, with the lengths of run 019.
+The chains are listed below, with the lengths of run 023.
 
 =====================  ============  =========  ====================  ======
 Chains                 Level         Phase      Flops per chain       Limit
@@ -195,11 +197,11 @@ Chains                 Level         Phase      Flops per chain       Limit
 16-31                  u_grain1      scan_clk1  741 or 742            1,200
 32-47                  u_grain2      scan_clk2  741 or 742            1,200
 48-63                  u_grain3      scan_clk3  741 or 742            1,200
-64-67                  fgs_top       scan_clk0  833 or 834            1,200
+64-67                  fgs_top       scan_clk0  848 or 849            1,200
 =====================  ============  =========  ====================  ======
 
-A load takes as many shifts as the longest chain holds flops, 834 shifts
-or 8.34 us at 100 MHz. Chain c enters at ``scan_in[c]`` and leaves at
+A load takes as many shifts as the longest chain holds flops, 849 shifts
+or 8.49 us at 100 MHz. Chain c enters at ``scan_in[c]`` and leaves at
 ``scan_out[c]``. Chains 16 to 63 enter their partitions through a lockup
 latch on the chain's own phase, which adds no shift. The flops of each
 chain, in shift order, and its latch are in ``fgs_top.scan_chains.txt``
@@ -319,25 +321,26 @@ layout must supply them.
 10.1 Results
 ------------
 
-The results of the whole sign-off runs of release 1.1, both made with
-``--record`` by one ``make signoff`` from a clean checkout (run 020), are
-listed below.
+The results of the whole sign-off runs of release 1.2, both made with
+``--record``, are listed below: the partition's from one ``make signoff``
+from a clean checkout (run 022), the top's from its routed database after
+the ECO stage of run 023.
 
-================================  ==================  ===================  ================================
-Figure                            fgs_grain           fgs_top              Source
-================================  ==================  ===================  ================================
-setup slack, func, SS             +4.2 ps             +3.7 ps              sign-off, run 020
-hold slack, worst mode and        +8.5 ps             +7.3 ps              sign-off, run 020
+================================  ==================  ======================  ================================
+Figure                            fgs_grain           fgs_top                 Source
+================================  ==================  ======================  ================================
+setup slack, func, SS             +9.9 ps             +5.8 ps                 sign-off, runs 022 and 023
+hold slack, worst mode and        +4.7 ps             +3.5 ps                 sign-off, runs 022 and 023
 corner
-setup and hold, shift and         met                 met                  sign-off, run 020
+setup and hold, shift and         met                 met                     sign-off, runs 022 and 023
 capture, SS and FF
-static IR drop, VDD / VSS         0.41% / 0.38%       1.36% / 1.81%        sign-off, run 020
-power at sign-off's workload      102.8 mW            432.2 mW             sign-off, run 020
-placed cells                      54,812              17,890               run 020
-router violations                 0                   0                    run 020
-sign-off verdict                  SIGNOFF PASS        SIGNOFF OPEN: equiv  sign-off, run 020
+static IR drop, VDD / VSS         0.38% / 0.33%       1.36% / 1.80%           sign-off, runs 022 and 023
+power at sign-off's workload      102.5 mW            431.4 mW                sign-off, runs 022 and 023
+placed cells                      54,291              19,138                  runs 022 and 023
+router violations                 0                   0                       runs 022 and 023
+sign-off verdict                  SIGNOFF PASS        SIGNOFF OPEN, equiv     sign-off, runs 022 and 023
                                                       and rtl (section 11)
-================================  ==================  ===================  ================================
+================================  ==================  ======================  ================================
 
 10.2 Estimates
 --------------
@@ -361,18 +364,23 @@ SRAM layout in the GDS                     empty cells
 11 Open items
 =============
 
-The items listed below are open in release 1.1 and stand in
+The items listed below are open in release 1.2 and stand in
 signoff/pending with their figures.
 
 =================================  ==================================================================
 Item                               State
 =================================  ==================================================================
-hold buffers of the top            3,865 against an aim of 3,600: 2,961 from the tree stage, 627
-                                   from global route and 277 from the ECO stage, against release
-                                   1.0's 8,095 (run 019)
+hold buffers of the top            4,630 against an aim of 3,600: 3,458 from the tree stage, 513
+                                   from global route and 659 from the ECO stage, against release
+                                   1.1's 3,865 and release 1.0's 8,095 (run 023)
 latched partition scan inputs      sign-off compares the 48 partition scan inputs behind the lockup
                                    latches with the RTL's wires and finds them unmatched, a limit of
                                    the command; the project's equivalence proof passes the latches
                                    as wires, and the scan shift simulation shifts through them
+flat timing in the test modes      -12.0 ps of hold at FF on 661 pixel-input ends in shift and
+                                   capture, which sign-off passes; at FF the register nearest
+                                   scan_clk0's mean is a register-port register behind another mux,
+                                   so the flat session keeps these port delays without the clock
+                                   reconvergence credit (run 023)
 SRAM views                         every SRAM figure is an estimate (section 10.2)
 =================================  ==================================================================

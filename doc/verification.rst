@@ -1327,6 +1327,22 @@ the tree stage, 627 from global route and 277 from the ECO stage; by class
 720 around the register port, 592 on the pixel inputs, 112 on the chain
 ports and 1 into the partitions. The miss is listed in signoff/pending.
 
+Release 1.2's routed top (run 023) holds 4,630 hold buffers: 3,458 from
+the tree stage, 513 from global route and 659 from the ECO stage; by class
+1,428 around the register port, 1,242 on the partitions' outputs into the
+top, 1,037 on other top paths, 498 on the pixel inputs, 286 on the chain
+ports and 139 into the partitions. Its flat timing reads -12.0 ps of hold
+at FF in shift and capture on 661 pixel-input ends that sign-off passes
+(section 7), both listed in signoff/pending.
+
+The latency bound of the interface specification, section 2.1, is checked
+by ``latency_gap`` for pauses at a block boundary alone, and a pause inside
+a block still holds the output of the blocks before it. That a Gaussian
+table write finished just before ``rst_n`` is not carried out again rests
+on the reasoning of review item R32, which no run follows step by step,
+and no run slows ``reg_clk`` below 200 MHz. ``make check-xport`` names two
+registers of the port and must follow a rename of either.
+
 The two-level IR check takes the top's
 full-load window from 326 cycles of its workload and spreads each
 partition's current evenly over its supply pins.

@@ -76,6 +76,19 @@ Run    Level       Stage        WNS (ps)   TNS (ps)  Hold      Overflow    DRC  
 019    fgs_top     global rt.   +8.6       0         -51.2     2           n/a       n/a           17,551
 019    fgs_top     route        +1.1       0         -13.9     0           0         n/a           17,551
 019    fgs_top     ECO          +2.6 (*)   0         +7.4      0           0         n/a           17,890
+021    fgs_grain   clock tree   -25.9      -25.9     +0.9      n/a         n/a       n/a           52,470
+021    fgs_grain   global rt.   +7.3       0         +1.0      3           n/a       n/a           54,291
+021    fgs_grain   route        +5.3       0         +1.2      0           0         n/a           54,291
+021    fgs_top     clock tree   -28.3      -692.8    +5.3      n/a         n/a       n/a           18,548
+021    fgs_top     global rt.   +0.7       0         -13.1     3           n/a       n/a           19,886
+021    fgs_top     route        +1.7       0         -23.1     0           0         n/a           19,886
+021    fgs_top     ECO          +3.2       0         +9.2      0           0         n/a           20,130
+022    fgs_grain   ECO          +5.3       0         +1.2      0           0         n/a           54,291
+022    fgs_top     clock tree   -41.5      -451.5    +1.5      n/a         n/a       n/a           17,598
+022    fgs_top     global rt.   -37.7      -910.9    -10.3     2           n/a       n/a           18,633
+022    fgs_top     route        -34.6      -286.5    -35.6     0           0         n/a           18,633
+022    fgs_top     ECO          +3.6       0         +10.1     0           0         n/a           18,839
+023    fgs_top     ECO          +3.2       0         +8.3      0           0         n/a           19,138
 =====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
 
 Hold is the worst over modes and corners. (*) Run 019's ECO stage reads
@@ -87,4 +100,7 @@ to a partition and 2,064 um2 to the top. Each run has a record of its own
 beside this table. Run 014 is the clean run of release 1.0, whose layouts
 equal those of run 013, and run 020 that of release 1.1, whose layouts
 equal those of runs 016 and 019; the attempts on copies of the top that its record
-describes are not listed here.
+describes are not listed here. Run 021's top rows are its second layout, with
+the tables on their registers' leaves. Run 022 is the clean run of release
+1.2, whose partition equals run 021's, and run 023 the ECO stage on run
+022's routed top.

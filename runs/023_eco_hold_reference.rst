@@ -92,4 +92,8 @@ The release runs (``RELEASE=1``) were not made for release 1.2, since the
 top's two ``tool:`` items fail any release run. No ``make signoff`` from a
 clean checkout has run with the ECO stage of commit 22aae16 from the
 start; run 022 is the clean run, and this run follows it from its routed
-top.
+top. A CI run from a fresh clone of commit fcb5f6f with an empty home
+folder then passed 25 of 25 steps, and its flow, from an empty build with
+this ECO stage, wrote the same final DEFs as runs 022 and 023
+(778526447c09 and 20ce42b6a31b), on which this run's sign-off and checks
+stand.

@@ -2701,6 +2701,117 @@ module fgs_top_tb;
         clk_cycles(64);
     endtask
 
+    // A pause of the source inside a block. Input A is a stripe of one
+    // block followed by a stripe of two, input B two stripes of two or of
+    // three blocks. The source stops for N cycles after the first k rows of
+    // block 1 (A) or block 2 (B). A block whose own rows and those of its
+    // neighbour in the stripe arrive unbroken, block 0 among them, must
+    // still leave within LATENCY_LIMIT cycles.
+    localparam int INSIDE_BOUND = 5000;
+
+    task automatic test_latency_inside();
+        string       layouts [3];
+        int          pauses  [2];
+        logic [31:0] value;
+        longint      start;
+
+        layouts = '{"input A", "input B with stripes of 2 blocks", "input B with stripes of 3 blocks"};
+        pauses  = '{47, 300};
+        model_init();
+        make_table();
+        make_set(0, 2, 2, 8'h04, 16'h51DE, 5, pack_limits(0, 1023, 0, 1023));
+        model_build(2, descriptor(0, 2));
+
+        power_up();
+        write_table(0, 0, 8'h04);
+        write_set(0, 0);
+        commit_set(0, "the latency set");
+
+        // bank 2 built
+        start = cycle;
+        do begin
+            read_status(0, value);
+            if (cycle - start > POLL_LIMIT) begin
+                fail($sformatf("pipe 0: bank 2 not built after %0d cycles, PIPE_STATUS 0x%08h", POLL_LIMIT, value));
+                halt();
+            end
+        end while (value[5] !== 1'b1);
+
+        src_mode = 2;
+        for (int k = 1; k < 8; k++)
+            foreach (layouts[layout])
+                foreach (pauses[n])
+                    latency_inside(layouts[layout], layout, k, pauses[n]);
+        src_mode     = 0;
+        pause_row[0] = -1;
+        pause_len[0] = 0;
+        clk_cycles(64);
+    endtask
+
+    task automatic latency_inside(input string layout_name, input int layout, input int k, input int pause);
+        longint row_cycle [64];
+        string  name;
+        string  figures;
+        int     held;
+        longint start;
+
+        name = $sformatf("%s, k = %0d, N = %0d", layout_name, k, pause);
+        restart_streams();
+        clear_stream(0);
+        if (layout == 0) begin
+            add_pictures(0, 1, 1, 3);
+            in_rows[7][83] = 1'b1;
+        end else begin
+            add_pictures(0, 1, 2, layout + 1);
+        end
+        close_stream(0);
+        model_pic_set[0] = 0;
+        model_stream(0, 0);
+        held         = layout == 0 ? 1 : 2;
+        pause_row[0] = 8 * held + k;
+        pause_len[0] = pause;
+        foreach (row_cycle[r])
+            row_cycle[r] = -1;
+        start_streams();
+
+        // Rows are taken at the falling edge, where valid and ready stand
+        // as the next rising edge will see them.
+        start = cycle;
+        while (moved[0] < in_count[0] && cycle - start <= INSIDE_BOUND) begin
+            @(negedge clk);
+            if (in_valid[0] === 1'b1 && in_ready[0] === 1'b1 && src_idx[0] < 64)
+                row_cycle[src_idx[0]] = cycle;
+        end
+        wait_outputs(INSIDE_BOUND, name);
+        if (!outputs_done())
+            return;
+
+        // input as planned
+        for (int r = 0; r < in_count[0]; r++) begin
+            longint planned;
+            planned = r + (r >= pause_row[0] ? pause : 0);
+            if (row_cycle[r] - row_cycle[0] != planned) begin
+                fail($sformatf("%s: input row %0d (block %0d row %0d) moved at +%0d, planned +%0d",
+                               name, r, r / 8, r % 8, row_cycle[r] - row_cycle[0], planned));
+                break;
+            end
+        end
+
+        // blocks clear of the pause
+        figures = "";
+        for (int b = 0; b < in_count[0] / 8; b++) begin
+            longint latency;
+            if (b == held || (in_rows[8*b + 7][83] !== 1'b1 && b + 1 == held))
+                continue;
+            latency = blk_out_cycle[b] - blk_in_cycle[b];
+            figures = {figures, figures == "" ? "" : ", ", $sformatf("block %0d %0d", b, latency)};
+            if (latency > LATENCY_LIMIT)
+                fail($sformatf("%s: block %0d's first output row left %0d cycles after its first input row, limit %0d",
+                               name, b, latency, LATENCY_LIMIT));
+        end
+        note($sformatf("%s: cycles to the first output row, %s", name, figures));
+    endtask
+
     // Picture P's first row moves at the pins before the COMMIT of set 1,
     // so P must blend with set 0 and the picture after it with set 1. Set 1
     // is set 0 with no rebuild and every limit at 801, so that every sample
@@ -3054,6 +3165,8 @@ module fgs_top_tb;
                 test_commit_bind();
             "cut_write":
                 test_cut_write();
+            "latency_inside":
+                test_latency_inside();
             default:
                 fail($sformatf("unknown test %s", test_name));
         endcase

@@ -125,22 +125,26 @@ module grain_in (
     // Advance
     // -----------------------------------------------------------------------
 
-    // The input half runs on empty slots at any block boundary while no row
-    // waits, so that a block's neighbour reaches the lookup without the
-    // block after it. The output half moves when the row at the line's
-    // FRONT stage comes with it, or, with that stage empty, when the block
-    // at the deblock stage closes its stripe and needs no neighbour. A
-    // bubble therefore enters the output half only behind such a block, and
-    // the two blocks on either side of an edge stay eight rows apart there.
+    // The input half runs on empty slots while no row waits, so that the
+    // blocks ahead reach the lookup and the output without the rows behind
+    // them. Inside a block the first push_row stages keep that block's rows
+    // and the slot ahead of them takes the bubble, so that a block's rows
+    // stay together and bubbles lie only between blocks. The output half
+    // moves when the row at the line's FRONT stage comes with it, or, with
+    // that stage empty, when the block at the deblock stage closes its
+    // stripe and needs no neighbour. A bubble therefore enters the output
+    // half only behind such a block, and the two blocks on either side of
+    // an edge stay eight rows apart there.
     reg  [2:0]     push_row;
     reg  [4:0]     flush_count;
     reg  [DEPTH:1] line_valid;
+    wire [FRONT:0] front_keep;
 
     wire       in_sop     = in_bits[84] & (push_row == 3'd0);
     wire       in_end     = (in_bits[83] | in_bits[82]) & (push_row == 3'd7);
     wire       in_eop     = in_bits[82] & (push_row == 3'd7);
-    wire       drain_ok   = (push_row == 3'd0) & (flush_count != DEPTH);
-    wire       front_go   = in_valid | drain_ok;
+    wire       block_open = ~in_valid & (push_row != 3'd0);
+    wire       front_go   = in_valid | (flush_count != DEPTH);
     wire       tail_valid = line_valid[FRONT];
     wire       back_busy  = |line_valid[DEPTH:FRONT+1];
     wire       head_wait  = line_valid[FRONT+8] & head_open;
@@ -256,13 +260,23 @@ module grain_in (
 
     genvar stage;
     generate
+        assign front_keep[0] = 1'b0;
+
+        for (stage = 1; stage <= FRONT; stage = stage + 1) begin : g_keep
+            if (stage <= 7) begin : g_block
+                assign front_keep[stage] = block_open & (push_row >= stage);
+            end else begin : g_free
+                assign front_keep[stage] = 1'b0;
+            end
+        end
+
         for (stage = 1; stage <= DEPTH; stage = stage + 1) begin : g_line
             wire        stage_clk;
             reg  [84:0] bits;
 
             fgs_clock_gate u_gate (
                 .clk         (clk),
-                .enable      ((stage <= FRONT) ? adv : adv_back),
+                .enable      ((stage <= FRONT) ? adv & ~front_keep[stage] : adv_back),
                 .test_enable (scan_en),
                 .gclk        (stage_clk)
             );
@@ -279,12 +293,18 @@ module grain_in (
         end
     endgenerate
 
+    // a kept stage holds its row, and the stage ahead of the kept ones
+    // takes the bubble
+    wire [FRONT:1] front_shift = {line_valid[FRONT-1:1], in_valid};
+    wire [FRONT:1] front_next  = (front_keep[FRONT:1] & line_valid[FRONT:1])
+                               | (~front_keep[FRONT:1] & ~front_keep[FRONT-1:0] & front_shift);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             line_valid <= {DEPTH{1'b0}};
         end else begin
             if (adv)
-                line_valid[FRONT:1] <= {line_valid[FRONT-1:1], in_valid};
+                line_valid[FRONT:1] <= front_next;
             if (adv_back)
                 line_valid[DEPTH:FRONT+1] <= line_valid[DEPTH-1:FRONT];
         end

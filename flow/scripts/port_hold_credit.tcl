@@ -24,6 +24,15 @@
 # over the mode's corners, so never more than sign-off's timer removes for
 # the same reference. Registers are traced up through buffers, inverters
 # and clock gates; a port with one that cannot be traced keeps its delay.
+#
+# A register below another pin that defines the same clock (the register
+# port's mux, where the reference stands below the core's) shares the
+# reference's path only above both muxes. Sign-off's timer credits the
+# spread at the last shared pin there: in run 023 it read +96.5 ps on
+# reg_wdata[29] to port_wdata[29] in shift at SS, where the layout read
+# +41.1 ps without credit, and the spread at the shared test clock root
+# buffer was 53.4 ps. Such a register is credited that spread.
+#
 # The constraints' files are unchanged. The layout's stages call this once
 # their parasitics are set, where the level's settings ask for it
 # (port_hold_credit).
@@ -77,7 +86,23 @@ proc phc_upward {iterm} {
 
 # The index on the reference's clock path (root first) where a register's
 # clock pin joins it, or -1.
-proc phc_join {key clock_pin spine_index} {
+proc phc_trace {iterm spine_index} {
+    set name ""
+    for {set depth 0} {$iterm ne "NULL" && $iterm ne "" && $depth < 80} {incr depth} {
+        set step [phc_upward $iterm]
+        if {![llength $step]} break
+        lassign $step name iterm
+        if {[dict exists $spine_index $name]} {
+            return [list [dict get $spine_index $name] $name]
+        }
+    }
+    return [list -1 $name]
+}
+
+# With sources given, a register whose trace stops at another pin that
+# defines the same clock (a second clock mux) joins the reference's path
+# where one of that mux's inputs does, above the reference's own mux.
+proc phc_join {key clock_pin spine_index {sources {}}} {
     set entry [list $key $clock_pin]
     if {[info exists ::phc_join_cache($entry)]} { return $::phc_join_cache($entry) }
     set result -1
@@ -87,14 +112,15 @@ proc phc_join {key clock_pin spine_index} {
         set slash [string last / $clock_pin]
         set inst [[ord::get_db_block] findInst [string range $clock_pin 0 [expr {$slash - 1}]]]
         set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $clock_pin [expr {$slash + 1}] end]]}]
-        for {set depth 0} {$iterm ne "NULL" && $iterm ne "" && $depth < 80} {incr depth} {
-            set step [phc_upward $iterm]
-            if {![llength $step]} break
-            lassign $step name iterm
-            if {[dict exists $spine_index $name]} {
-                set result [dict get $spine_index $name]
-                break
+        lassign [phc_trace $iterm $spine_index] result stop
+        if {$result < 0 && $stop in $sources} {
+            set mux [[ord::get_db_block] findInst [string range $stop 0 [expr {[string last / $stop] - 1}]]]
+            foreach input [$mux getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }
+                set joined [lindex [phc_trace $input $spine_index] 0]
+                if {$joined > $result} { set result $joined }
             }
+            if {$result >= 0} { incr ::phc_cross_joins }
         }
     }
     set ::phc_join_cache($entry) $result
@@ -105,8 +131,14 @@ proc phc_join {key clock_pin spine_index} {
 # the functional mode's scenes are named by corner and a test mode's as
 # mode_corner (load_corners.tcl). A session of one unnamed mode passes
 # the mode as an empty name, and set_mode is not called.
-proc credit_port_hold {build_dir {plan {}}} {
+#
+# With across_muxes, a register below another pin that defines the same
+# clock is credited the spread at the last pin that its clock path shares
+# with the reference's, above both muxes (the test clock divider and the
+# phase wire). Both clock paths pass that pin in silicon.
+proc credit_port_hold {build_dir {plan {}} {across_muxes 1}} {
     set ::phc_dir [file join $build_dir port_hold_credit]
+    set ::phc_cross_joins 0
     array unset ::phc_join_cache
     file mkdir $::phc_dir
     set register_clock {}
@@ -173,9 +205,16 @@ proc credit_port_hold {build_dir {plan {}}} {
                     set name [get_full_name $source]
                     if {[dict exists $spine_index $name]} { set defined [dict get $spine_index $name] }
                 }
-                dict set credits $key [list $spine_index $spread $defined]
+                set other_sources {}
+                if {$across_muxes} {
+                    foreach source [get_property $clock_object sources] {
+                        set name [get_full_name $source]
+                        if {![dict exists $spine_index $name]} { lappend other_sources $name }
+                    }
+                }
+                dict set credits $key [list $spine_index $spread $defined $other_sources]
             }
-            lassign [dict get $credits $key] spine_index spread defined
+            lassign [dict get $credits $key] spine_index spread defined other_sources
             if {$defined < 0} {
                 dict incr summary "$label_mode ports kept" 1
                 continue
@@ -189,18 +228,23 @@ proc credit_port_hold {build_dir {plan {}}} {
                 set ends [get_fanin -to $port_object -startpoints_only -flat]
             }
             set traced 1
+            set shared $defined
             foreach end [get_pins -quiet $ends] {
                 set name [get_full_name $end]
                 set inst [string range $name 0 [expr {[string last / $name] - 1}]]
                 if {![dict exists $register_clock $inst]} { set traced 0; break }
-                set at [phc_join $key [dict get $register_clock $inst] $spine_index]
-                if {$at < $defined} { set traced 0; break }
+                set at [phc_join $key [dict get $register_clock $inst] $spine_index $other_sources]
+                if {$at < 0 || ($at < $defined && !$across_muxes)} { set traced 0; break }
+                set shared [expr {min($shared, $at)}]
             }
             if {!$traced} {
                 dict incr summary "$label_mode ports kept" 1
                 continue
             }
-            set credit [dict get $spread $defined]
+            if {$shared < $defined} {
+                dict incr summary "$label_mode across muxes" 1
+            }
+            set credit [dict get $spread $shared]
             if {$credit <= 0} continue
             set new_value [expr {$value + $credit}]
             # Two values on one edge and clock would leave the worse one

@@ -570,8 +570,10 @@ that in capture the phase reaches all seven muxes within 10 ps. Each new
 buffer is legalized before the arrivals are read again, since a repeater
 left over a partition read 380 ps late, and the phases padded to match it
 reached the partitions up to 430 ps after the core in the placed design. The
-register port's branch gets the core's depth below its own mux, for
-``scan_clk0`` clocks both in test. Copies of a mux that the tree builder
+register port's branch gets the core's depth for ``scan_clk0``, which
+clocks both in test. Its delay buffers stand ahead of the mux's phase
+input, so that ``reg_clk``, which passes the mux in the functional mode,
+keeps a short path to the port's registers. Copies of a mux that the tree builder
 makes are merged back, because the test modes' clocks stand on the mux
 that the SDC names.
 

@@ -367,7 +367,7 @@ proc phase_input {mux} {
     foreach iterm [$mux getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
         set net [$iterm getNet]
-        for {set step 0} {$step < 12} {incr step} {
+        for {set step 0} {$step < 40} {incr step} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} { break }
             set source [$driver getInst]
@@ -575,23 +575,45 @@ if {[info exists test_grain_muxes]} {
 
 # reg_clk is asynchronous in the functional mode, so its tree is balanced
 # alone. In test, scan_clk0 clocks the register port and the core alike,
-# and the port's branch takes the core's depth below its own mux. Both
-# depths are taken at the flops, below the clock gates: counted at the
-# gates, the port's read data registers, some 100 ps below their gate,
-# stood 57 ps after the core's flops in shift and took hold buffers on
-# every chain link into them (run 018).
+# and the port's branch takes the core's depth. Both depths are taken at
+# the flops, below the clock gates: counted at the gates, the port's read
+# data registers, some 100 ps below their gate, stood 57 ps after the
+# core's flops in shift and took hold buffers on every chain link into
+# them (run 018). The padding goes on the mux's phase input, where only
+# the test clock passes: below the mux it also lengthened reg_clk's own
+# path by some 300 ps at the slow corner, and the derates over that
+# length took hold buffers on every register port input.
 if {[info exists test_port_mux]} {
     estimate_parasitics -placement
     set core_mux [$block findInst $test_core_mux]
     set core_depth [expr {[mean_arrival [clock_sinks $core_mux 1]]
                           - [clock_arrival [sta_pin [$core_mux getFirstOutput]]]}]
-    set direction 1
     foreach port_mux [mux_copies $test_port_mux] {
         set port_pins [clock_sinks $port_mux 1]
         if {[llength $port_pins] == 0} { continue }
-        set target [expr {[clock_arrival [sta_pin [$port_mux getFirstOutput]]] + $core_depth}]
-        delay_below $port_mux $port_pins $target $direction
-        set direction [expr {-$direction}]
+        set iterm [phase_input $port_mux]
+        if {$iterm eq "NULL"} { error "test clock: no phase reaches [$port_mux getName]" }
+        set port_depth [expr {[mean_arrival $port_pins]
+                              - [clock_arrival [sta_pin [$port_mux getFirstOutput]]]}]
+        set before [clock_arrival [sta_pin $iterm]]
+        set target [expr {$before + $core_depth - $port_depth}]
+        lassign [location_of $port_mux] base_x base_y
+        set now $before
+        set step 15.0
+        set count 0
+        while {$target - $now > $step / 2 && $count < 40} {
+            incr count
+            insert_buffer -buffer_cell $test_delay_buffer -load_pins [sta_pin $iterm] \
+                -location [list [expr {$base_x + $count * $test_delay_spacing}] $base_y] \
+                -buffer_name test_clock_port_delay -net_name test_clock_port_delay_net
+            detailed_placement
+            estimate_parasitics -placement
+            set last $now
+            set now [clock_arrival [sta_pin $iterm]]
+            if {$now > $last} { set step [expr {$now - $last}] }
+        }
+        puts [format "test clock: %d buffers ahead of %s, phase at %.1f ps against %.1f (core depth %.1f, port depth %.1f)" \
+            $count [$port_mux getName] $now $target $core_depth $port_depth]
     }
     detailed_placement
 }

@@ -74,10 +74,9 @@ as no bank that a picture needs is being built.
 A block's first output row leaves at most 28 cycles after its first input row
 moved, when the rows of the block and of the next block of the stripe move
 back to back, with the sink ready in every cycle since the pipe was last
-empty. The source may then pause at any block boundary without holding that
-row back. A pause of the source inside a block stops the pipe's input half
-(specification, section 3.3), and it can hold back the output of the blocks
-before it until the source goes on.
+empty. The last block of a stripe needs only its own rows. A pause of the
+source anywhere after those rows, at a block boundary or inside a later
+block, does not hold that row back.
 
 2.2 Picture admission
 ---------------------

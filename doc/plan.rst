@@ -387,16 +387,18 @@ is read from all eight banks in the cycle in which its lookup is registered,
 and the eight-way select follows the SRAM output in the next cycle. Its rows
 1 to 7 are read from the chosen bank alone.
 
-The input half moves with the source's rows and stops when the source pauses
-inside a block. At any block boundary it may also run on empty slots, and it
-stops after 23 of them. The output half moves only when the block at its
-deblock stage has the next block's grain row at hand or needs none, as the
-last block of a stripe does. It takes a row from the input half only in a
-cycle in which the input half advances too, and the input half never runs
-on an empty slot inside a block, so the rows of a block enter the output
-half back to back. Each block therefore waits only for its own right-hand
-neighbour, and a bubble enters the output half only behind a block that
-needs no neighbour.
+The input half moves with the source's rows, and runs on empty slots while
+the source pauses, up to 23 of them. Inside a block the first stages of the
+sample line, as many as the block has rows in the line, keep those rows,
+and the stage ahead of them takes the empty slot. The rows of a block
+therefore stay together in the input half, and empty slots lie only
+between blocks. The output half moves only when the block at its deblock
+stage has the next block's grain row at hand or needs none, as the last
+block of a stripe does. It takes a row from the input half only in a cycle
+in which the input half advances too, so the rows of a block enter the
+output half back to back. Each block therefore waits only for its own
+right-hand neighbour, and a bubble enters the output half only behind a
+block that needs no neighbour.
 
 The latency limit of the interface specification, section 2.1, is 28 cycles
 from a block's first row at the top's pins to its first output row. The

@@ -427,15 +427,15 @@ follow the functional logic, which is what the run relies on.
 3.5 Repair runs
 ---------------
 
-Four runs of the top bench check the rules of the specification, section
+Five runs of the top bench check the rules of the specification, section
 2.10 and 3.3, and of the interface specification, sections 2.1, 4 and 6,
-that the release 1.2 repairs stand for. They use no case file. The bench
+that the repairs of releases 1.2 and 1.3 stand for. They use no case file. The bench
 builds their pictures and sets and checks every output row against a
 reference model of the specification, section 2, inside the bench. They
 stand in a section of their own in the run list, since the bench's own
 runs are at sign-off's limit of twelve, and sign-off runs them as an
 extra bench of the same top for its coverage and mutant checks. The runs
-are listed below, each with what failed on the RTL before the repairs.
+are listed below, each with what failed on the RTL before its repair.
 
 ==================  ============================================  ===========================================
 Run                 Checks                                        Before the repairs
@@ -460,10 +460,20 @@ Run                 Checks                                        Before the rep
                     request, the master driving another write
                     after the reset: the read gives the old or
                     the written value, in 40 cuts
+``latency_inside``  a pause of 47 or 300 cycles after row k (1    block 0's first row after 28 + N cycles
+                    to 7) of the block after block 0's            (75 and 328) in all 42 cases (release
+                    neighbour: a stripe of one block, then a      1.2)
+                    stripe of two (pause in block 1), and
+                    stripes of two or three blocks (pause in
+                    block 2); every block whose rows and whose
+                    neighbour's rows moved unbroken leaves
+                    within 28 cycles, the input moves as
+                    planned, every row as the model gives
 ==================  ============================================  ===========================================
 
-``latency_gap`` pauses only at a block boundary, as the interface
-specification, section 2.1, allows. ``cut_write`` writes the same address
+``latency_gap`` pauses at a block boundary and ``latency_inside`` inside a
+block, so the two runs cover a pause at every row of the block after the
+neighbour. ``cut_write`` writes the same address
 before and after the reset, so only the data differs between the two
 accesses.
 
@@ -1335,9 +1345,8 @@ ports and 139 into the partitions. Its flat timing reads -12.0 ps of hold
 at FF in shift and capture on 661 pixel-input ends that sign-off passes
 (section 7), both listed in signoff/pending.
 
-The latency bound of the interface specification, section 2.1, is checked
-by ``latency_gap`` for pauses at a block boundary alone, and a pause inside
-a block still holds the output of the blocks before it. That a Gaussian
+The latency runs pause a single pipe, with the sink ready throughout, and
+pause once in each picture. That a Gaussian
 table write finished just before ``rst_n`` is not carried out again rests
 on the reasoning of review item R32, which no run follows step by step,
 and no run slows ``reg_clk`` below 200 MHz. ``make check-xport`` names two

@@ -19,6 +19,15 @@ if {$core_height < $min_core_height} {
 }
 set core_width [snap_up [expr {$core_need / $core_height}] $placement_grid]
 
+# The outline was frozen with the RTL. A later synthesis that needs one
+# grid step more fills the frozen outline a little more densely instead.
+set frozen_width [snap_down [expr {$die_area_limit / ($core_height + 2 * $core_margin)
+                                   - 2 * $core_margin}] $placement_grid]
+if {$core_width > $frozen_width} {
+    puts [format "core width %.3f um held to the frozen outline's %.3f um" $core_width $frozen_width]
+    set core_width $frozen_width
+}
+
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set die_box  [list 0 0 $die_width $die_height]

@@ -8,6 +8,10 @@ set hardened_blocks          {}
 # Floorplan
 # ---------------------------------------------------------------------------
 set core_utilization         0.63
+
+# The outline frozen with the RTL, the limits' die_area_um2
+set die_area_limit           35160.0
+
 set tap_distance             25.0
 set core_margin              $partition_core_margin
 
@@ -94,7 +98,8 @@ set hold_margin              10.0
 # arrival, which sign-off picks with one corner loaded and the flow with
 # both. On the release 1.1 outline sign-off read a pixel input 0.7 ps short
 # where the routed stage read 0.0 ps, so the ECO stage repairs setup to a
-# margin that covers the difference.
+# margin that covers the difference (and counts from sign-off's reference,
+# fgs_grain_eco.tcl).
 set eco_setup_margin         5.0
 
 # ---------------------------------------------------------------------------

@@ -47,7 +47,7 @@ proc stage_port_setup_reference {} {
     set text [read $handle]
     close $handle
     set delays [regexp -all -inline \
-        {set_input_delay\s+\{\*\}\[at_mean_arrival\s+(\w+)\]\s+-max\s+([0-9.]+)\s+\$(\w+)} $text]
+        {set_input_delay\s+\{\*\}\[at_mean_arrival\s+(\w+)\]\s+-max\s+(\$?[\w.]+)\s+\$(\w+)} $text]
     if {[llength $delays] == 0} {
         error "port setup reference: no input delay from a mean arrival in $::sdc_file"
     }
@@ -56,6 +56,14 @@ proc stage_port_setup_reference {} {
     foreach {match clock_name budget variable} $delays {
         if {![info exists ::$variable]} {
             error "port setup reference: the SDC's port list $variable is not set"
+        }
+        # a budget may be one of the SDC's variables
+        if {[string index $budget 0] eq "\$"} {
+            set budget_name [string range $budget 1 end]
+            if {![info exists ::$budget_name]} {
+                error "port setup reference: the SDC's budget $budget_name is not set"
+            }
+            set budget [set ::$budget_name]
         }
         set found [::clock_arrival::sinks $clock_name]
         if {![dict exists $found slow]} {

@@ -252,6 +252,33 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     }
     set order [concat [lsort -real -decreasing -index 1 $west] [lsort -real -increasing -index 1 $east]]
 
+    # Flops of the clocks that the level names go to the chain's end, so
+    # that the chain crosses from the other clock into theirs once and
+    # never back. In test their branch splits from the core's at the test
+    # clock root, and every link between the two branches took hold
+    # buffers for the derates on both.
+    if {[info exists scan_end_clock_ports] && [llength $order] > 0} {
+        set head {}
+        set tail {}
+        foreach element $order {
+            set flop [$block findInst [lindex $element 5]]
+            set clock_net [[$flop findITerm CLK] getNet]
+            if {![dict exists $root_cache $clock_net]} {
+                dict set root_cache $clock_net [clock_roots $clock_net]
+            }
+            set roots [dict get $root_cache $clock_net]
+            set late 0
+            foreach port $scan_end_clock_ports {
+                if {$port in $roots} { set late 1 }
+            }
+            if {$late} { lappend tail $element } else { lappend head $element }
+        }
+        if {[llength $tail] > 0} {
+            puts "scan stitch: chain [expr {$scan_chain_first + $chain}] ends on [llength $tail] flops of $scan_end_clock_ports"
+        }
+        set order [concat $head $tail]
+    }
+
     # The chain inputs are timed against one clock. Where the level names
     # it, the chain starts on the first element of the order whose flop that
     # clock reaches, so that no chain input crosses into another domain.

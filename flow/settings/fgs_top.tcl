@@ -65,6 +65,9 @@ set scan_exclude_instances   {}
 # port flop, which reg_clk clocks.
 set scan_start_clock_ports   {clk}
 
+# The register port's flops close each chain that holds any
+set scan_end_clock_ports     {reg_clk}
+
 # Partitions 1 to 3 shift on phases other than the top's, and their chain
 # inputs count their budgets from the phase at its mux, about 665 ps ahead
 # of the partition's registers at SS. Each such input gets a lockup latch.

@@ -107,9 +107,8 @@ set eco_setup_margin         5.0
 # ---------------------------------------------------------------------------
 # Both transpose buffers feed the generator's logic west of them, and over
 # them only M6 runs east and west. Their read data cross there at the
-# height of that logic, and with the parameter link beside them at the
-# north edge, one or two tracks over the adjusted capacity at up to 24
+# height of that logic, one track over the adjusted capacity at up to eight
 # gcell edges, each beside free tracks of the layer, which detailed routing
 # takes.
-set grt_overflow_limit       24
+set grt_overflow_limit       8
 

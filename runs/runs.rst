@@ -89,6 +89,22 @@ Run    Level       Stage        WNS (ps)   TNS (ps)  Hold      Overflow    DRC  
 022    fgs_top     route        -34.6      -286.5    -35.6     0           0         n/a           18,633
 022    fgs_top     ECO          +3.6       0         +10.1     0           0         n/a           18,839
 023    fgs_top     ECO          +3.2       0         +8.3      0           0         n/a           19,138
+024    fgs_grain   clock tree   -9.9       -397.4    +4.9      n/a         n/a       n/a           53,322
+024    fgs_grain   global rt.   -3.6       -48.8     +10.0     23          n/a       n/a           56,331
+024    fgs_grain   route        +6.2       0         -3.9      0           0         n/a           56,331
+024    fgs_grain   ECO          +6.1       0         +0.4      0           0         n/a           56,698
+024    fgs_top     clock tree   -38.2      -598.7    +2.1      n/a         n/a       n/a           18,084
+024    fgs_top     global rt.   -33.3      -1,737    -5.3      1           n/a       n/a           19,279
+024    fgs_top     route        -24.0      -177.3    -20.4     0           0         n/a           19,279
+024    fgs_top     ECO          +3.0       0         +4.4      0           0         n/a           19,577
+025    fgs_grain   clock tree   -10.5      -94.8     +9.1      n/a         n/a       n/a           52,796
+025    fgs_grain   global rt.   -17.2      -228.7    +10.7     4           n/a       n/a           54,701
+025    fgs_grain   route        +2.9       0         +8.5      0           0         n/a           54,701
+025    fgs_grain   ECO          +5.2       0         +5.2      0           0         n/a           54,737
+025    fgs_top     clock tree   -88.4      -1,579    +2.7      n/a         n/a       n/a           17,415
+025    fgs_top     global rt.   -11.7      -15.1     -17.3     3           n/a       n/a           18,814
+025    fgs_top     route        -7.0       -10.9     -5.6      0           0         n/a           18,814
+025    fgs_top     ECO          +1.4       0         +8.8      0           0         n/a           18,885
 =====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
 
 Hold is the worst over modes and corners. (*) Run 019's ECO stage reads
@@ -103,4 +119,6 @@ equal those of runs 016 and 019; the attempts on copies of the top that its reco
 describes are not listed here. Run 021's top rows are its second layout, with
 the tables on their registers' leaves. Run 022 is the clean run of release
 1.2, whose partition equals run 021's, and run 023 the ECO stage on run
-022's routed top.
+022's routed top. Run 024 is a clean run of the latency repair, stopped
+after the partition failed sign-off, and run 025's rows are its trial
+partition on the frozen outline and the first of its two trial tops.

@@ -386,7 +386,10 @@ scan ports lie on the north edge. A two-stage synchronizer shifts as one
 element, first stage then second, so that no chain ends on a first stage.
 At the top, whose chain inputs are timed against ``clk``, each chain starts
 on the first element of that order whose flop ``clk`` reaches, so that no
-chain input crosses into ``reg_clk`` (run 019).
+chain input crosses into ``reg_clk`` (run 019), and ends on the register
+port's flops, which ``reg_clk`` reaches, in their order. In test the
+register port's clock branch leaves the core's at the test clock root, so
+a chain then crosses between the two branches once (run 025).
 A reset synchronizer's first stage has no scan input of its own. Its scan
 mux input, tied low in the RTL, takes the chain. Where synthesis has folded
 that mux into an inverter of ``scan_en``, the stitch puts it back as an OR

@@ -12,6 +12,18 @@ source flow/scripts/port_hold_credit.tcl
 if {[file exists flow/settings/${level}_eco.tcl]} {
     source flow/settings/${level}_eco.tcl
 }
+
+# The ECO's own cell flavours, where its settings name them
+if {[info exists eco_repair_flavours]} {
+    foreach vt $eco_repair_flavours {
+        unset_dont_use "*_ASAP7_75t_$vt"
+    }
+    set barred [concat $dont_use_cells $late_dont_use_cells]
+    foreach vt $vt_flavours {
+        if {$vt ni $eco_repair_flavours} { lappend barred "*_ASAP7_75t_$vt" }
+    }
+    set_dont_use $barred
+}
 source flow/scripts/port_setup_reference.tcl
 
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]

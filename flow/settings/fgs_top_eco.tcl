@@ -22,6 +22,14 @@ set eco_hold_misses_only     1
 set port_setup_reference     1
 set eco_setup_margin         5.0
 
+# The top's synthesis spends no SLVT (0.00% of its cells, run 023), so its
+# ECO stage may swap the last setup misses' cells to SLVT. With RVT and LVT
+# alone it left pix_in3_valid to u_edge3.first_left[1] 5.7 ps short at the
+# slow corner through five gates, and the register could not take a later
+# clock, since its inputs kept 19.1 ps of hold against the 20 ps that the
+# skew needs (run 026).
+set eco_repair_flavours      {R L SL}
+
 # Registers whose inputs still read less than eco_skew_margin of setup at
 # the slow corner after that repair take their clock through a buffer of
 # their own, where their outputs keep eco_skew_setup_need of setup and

@@ -628,9 +628,14 @@ ports' paths with about 40 ps that sign-off did not ask for, and setup then
 missed by 23 ps (run 012). Each stage of the top from the tree on
 therefore raises the early delay of such a port by that spread, the least
 over the mode's corners, once its parasitics are set
-(``flow/scripts/port_hold_credit.tcl``). Ports with a register that is not
-traced to the same defining pin keep their delays, and the constraints'
-files are unchanged. The partition closed without the credit and leaves it
+(``flow/scripts/port_hold_credit.tcl``). A register below another mux
+that defines the same clock (the register port's, where the reference
+stands below the core's) shares the reference's clock path only above both
+muxes, and its port gets the spread at the last shared pin, which
+sign-off's timer also removes (run 023's layout: +96.5 ps at sign-off
+against +41.1 ps without the credit, 53.4 ps of spread). Ports with a
+register that is not traced to the clock's defining pins keep their
+delays, and the constraints' files are unchanged. The partition closed without the credit and leaves it
 off. The flat timing check gives its port delays the same credit.
 
 Hold is repaired in every mode at both corners, with 10 ps of margin in

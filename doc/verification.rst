@@ -721,7 +721,17 @@ removes no clock reconvergence pessimism on hold paths from and to ports
 with a reference register, which sign-off's timer does, so each port's
 early delay gets the credit that the top's layout stages give it
 (floorplan description, section 6.3), and the session prints how many
-port delays took it.
+port delays took it. Where the reference register lies below another
+test clock mux than a port's registers (in the test modes at FF the
+register nearest ``scan_clk0``'s mean can be a register-port register),
+the credit is the spread at the last pin that both clock paths pass, on
+the divider's phase wire above both muxes. Sign-off's timer gives that
+credit: on reg_wdata[29] to port_wdata[29] in shift at SS it read +96.5 ps
+where the layout, without the credit, read +41.1 ps, and the spread at the
+shared test clock root buffer was 53.4 ps (run 023's layout). Without it
+the flat session read -12.0 ps of hold on 661 pixel-input ends in shift
+and capture at FF on run 023's layout, and with it +9.3 ps (run 025's
+record).
 
 The target reads the levels' files where the layout left them and starts no
 layout run. It fails on a missing netlist, SPEF, SDC, partition view or

@@ -84,21 +84,13 @@ for {set phase 0} {$phase < 4} {incr phase} {
 
 # The functional ports face top registers, which scan_clk0 clocks in test,
 # and take the scan ports' budget
-set pixel_inputs [get_ports -filter "direction == input" pix_*]
-set port_inputs  [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set func_inputs  [get_ports -filter "direction == input" {pix_* reg_req reg_write reg_addr* reg_wdata*}]
 set func_outputs [get_ports -filter "direction == output" {pix_* reg_ack reg_rdata*}]
 
-set_input_delay  {*}[at_mean_arrival scan_clk0] -max 4000 $pixel_inputs
-set_input_delay  {*}[at_mean_arrival scan_clk0] -min 0    $pixel_inputs
+set_input_delay  {*}[at_mean_arrival scan_clk0] -max 4000 $func_inputs
+set_input_delay  {*}[at_mean_arrival scan_clk0] -min 0    $func_inputs
 set_output_delay {*}[at_mean_arrival scan_clk0] -max 4000 $func_outputs
 set_output_delay {*}[at_mean_arrival scan_clk0] -min 0    $func_outputs
-
-# The tester holds the register port's inputs for one test_clk period after
-# the reference edge. At 0 ps their hold took some ten buffers on every
-# input, for the derates over the register port's test clock branch, which
-# leaves the core's at the test clock root (run 024).
-set_input_delay  {*}[at_mean_arrival scan_clk0] -max 4000 $port_inputs
-set_input_delay  {*}[at_mean_arrival scan_clk0] -min 2500 $port_inputs
 
 # ---------------------------------------------------------------------------
 # Asynchronous resets

@@ -225,8 +225,7 @@ which the constraints take as reference. An input may arrive up to its
 input budget after that edge, and an output arrives at the pin at least
 its output budget before the next edge. Every minimum is 0, so an input
 may change at the reference edge and an output does not change before
-it, except for the register port's inputs in the test modes, which must
-hold for 2.5 ns (one ``test_clk`` period) after the reference edge. Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with
+it. Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with
 a 5 fF load. The budgets of the three modes are listed below.
 
 =========================================  ================  =================================  =======  =======
@@ -239,10 +238,7 @@ Ports                                      Mode              Clock and reference
 ``scan_in`` and ``scan_out`` 0-15, 64-67   shift, capture    scan_clk0, mean arrival            4 ns     4 ns
 ``scan_in`` and ``scan_out`` 16k to        shift, capture    scan_clk<k>, mean arrival at the   4 ns     4 ns
 16k+15, k = 1 to 3                                           lockup latches
-pixel pins                                 shift, capture    scan_clk0, mean arrival            4 ns     4 ns
-register port pins                         shift, capture    scan_clk0, mean arrival            4 ns     4 ns
-                                                                                                (held
-                                                                                                2.5 ns)
+pixel and register port pins               shift, capture    scan_clk0, mean arrival            4 ns     4 ns
 =========================================  ================  =================================  =======  =======
 
 The pixel and register port budgets of functional mode and the scan

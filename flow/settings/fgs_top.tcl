@@ -186,3 +186,9 @@ set grt_adjustment           0.20
 # of the layer, and detailed routing takes them (six edges of one track in
 # run 026, at x 385 to 407 um and 50 um).
 set grt_overflow_limit       8
+
+# Slew over the long wires between the partitions reads higher at
+# sign-off: load_slew3624/A read 331.5 ps against the limit of 320 ps at SS,
+# where the routed stage read no pin over it (run 026). Global route's
+# design repair keeps 5% of the limit in hand.
+set grt_slew_margin          5

@@ -17,10 +17,11 @@ set eco_hold_misses_only     1
 # arrival, which sign-off picks with one corner loaded and the flow with
 # both. The ECO stage adds budgets from the register nearest the slow
 # corner's mean (port_setup_reference.tcl), which on run 018's top was
-# sign-off's own, and repairs setup to 5 ps, about what sign-off's
-# extraction reads worse on these paths.
+# sign-off's own, and repairs setup to 10 ps: sign-off read
+# pix_in0_data[47] to u_edge0.u_in.entry0_row[47] -3.4 ps at SS where the
+# stage read no end under +2.4 ps (run 026).
 set port_setup_reference     1
-set eco_setup_margin         5.0
+set eco_setup_margin         10.0
 
 # The top's synthesis spends no SLVT (0.00% of its cells, run 023), so its
 # ECO stage may swap the last setup misses' cells to SLVT. With RVT and LVT
@@ -52,7 +53,7 @@ set eco_skew_hold_need       20.0
 # run 018's routed top one round left 3.6 ps of hold (run 019).
 set eco_rounds               2
 set eco_hold_floor           6.0
-set eco_setup_floor          5.0
+set eco_setup_floor          10.0
 
 # Hold at the ports likewise, from the register nearest each corner's mean
 # (port_setup_reference.tcl): sign-off read the pixel inputs' hold at -13.7

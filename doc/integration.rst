@@ -364,23 +364,21 @@ SRAM layout in the GDS                     empty cells
 11 Open items
 =============
 
-The items listed below are open in release 1.2 and stand in
-signoff/pending with their figures.
+The items listed below are open in release 1.3. The hold buffers and the
+latched scan inputs stand in signoff/pending with their figures.
 
 =================================  ==================================================================
 Item                               State
 =================================  ==================================================================
-hold buffers of the top            4,630 against an aim of 3,600: 3,458 from the tree stage, 513
-                                   from global route and 659 from the ECO stage, against release
-                                   1.1's 3,865 and release 1.0's 8,095 (run 023)
+slew at one top register           u_regs.pic_ready[3]/D reads 321.5 ps at SS at sign-off against
+                                   the limit of 320 ps, where the routed stage read none over it
+                                   (run 026)
+hold buffers of the top            4,542 against an aim of 3,600: 3,148 from the tree stage, 1,231
+                                   from global route and 163 from the ECO stage, against release
+                                   1.1's 3,865 and release 1.2's 4,630 (run 026)
 latched partition scan inputs      sign-off compares the 48 partition scan inputs behind the lockup
                                    latches with the RTL's wires and finds them unmatched, a limit of
                                    the command; the project's equivalence proof passes the latches
                                    as wires, and the scan shift simulation shifts through them
-flat timing in the test modes      -12.0 ps of hold at FF on 661 pixel-input ends in shift and
-                                   capture, which sign-off passes; at FF the register nearest
-                                   scan_clk0's mean is a register-port register behind another mux,
-                                   so the flat session keeps these port delays without the clock
-                                   reconvergence credit (run 023)
 SRAM views                         every SRAM figure is an estimate (section 10.2)
 =================================  ==================================================================

@@ -1347,13 +1347,20 @@ the tree stage, 627 from global route and 277 from the ECO stage; by class
 720 around the register port, 592 on the pixel inputs, 112 on the chain
 ports and 1 into the partitions. The miss is listed in signoff/pending.
 
-Release 1.2's routed top (run 023) holds 4,630 hold buffers: 3,458 from
-the tree stage, 513 from global route and 659 from the ECO stage; by class
-1,428 around the register port, 1,242 on the partitions' outputs into the
-top, 1,037 on other top paths, 498 on the pixel inputs, 286 on the chain
-ports and 139 into the partitions. Its flat timing reads -12.0 ps of hold
-at FF in shift and capture on 661 pixel-input ends that sign-off passes
-(section 7), both listed in signoff/pending.
+Release 1.2's routed top (run 023) held 4,630 hold buffers, and release
+1.3's (run 026) holds 4,542: 3,148 from the tree stage, 1,231 from global
+route and 163 from the ECO stage, counted as the repair's hold instances in
+each stage's database. Release 1.3 ends the chains on the register port's
+flops and puts the port's test clock delay ahead of its mux. The largest
+class that release 1.2 added remains: the access fields' loads from the
+register port's field registers, which are crossings in the functional
+mode and, in the test modes, paths between the register port's test clock
+branch and the core's, which part at the test clock root (46 ends at
+-114 ps at FF before repair, run 025). Hanging the port mux's test input on
+the core's tree would remove that class at its source; it was not tried,
+since the test modes' constraints define scan_clk0 at that mux and the
+netlist-level early runs would then see the port's flops unclocked. The
+miss is listed in signoff/pending.
 
 The latency runs pause a single pipe, with the sink ready throughout, and
 pause once in each picture. That a Gaussian

@@ -105,6 +105,14 @@ Run    Level       Stage        WNS (ps)   TNS (ps)  Hold      Overflow    DRC  
 025    fgs_top     global rt.   -11.7      -15.1     -17.3     3           n/a       n/a           18,814
 025    fgs_top     route        -7.0       -10.9     -5.6      0           0         n/a           18,814
 025    fgs_top     ECO          +1.4       0         +8.8      0           0         n/a           18,885
+026    fgs_grain   clock tree   -10.5      -94.8     +9.1      n/a         n/a       n/a           52,796
+026    fgs_grain   global rt.   -17.2      -228.7    +10.7     4           n/a       n/a           54,701
+026    fgs_grain   route        +2.9       0         +8.5      0           0         n/a           54,701
+026    fgs_grain   ECO          +5.2       0         +5.2      0           0         n/a           54,737
+026    fgs_top     clock tree   -82.7      -2,230    +5.0      n/a         n/a       n/a           17,320
+026    fgs_top     global rt.   +1.4       0         -7.0      7           n/a       n/a           19,054
+026    fgs_top     route        -6.7       -14.1     -14.0     0           0         n/a           19,054
+026    fgs_top     ECO          +10.1      0         +5.2      0           0         n/a           19,217
 =====  ==========  ===========  =========  ========  ========  ==========  ========  ============  ==========
 
 Hold is the worst over modes and corners. (*) Run 019's ECO stage reads
@@ -121,4 +129,5 @@ the tables on their registers' leaves. Run 022 is the clean run of release
 1.2, whose partition equals run 021's, and run 023 the ECO stage on run
 022's routed top. Run 024 is a clean run of the latency repair, stopped
 after the partition failed sign-off, and run 025's rows are its trial
-partition on the frozen outline and the first of its two trial tops.
+partition on the frozen outline and the first of its two trial tops. Run
+026 is release 1.3's run, whose top rows are its third layout.

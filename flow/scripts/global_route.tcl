@@ -29,11 +29,14 @@ stage_report 8_grt "routed"
 # short paths, so hold is repaired after it. Where the level asks for it,
 # hold repair pads only the ends that the resizing left under the margin.
 global_route -start_incremental
+set design_options {}
 if {[info exists grt_slew_margin]} {
-    repair_design -slew_margin $grt_slew_margin
-} else {
-    repair_design
+    lappend design_options -slew_margin $grt_slew_margin
 }
+if {[info exists grt_max_wire_length]} {
+    lappend design_options -max_wire_length $grt_max_wire_length
+}
+repair_design {*}$design_options
 repair_timing -setup -setup_margin $grt_setup_margin
 set before_hold [dict get [cell_counts] placed]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \

@@ -192,3 +192,12 @@ set grt_overflow_limit       8
 # where the routed stage read no pin over it (run 026). Global route's
 # design repair keeps 5% of the limit in hand.
 set grt_slew_margin          5
+
+# Sign-off's extraction keeps a straight run of metal as one resistor,
+# where the layout's splits it into pieces of 50 ohms: the 256 um net into
+# u_regs.pic_ready[3]/D, with 3.2 kohms in one run, read 321.5 ps of slew
+# at SS in sign-off and 210 ps here, on the same wires, and 321.6 ps here
+# with sign-off's parasitics (run 026). Besides it, 15 nets ran over 200 um
+# without a buffer, all under 135 ps at sign-off. Global route's design
+# repair buffers nets longer than this.
+set grt_max_wire_length      200

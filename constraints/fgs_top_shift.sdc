@@ -17,8 +17,19 @@ create_clock -name test_clk -period $test_clk_period [get_ports test_clk]
 # 2.5k ns after phase 0. The phases are created at the clock muxes' outputs,
 # which carry nothing else in this mode. scan_clk0 clocks partition 0 and
 # the whole top, the register port included.
+#
+# The register port's mux takes phase 0 from the divider in the netlist. The
+# layout hangs that input on the core's clock tree, below the core's mux,
+# and scan_clk0 then reaches the port through it, so that the two share
+# their path down to that point; it is created on the port's mux only where
+# the core's mux does not drive it.
+set scan_clk0_pins [list $testclk.u_mux_grain0.u_mux/Y $testclk.u_mux_core.u_mux/Y]
+set port_test_fanin [get_fanin -to [get_pins $testclk.u_mux_port.u_mux/B1] -flat -only_cells]
+if {[lsearch -exact [lmap cell $port_test_fanin {get_full_name $cell}] $testclk.u_mux_core.u_mux] < 0} {
+    lappend scan_clk0_pins $testclk.u_mux_port.u_mux/Y
+}
 create_generated_clock -name scan_clk0 -source [get_ports test_clk] -edges {1 5 9} \
-    [get_pins "$testclk.u_mux_grain0.u_mux/Y $testclk.u_mux_core.u_mux/Y $testclk.u_mux_port.u_mux/Y"]
+    [get_pins $scan_clk0_pins]
 create_generated_clock -name scan_clk1 -source [get_ports test_clk] -edges {3 7 11} \
     [get_pins $testclk.u_mux_grain1.u_mux/Y]
 create_generated_clock -name scan_clk2 -source [get_ports test_clk] -edges {5 9 13} \

@@ -433,6 +433,13 @@ proc repeat_wire {iterm cell} {
     return $repeaters
 }
 
+# With test_port_tap set, the register port's mux takes its test input
+# from the core's tree rather than from the divider's phase.
+proc port_on_core_tree {} {
+    global test_port_mux test_port_tap
+    return [expr {[info exists test_port_mux] && [info exists test_port_tap] && $test_port_tap}]
+}
+
 # The tree builder copies a mux with many loads, but the test modes' clocks
 # stand on the mux that the SDC names, and a copy's registers had no clock
 # in capture. The copies' loads go back to the mux.
@@ -469,7 +476,9 @@ if {[info exists test_grain_muxes]} {
     # from the divider. Each phase net gets a root buffer at its driver
     # and a buffer at each mux.
     set muxes {}
-    foreach name [concat $test_core_mux $test_grain_muxes $test_port_mux] {
+    set phase_muxes [concat $test_core_mux $test_grain_muxes]
+    if {![port_on_core_tree]} { lappend phase_muxes $test_port_mux }
+    foreach name $phase_muxes {
         lappend muxes {*}[mux_copies $name]
     }
     set phase_nets {}
@@ -575,15 +584,122 @@ if {[info exists test_grain_muxes]} {
 
 # reg_clk is asynchronous in the functional mode, so its tree is balanced
 # alone. In test, scan_clk0 clocks the register port and the core alike,
-# and the port's branch takes the core's depth. Both depths are taken at
-# the flops, below the clock gates: counted at the gates, the port's read
-# data registers, some 100 ps below their gate, stood 57 ps after the
-# core's flops in shift and took hold buffers on every chain link into
-# them (run 018). The padding goes on the mux's phase input, where only
-# the test clock passes: below the mux it also lengthened reg_clk's own
-# path by some 300 ps at the slow corner, and the derates over that
-# length took hold buffers on every register port input.
-if {[info exists test_port_mux]} {
+# and the port's branch takes the core's depth, counted at the flops below
+# the clock gates.
+#
+# With test_port_tap the port mux's test input hangs on the core's tree, at
+# the net that the clock reaches the core's mean arrival less the port's
+# depth and the mux, found up the tree from the nearest core register that
+# no clock gate stands above. The port then shares the core's path and
+# cells down to that net, and the test SDCs let scan_clk0 reach the port
+# through it, so that the timers remove the pessimism of that shared path
+# from the paths between the port and the core.
+#
+# Otherwise the padding goes on the mux's phase input, where only the test
+# clock passes: below the mux it also lengthened reg_clk's own path by some
+# 300 ps at the slow corner, and the derates over that length took hold
+# buffers on every register port input.
+
+# Register clock pins reached from an instance through buffers alone
+proc ungated_sinks {inst} {
+    set iterms {}
+    set front [list $inst]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach driver $front {
+            set output [$driver getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { continue }
+                set load [$iterm getInst]
+                set master [$load getMaster]
+                if {[$master isBlock]} { continue }
+                if {[$master isSequential]} {
+                    lappend iterms $iterm
+                } elseif {[string match {BUF*} [$master getName]]} {
+                    lappend next $load
+                }
+            }
+        }
+        set front $next
+    }
+    return $iterms
+}
+
+if {[port_on_core_tree]} {
+    estimate_parasitics -placement
+    set core_mux [$block findInst $test_core_mux]
+    set core_mean [mean_arrival [clock_sinks $core_mux 1]]
+    set core_out [clock_arrival [sta_pin [$core_mux getFirstOutput]]]
+    set ungated [ungated_sinks $core_mux]
+    if {[llength $ungated] == 0} { error "test clock: no register hangs ungated on [$core_mux getName]" }
+    set tap_cell [lindex $cts_buffers end]
+    foreach port_mux [mux_copies $test_port_mux] {
+        set port_pins [clock_sinks $port_mux 1]
+        if {[llength $port_pins] == 0} { continue }
+        set iterm [phase_input $port_mux]
+        if {$iterm eq "NULL"} { error "test clock: no phase reaches [$port_mux getName]" }
+        set mux_out [clock_arrival [sta_pin [$port_mux getFirstOutput]]]
+        set mux_delay [expr {$mux_out - [clock_arrival [sta_pin [clock_input $port_mux]]]}]
+        set port_depth [expr {[mean_arrival $port_pins] - $mux_out}]
+        set target [expr {$core_mean - $port_depth - $mux_delay}]
+        lassign [location_of $port_mux] mux_x mux_y
+        set sink NULL
+        set best 1e12
+        foreach candidate $ungated {
+            lassign [location_of [$candidate getInst]] x y
+            set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set sink $candidate
+            }
+        }
+
+        # One buffer beside the tapped net's driver takes the wire, so that
+        # the core's branch sees one more pin and no wire; a second stands
+        # at the port mux, with repeaters between them. Where the input
+        # still comes late, the tap moves that much higher up the tree; the
+        # buffers left idle are removed below.
+        set aim [expr {$target - $test_branch_delay}]
+        for {set attempt 0} {$attempt < 3} {incr attempt} {
+            set tap [net_by_arrival $sink $aim]
+            $iterm disconnect
+            $iterm connect $tap
+            lassign [location_of [[$tap getFirstOutput] getInst]] tap_x tap_y
+            insert_buffer -buffer_cell $tap_cell -load_pins [sta_pin $iterm] -location [list $tap_x $tap_y] \
+                -buffer_name test_clock_port_tap -net_name test_clock_port_tap_net
+            insert_buffer -buffer_cell $tap_cell -load_pins [sta_pin $iterm] -location [list $mux_x $mux_y] \
+                -buffer_name test_clock_port_tap -net_name test_clock_port_tap_net
+            repeat_wire $iterm $tap_cell
+            detailed_placement
+            estimate_parasitics -placement
+            set late [expr {[clock_arrival [sta_pin $iterm]] - $target}]
+            if {$late < $test_branch_delay / 2} { break }
+            set aim [expr {$aim - $late}]
+        }
+
+        # The rest in tree cells ahead of the mux
+        set now [clock_arrival [sta_pin $iterm]]
+        set step 15.0
+        set count 0
+        while {$target - $now > $step / 2 && $count < 20} {
+            incr count
+            insert_buffer -buffer_cell $tap_cell -load_pins [sta_pin $iterm] \
+                -location [list [expr {$mux_x + $count * $test_delay_spacing}] $mux_y] \
+                -buffer_name test_clock_port_delay -net_name test_clock_port_delay_net
+            detailed_placement
+            estimate_parasitics -placement
+            set last $now
+            set now [clock_arrival [sta_pin $iterm]]
+            if {$now > $last} { set step [expr {$now - $last}] }
+        }
+        puts [format "test clock: %s on the core's tree below %s, test input at %.1f ps against %.1f, %d delay buffers (core mux %.1f, core mean %.1f, port depth %.1f, mux %.1f)" \
+            [$port_mux getName] [[[$tap getFirstOutput] getInst] getName] $now $target $count \
+            $core_out $core_mean $port_depth $mux_delay]
+    }
+    puts "test clock: [remove_idle_clock_buffers] idle clock buffers removed"
+    detailed_placement
+} elseif {[info exists test_port_mux]} {
     estimate_parasitics -placement
     set core_mux [$block findInst $test_core_mux]
     set core_depth [expr {[mean_arrival [clock_sinks $core_mux 1]]

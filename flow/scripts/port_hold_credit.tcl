@@ -99,6 +99,15 @@ proc phc_trace {iterm spine_index} {
     return [list -1 $name]
 }
 
+# A cell output that a clock passes as a clock of the same name: a clock
+# mux that defines no clock of its own, such as the register port's where
+# the layout hangs its test input on the core's tree.
+proc phc_passes_clock {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { return 0 }
+    return [sta::is_clock $pin]
+}
+
 # With sources given, a register whose trace stops at another pin that
 # defines the same clock (a second clock mux) joins the reference's path
 # where one of that mux's inputs does, above the reference's own mux.
@@ -113,7 +122,7 @@ proc phc_join {key clock_pin spine_index {sources {}}} {
         set inst [[ord::get_db_block] findInst [string range $clock_pin 0 [expr {$slash - 1}]]]
         set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $clock_pin [expr {$slash + 1}] end]]}]
         lassign [phc_trace $iterm $spine_index] result stop
-        if {$result < 0 && $stop in $sources} {
+        if {$result < 0 && $stop ne "" && ($stop in $sources || [phc_passes_clock $stop])} {
             set mux [[ord::get_db_block] findInst [string range $stop 0 [expr {[string last / $stop] - 1}]]]
             foreach input [$mux getITerms] {
                 if {![$input isInputSignal] || [$input getNet] eq "NULL"} { continue }

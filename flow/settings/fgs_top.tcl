@@ -161,6 +161,17 @@ set test_grain_muxes         {
     u_testclk.u_mux_grain2.u_mux u_testclk.u_mux_grain3.u_mux
 }
 set test_port_mux            u_testclk.u_mux_port.u_mux
+
+# The register port's mux takes its test input from the core's tree
+# (cts.tcl; the test SDCs then let scan_clk0 pass the mux). With 18 delay
+# buffers of test_delay_buffer ahead of the mux instead, the phase came
+# 359 ps later at the slow corner to meet the core's depth (run 026); those
+# scale apart from the tree's cells between the corners, the timers removed
+# only the pessimism above the muxes from the paths between port and core
+# (12.4 ps in the layout's timer, 54.8 ps in sign-off's, shift at SS), and
+# 922 of the tree stage's 3,148 hold buffers went into the register port.
+set test_port_tap            1
+
 set test_branch_delay        45.0
 
 # The routed partition's registers are clocked 179 to 282 ps after its

@@ -19,16 +19,16 @@ fgs_top,bench_build_cycles,18895
 fgs_top,bench_cycles,81039
 fgs_top,bench_eight_builds_cycles,150769
 fgs_top,bench_pipe_msps,10800.6
-fgs_top,cell_area_um2,2784.93
+fgs_top,cell_area_um2,2744.73
 fgs_top,core_area_um2,200266
 fgs_top,die_area_um2,204391
 fgs_top,excepted_endpoints,392
 fgs_top,exceptions,23
-fgs_top,hold_slack_ns,0.005068
+fgs_top,hold_slack_ns,0.005454
 fgs_top,max_delays_ns,7.2221
 fgs_top,period_ns,0.7407
-fgs_top,power_mw,430.915
-fgs_top,setup_slack_ns,0.019653
+fgs_top,power_mw,431.015
+fgs_top,setup_slack_ns,0.01317
 fgs_top,synth_cells,9969
 fgs_top,timed_endpoints,25761
-fgs_top,wire_length_um,462050
+fgs_top,wire_length_um,462302
